@@ -1,0 +1,18 @@
+// ---------------------------------------------------------------------------
+// clock_gate.sv : latch-based clock gate with scan enable
+// ---------------------------------------------------------------------------
+module clock_gate (
+  input  logic clk,
+  input  logic enable,
+  input  logic scan_en,
+  output logic clk_gated
+);
+
+  sg13g2_slgcp_1 u_icg (
+    .CLK  (clk),
+    .GATE (enable),
+    .SCE  (scan_en),
+    .GCLK (clk_gated)
+  );
+
+endmodule
