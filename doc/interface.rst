@@ -112,6 +112,7 @@ Addr     Name              Access  Reset         Bits
                                                  the specification)
 0x003    ``STATUS``        RO                    [3:0] ``link_horizon_valid``, [7:4]
                                                  ``smp_alive``, [24:16] records in the buffer
+                                                 (511 when full)
 0x004    ``RECORDS``       RO      0             records written to the event buffer, wraps
 0x008+g  ``DROPPED[g]``    RO      0             records of group g dropped while its horizon
                                                  was not valid, saturating

@@ -1,0 +1,243 @@
+============================
+Brambling-CFD design review
+============================
+
+1 Review of the plan
+====================
+
+The plan of the strip and its group partition was reviewed before design work
+by reviewers who had no part in it and read only the requirements and the
+plan. They worked concrete cases through it and reported the faults that they
+could show. Each finding is listed in the following table with its failing
+case, its severity, the fix now in the specification (or the reason for none)
+and the run that covers it. Section numbers refer to the specification.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 36 7 27 10 6
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+     - Status
+   * - 1 Window identity on the link
+     - Window A (group 0, trigger 1000) has pulses at 1000.5 and 1040.2 and
+       window B (group 1, trigger 1020) one at 1020.3. Sorted on fitted time
+       alone, A is split around B and the coincidence stage cannot tell which
+       window a record belongs to.
+     - high
+     - The link carries ``link_trigger`` and ``link_last``, and the merger
+       stays on one group until ``link_last`` (4.7, 5.2).
+     - ``order``
+     - not yet run
+   * - 2 Count wrap
+     - A window at trigger 0xFFFF_FFC0 is still in the fitter when another
+       group offers 0x0000_0010, which a plain comparison sends first.
+       Coincidences across the wrap are missed, and a window whose close time
+       wraps closes at once or never. A signed difference also fails when a
+       quiet group's horizon runs 2^31 ahead of a held head in a long stall.
+     - high
+     - Triggers and horizons are compared as unsigned offsets from a reference
+       with horizons clamped at 2^31, every ring check is a modular
+       difference, and a time-clear loads ``START`` (4.5, 5.2, 5.5). The
+       reference was later moved (second review, case 1).
+     - ``wrap``, ``backpressure``
+     - not yet run
+   * - 3 Time-clear in traffic
+     - With a skid buffer holding trigger 4,999,950 and another group cleared
+       to about 0, the merger holds the first group for 50 ms, windows opened
+       before the clear stop the readout, and each channel's first window after
+       it overflows the coincidence table.
+     - high
+     - The time-clear is a sequence that stops queuing, drains, closes and
+       reads every window, loads the counters, resumes and only then
+       acknowledges (5.5).
+     - ``timeclear``
+     - not yet run
+   * - 4 One group stalls all
+     - ``smp_rst_n0`` held for 1 ms freezes group 0's horizon, so the merger
+       holds groups 1 to 3 until their FIFOs lose triggers. After release
+       group 0 counts from 0 and the stall lasts until a time-clear.
+     - high
+     - ``link_horizon_valid`` falls while the sample domain is in reset, its
+       clock has stopped or the group is disabled. The merger ignores such a
+       group and drops and counts its records until the next time-clear
+       (4.8, 5.1, 5.2).
+     - ``smp_reset``
+     - not yet run
+   * - 5 Suppression past the window
+     - With a window of 64 and trigger T, a crossing at T + 52 on the same
+       channel is suppressed although its peak at T + 56 lies outside the
+       window, so the pulse is misfitted or lost. A crossing at T + 58 can be
+       both queued and found in the first window.
+     - high
+     - A crossing is suppressed only when its peak lies inside the open window
+       with 2 samples of margin, and the fitter accepts only a local maximum
+       inside the window (4.3, 4.6).
+     - ``pileup``
+     - not yet run
+   * - 6 Windows close only on traffic
+     - An isolated event followed by a quiet second stays unread for that
+       second, and the last windows of a run are never read.
+     - medium
+     - The merged time is the merger's release bound over the valid groups, so
+       a window closes in bounded time (5.2, 5.3). The bound is given in 10.2.
+     - ``order``, ``workload``
+     - not yet run
+   * - 7 Counts apart after a time-clear
+     - The clear reaches four unrelated clocks through synchronizers, so one
+       gamma seen in channels 0 and 4 reads 10 ns apart, differently after each
+       clear, and escapes a narrow coincidence window.
+     - medium
+     - Each group has a signed ``TIME_OFFSET``, added to its triggers, fitted
+       times and horizon and calibrated with a coincident source (5.5).
+     - ``timeclear``
+     - not yet run
+   * - 8 Request replayed after a one-sided reset
+     - After one write every toggle is 1. ``core_rst_n`` alone clears the
+       core's toggles, the core reruns the last write (a second time-clear, for
+       example) and ``reg_ack`` can rise with ``reg_req`` low. ``cfg_rst_n``
+       alone makes the core run a request built from reset values.
+     - medium
+     - A side in reset follows the other side's synchronized toggle, and the
+       front end holds ``reg_ack`` low and takes no request while core logic is
+       in reset (2.3, 5.6).
+     - ``reg_resets``
+     - not yet run
+   * - 9 Outline from synthesized area
+     - 400,000 um2 of synthesized cells grow to 530,000 to 560,000 um2 with
+       scan, tree and repair, so a core of 1.47 mm2 ends at 62 to 64%, and the
+       outline can never grow.
+     - medium
+     - The 53% is measured on the routed layout and the outline is derived from
+       the routed budget, 1,920.00 by 914.76 um, with a predicted 48.3% at
+       global placement (7.2).
+     - utilization script on the routed group, CI floorplan check
+     - not yet run
+   * - 10 Insertion window against the port-skew bar
+     - Link registers at 5.1 ns and bus registers at 4.5 ns, both inside the
+       window, put the bus registers 0.4 ns from a mean of 4.9 ns, over the
+       sign-off bar of 0.3 ns (0.5 ns with macros).
+     - medium
+     - The registers on each level's port paths lie within 0.25 ns of their
+       clock's mean arrival at every corner (8.1).
+     - ``port_skew`` item of sign-off timing, the project's clock skew script
+     - not yet run
+   * - 11 ``cfg_clk`` tree in shift
+     - The strip's ``scan_clk`` bar is 1.2 ns from the mean of its port
+       registers. Core and readout registers sit near 4.6 ns, while a stock
+       ``cfg_clk`` tree reaches the register-port registers about 1 ns after
+       its mux, 3.6 ns from the mean.
+     - high
+     - ``cfg_clk`` sinks are held to the window of 4.5 to 5.1 ns, and each
+       group chain starts and ends at head and tail registers of the strip's
+       tree with lockup latches (8.1, 8.3).
+     - ``port_skew/shift`` at the strip, scan shift simulation
+     - not yet run
+   * - 12 Trunk delay as skew in shift
+     - With ``scan_clk`` balanced only up to the muxes, the strip's core
+       registers are reached about 1 ns after group 3's, and link paths into
+       the skid buffers miss hold in flat shift timing.
+     - medium
+     - The ``scan_clk`` trunk reaches every mux, each group's ``scan_clk`` pin
+       included, 3.4 ns after the port, so every sink lands between 4.5 and
+       5.1 ns (8.2).
+     - the project's flat timing script, ``shift``, fast corner
+     - not yet run
+   * - 13 Top logic under the event SRAMs
+     - The area under the SRAM pair is about 274,000 um2, and the strip's
+       logic without the link receivers needs about 209,000 um2 there, 76%
+       before tree and repair.
+     - low
+     - The merger and coincidence stage extend east and west of the SRAM pair
+       over the full height of the band, at a local density near 60% (7.6).
+     - global placement density and overflow of the strip, check_placement
+     - not yet run
+   * - 14 Locked cell ceilings
+     - With ``cells`` at 36,000 and 24,000 in the locked limits, the size check
+       passes 54,000 and 36,000 cells, three times the plan's estimates.
+     - medium
+     - No change. The requirements' cell counts are estimates and synthesis
+       settings alone move the count widely, so the lock holds a ceiling, and
+       ``WINDOW`` brings the group near 18,000 cells (7.1, 7.2).
+     - size check and cell count report at every synthesis
+     - not yet run
+
+2 Review of the revised plan
+============================
+
+The revised plan was reviewed again in the same way. The six cases that it
+found are listed in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 36 7 27 10 6
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+     - Status
+   * - 1 Merger stops after a quiet spell
+     - Offsets are counted from the last merged trigger and horizons are
+       clamped at 2^31. After about 21.5 s without events every horizon is
+       clamped, no later trigger can be released, and the merger stops for
+       good.
+     - high
+     - Offsets are counted from a reference 1,024 samples behind the merged
+       time, which advances without events and is reloaded at each time-clear
+       (5.2).
+     - ``backpressure`` (a long stall with a quiet group), ``wrap``
+     - not yet run
+   * - 2 Pile-up bias of the time correction
+     - Each pulse is corrected from the residual of its own subtraction, which
+       still holds the later pulses. Two Gaussian pulses of sigma 3 samples,
+       10 samples apart, give the first an error of 0.62 sample.
+     - medium
+     - Open. No correction fits one template read per cycle within the
+       iteration of ``WINDOW + 9`` cycles. The limitation is stated (4.6) and
+       kept as a known weakness.
+     - ``pileup`` compares the hardware with the model, which carries the same
+       bias, so no run measures the error itself
+     - open
+   * - 3 Pulse reported twice
+     - Successive windows of one channel overlap, so a pulse near the end of
+       one window is found again at the start of the next and reported twice.
+     - high
+     - The trigger record carries ``no_report``, and the fitter subtracts but
+       does not report a peak in the leading samples that the previous window
+       has reported (3.2, 4.3, 4.6).
+     - ``pileup``
+     - not yet run
+   * - 4 Stopped sample clock hangs the register port
+     - With one sample clock stopped, that group never drains, so the
+       time-clear waits indefinitely and the register port never acknowledges.
+       With no valid group, no window closes.
+     - high
+     - A group whose horizon becomes invalid flushes its queued triggers, the
+       time-clear skips groups without ``smp_alive``, and every window closes
+       when no group is valid (4.8, 5.2, 5.5).
+     - ``smp_reset``
+     - not yet run
+   * - 5 Register access lost or falsely acknowledged
+     - A configuration reset during an access puts the toggles out of step,
+       and the next write disappears. A core reset during a write lets the
+       front end acknowledge a write that was aborted.
+     - medium
+     - The request toggle and payload are kept through a ``cfg_rst_n``, with no
+       new request until the toggles match, and the front end issues an access
+       aborted by a core reset again (5.6).
+     - ``reg_resets``
+     - not yet run
+   * - 6 Core reset against the buffer pointers
+     - An asynchronous core reset clears the event buffer's pointers while
+       ``rdo_clk`` logic reads them without synchronizers, so the readout can
+       take a corrupt pointer.
+     - high
+     - The block-and-clear sequence clears the pointers synchronously on both
+       sides (5.4), and the minimum reset length includes it (2.3).
+     - ``resets_alone``, ``resets_min``
+     - not yet run
