@@ -1,0 +1,323 @@
+// ---------------------------------------------------------------------------
+// merger.sv : trigger-ordered merge of the four group links
+// ---------------------------------------------------------------------------
+module merger (
+  input  logic            clk,
+  input  logic            rst_n,
+  input  logic            scan_en,
+
+  input  logic [3:0]        head_valid,
+  input  logic [3:0][63:0]  head_data,
+  input  logic [3:0][31:0]  head_trigger,
+  input  logic [3:0]        head_last,
+  output logic [3:0]        head_pop,
+  input  logic [3:0][31:0]  horizon,
+  input  logic [3:0]        horizon_valid,
+
+  output logic            out_valid,
+  input  logic            out_ready,
+  output logic [63:0]     out_data,
+  output logic [31:0]     out_trigger,
+  output logic            out_first,
+  output logic            out_last,
+  input  logic            downstream_idle,
+
+  input  logic            time_load,
+  input  logic [31:0]     time_start,
+  output logic [31:0]     merged_time,
+  output logic            idle
+);
+
+  localparam logic [31:0] MARGIN  = 32'd1024;
+  localparam logic [31:0] CLAMP   = 32'h8000_0000;
+
+  // ---------------------------------------------------------------------------
+  // Declarations
+  // ---------------------------------------------------------------------------
+
+  // Reference R = M - 1024, the base of every offset
+  logic [31:0]       reference;
+  logic [1:0]        phase;
+
+  // Offsets, one cycle after the heads and horizons
+  logic [3:0][31:0]  a_head;
+  logic [3:0][31:0]  a_horizon;
+  logic [3:0]        a_present;
+  logic [3:0]        a_empty;
+  logic              a_fresh;
+
+  // Least head and least empty-link horizon, one cycle after the offsets
+  logic [3:0]        b_select;
+  logic [31:0]       b_head;
+  logic [31:0]       b_horizon;
+  logic              b_has_head;
+  logic              b_has_empty;
+  logic              b_fresh;
+
+  // Decision, one cycle later
+  logic [3:0]        c_select;
+  logic              c_release;
+  logic [31:0]       c_least;
+  logic              c_any;
+  logic              c_fresh;
+
+  logic [3:0][31:0]  head_offset;
+  logic [3:0][31:0]  horizon_offset;
+  logic [5:0]        head_le;
+  logic [5:0]        horizon_le;
+  logic [3:0]        winner;
+  logic [3:0]        nearest;
+  logic [31:0]       winner_head;
+  logic [31:0]       nearest_horizon;
+  logic              head_first;
+  logic              release_now;
+  logic [31:0]       step;
+
+  logic [3:0]        lock;
+  logic              locked;
+  logic              first_pending;
+  logic              quiet;
+  logic              start;
+  logic [3:0]        source;
+  logic              advance;
+  logic              pop_any;
+  logic [63:0]       pop_data;
+  logic [31:0]       pop_trigger;
+  logic              pop_last;
+  logic              out_clock;
+
+  // ---------------------------------------------------------------------------
+  // Offsets from the reference
+  // ---------------------------------------------------------------------------
+
+  always_comb begin
+    for (int g = 0; g < 4; g++) begin
+      head_offset[g]    = head_trigger[g] - reference;
+      horizon_offset[g] = horizon[g] - reference;
+      if (horizon_offset[g][31]) begin
+        horizon_offset[g] = CLAMP;
+      end
+    end
+  end
+
+  // A snapshot is fresh when it was taken with no window in flight, so the
+  // heads that it compares are still the heads when the decision is used.
+  assign quiet = ~locked & ~out_valid & downstream_idle & ~time_load;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      a_present <= 4'd0;
+      a_empty   <= 4'd0;
+      a_fresh   <= 1'b0;
+    end else begin
+      a_present <= horizon_valid & head_valid;
+      a_empty   <= horizon_valid & ~head_valid;
+      a_fresh   <= quiet;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    a_head    <= head_offset;
+    a_horizon <= horizon_offset;
+  end
+
+  // ---------------------------------------------------------------------------
+  // Least head and least horizon
+  // ---------------------------------------------------------------------------
+
+  // One comparator per pair of groups i < j, at index pair(i, j)
+  function automatic int pair(input int i, input int j);
+    return i * (7 - i) / 2 + j - i - 1;
+  endfunction
+
+  always_comb begin
+    for (int i = 0; i < 4; i++) begin
+      for (int j = i + 1; j < 4; j++) begin
+        head_le[pair(i, j)]    = a_head[i] <= a_head[j];
+        horizon_le[pair(i, j)] = a_horizon[i] <= a_horizon[j];
+      end
+    end
+  end
+
+  // Smallest head with ties in group order, and the least horizon of the
+  // valid groups whose link is empty
+  always_comb begin
+    for (int g = 0; g < 4; g++) begin
+      winner[g]  = a_present[g];
+      nearest[g] = a_empty[g];
+      for (int k = 0; k < 4; k++) begin
+        if (k < g) begin
+          winner[g]  = winner[g] & ~(a_present[k] & head_le[pair(k, g)]);
+          nearest[g] = nearest[g] & ~(a_empty[k] & horizon_le[pair(k, g)]);
+        end
+        if (k > g) begin
+          winner[g]  = winner[g] & ~(a_present[k] & ~head_le[pair(g, k)]);
+          nearest[g] = nearest[g] & ~(a_empty[k] & ~horizon_le[pair(g, k)]);
+        end
+      end
+    end
+  end
+
+  always_comb begin
+    winner_head     = 32'd0;
+    nearest_horizon = 32'd0;
+    for (int g = 0; g < 4; g++) begin
+      if (winner[g]) begin
+        winner_head = winner_head | a_head[g];
+      end
+      if (nearest[g]) begin
+        nearest_horizon = nearest_horizon | a_horizon[g];
+      end
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      b_select    <= 4'd0;
+      b_has_head  <= 1'b0;
+      b_has_empty <= 1'b0;
+      b_fresh     <= 1'b0;
+    end else begin
+      b_select    <= winner;
+      b_has_head  <= |a_present;
+      b_has_empty <= |a_empty;
+      b_fresh     <= a_fresh & quiet;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    b_head    <= winner_head;
+    b_horizon <= nearest_horizon;
+  end
+
+  // ---------------------------------------------------------------------------
+  // Release decision
+  // ---------------------------------------------------------------------------
+
+  // The smallest head is released while it is not later than the horizon of
+  // any valid group with an empty link. The smaller of the two is the least
+  // value over the valid groups, which moves the merged time.
+  assign head_first  = b_head <= b_horizon;
+  assign release_now = b_has_head & (~b_has_empty | head_first);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      c_select  <= 4'd0;
+      c_release <= 1'b0;
+      c_any     <= 1'b0;
+      c_fresh   <= 1'b0;
+    end else begin
+      c_select  <= b_select;
+      c_release <= release_now;
+      c_any     <= b_has_head | b_has_empty;
+      c_fresh   <= b_fresh & quiet;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    c_least <= release_now ? b_head : b_horizon;
+  end
+
+  // ---------------------------------------------------------------------------
+  // Merged time
+  // ---------------------------------------------------------------------------
+
+  // The reference moves at most once in four cycles, in phase 3, from the
+  // snapshot of phase 0. It is then constant from that snapshot to the
+  // update, and the step is an offset from the reference in use.
+  assign step = (c_least > MARGIN) ? c_least - MARGIN : 32'd0;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      phase       <= 2'd0;
+      reference   <= 32'd0 - MARGIN;
+      merged_time <= 32'd0;
+    end else if (time_load) begin
+      phase       <= 2'd0;
+      reference   <= time_start - MARGIN;
+      merged_time <= time_start;
+    end else begin
+      phase       <= phase + 2'd1;
+      merged_time <= reference + MARGIN;
+      if (phase == 2'd3 && c_any) begin
+        reference <= reference + step;
+      end
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Window lock
+  // ---------------------------------------------------------------------------
+
+  assign start   = c_fresh & c_release & quiet;
+  assign source  = locked ? lock : (start ? c_select : 4'd0);
+  assign advance = ~out_valid | out_ready;
+  assign head_pop = source & head_valid & horizon_valid & {4{advance}};
+  assign pop_any  = |head_pop;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      lock          <= 4'd0;
+      locked        <= 1'b0;
+      first_pending <= 1'b0;
+    end else begin
+      if (start) begin
+        lock          <= c_select;
+        locked        <= 1'b1;
+        first_pending <= 1'b1;
+      end
+      if (pop_any) begin
+        first_pending <= 1'b0;
+      end
+      // A group whose horizon falls mid-window is given up; the rest of that
+      // window is dropped at its receiver.
+      if (pop_any && pop_last) begin
+        locked <= 1'b0;
+      end else if (locked && !(|(lock & horizon_valid))) begin
+        locked <= 1'b0;
+      end
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Output register
+  // ---------------------------------------------------------------------------
+
+  always_comb begin
+    pop_data    = 64'd0;
+    pop_trigger = 32'd0;
+    pop_last    = 1'b0;
+    for (int g = 0; g < 4; g++) begin
+      if (source[g]) begin
+        pop_data    = pop_data | head_data[g];
+        pop_trigger = pop_trigger | head_trigger[g];
+        pop_last    = pop_last | head_last[g];
+      end
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      out_valid <= 1'b0;
+    end else begin
+      out_valid <= pop_any | (out_valid & ~out_ready);
+    end
+  end
+
+  clock_gate u_out_gate (
+    .clk       (clk),
+    .enable    (pop_any),
+    .scan_en   (scan_en),
+    .clk_gated (out_clock)
+  );
+
+  always_ff @(posedge out_clock) begin
+    out_data    <= pop_data;
+    out_trigger <= pop_trigger;
+    out_first   <= first_pending | start;
+    out_last    <= pop_last;
+  end
+
+  assign idle = ~locked & ~out_valid;
+
+endmodule
