@@ -1,0 +1,59 @@
+# -----------------------------------------------------------------------------
+# tools.mk : synthesis, layout and proof commands
+# -----------------------------------------------------------------------------
+
+GATESYN ?= gatesyn
+LAYPNR  ?= laypnr
+EQCHECK ?= eqcheck
+POPPY   ?= poppy
+
+# =============================================================================
+# Synthesis
+# =============================================================================
+
+# $(call synthesize,TOP,OUT,SDC,BLACKBOXES,SOURCES)
+define synthesize
+	@echo "synthesis: $(1) into $(2)"
+	@SYNTH_TOP=$(1) SYNTH_OUT=$(2) SYNTH_SDC=$(3) SYNTH_BLACKBOXES="$(4)" \
+	SYNTH_SOURCES="$(5)" SYNTH_SDC_DIR=$(SIGNOFF_SDC_DIR) THREADS=$(THREADS) \
+	STDCELL_SLOW_LIB="$(STDCELL_SLOW_LIB)" MACRO_SLOW_LIBS="$(MACRO_SLOW_LIBS)" \
+	TECH_LEF="$(TECH_LEF)" STDCELL_LEF="$(STDCELL_LEF)" MACRO_LEFS="$(MACRO_LEFS)" \
+	$(GATESYN) tools/synth.tcl > $(2)/synth.log 2>&1 || { tail -20 $(2)/synth.log; exit 1; }
+	@grep -h "FLOW-040\|PROOF-001" $(2)/synth.log
+endef
+
+# =============================================================================
+# Layout
+# =============================================================================
+
+# $(call layout,SETTINGS,SCRIPT,LOG), the settings as environment words
+define layout
+	@echo "layout: $(2)"
+	@$(1) $(LAYPNR) -exit $(2) > $(3) 2>&1 || { grep -B2 -A2 "^Error\|ERROR" $(3) | tail -20; exit 1; }
+endef
+
+# =============================================================================
+# Equivalence
+# =============================================================================
+
+# $(call prove,TOP,DIR,NETLIST,STAGES,CLOCKS,RESETS,SOURCES,BLACKBOXES)
+# The checker refuses paths through links and inputs in its own folder, so
+# it runs in the real folder with its inputs one level down. Scan outputs
+# are left out of both sides, since the chains are not in the RTL.
+define prove
+	rm -rf $(2) && mkdir -p $(2)/in
+	$(GATESYN) ref --top $(1) $(foreach lib,$(STDCELL_SLOW_LIB) $(MACRO_SLOW_LIBS),--lib $(lib)) \
+	  $(foreach box,$(8),--blackbox $(box)) --remove-port scan_out \
+	  -o $(2)/in/ref.v --findings $(2)/in/findings.txt $(7) > $(2)/ref.log 2>&1 \
+	  || { tail -20 $(2)/ref.log; exit 1; }
+	python3 scripts/drop_ports.py $(3) $(2)/in/net.v $(1) scan_out
+	cp -r $(4) $(2)/in/stages
+	sed -e 's|@TOP@|$(1)|g' \
+	    -e "s|@LIBS@|$(foreach lib,$(STDCELL_SLOW_LIB) $(MACRO_SLOW_LIBS),'$(lib)',)|; s|,\]|]|" \
+	    -e "s|@CLOCKS@|$(5)|; s|@RESETS@|$(6)|; s|@THREADS@|$(THREADS)|" \
+	    -e "s|@GOLDEN_X@|$$(grep -qE '^(x|undriven|full_case|parallel_case) ' $(2)/in/findings.txt && echo dont_care || echo free)|" \
+	    tools/eqcheck/job.yaml > $(2)/job.yaml
+	cd $$(readlink -f $(2)) && $(EQCHECK) --config job.yaml > eqcheck.log 2>&1 \
+	  || { grep -i "verdict\|diagnosis" eqcheck.log | cut -c1-300; exit 1; }
+	grep -i "verdict" $(2)/eqcheck.log | cut -c1-300
+endef
