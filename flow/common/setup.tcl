@@ -1,0 +1,83 @@
+# -----------------------------------------------------------------------------
+# setup.tcl : libraries, design and constraints for one stage
+# -----------------------------------------------------------------------------
+
+set flow_dir  [file normalize [file dirname [info script]]/..]
+set build_dir $::env(FLOW_BUILD)
+file mkdir $build_dir/reports
+source $flow_dir/common/kit.tcl
+
+set_thread_count $::env(FLOW_THREADS)
+
+# =============================================================================
+# Libraries
+# =============================================================================
+
+# A timing view is written in a session with its own corner alone, or it
+# would take the slow corner's clock-to-output.
+set corners {slow fast}
+if { [info exists ::env(FLOW_CORNER)] } {
+  set corners $::env(FLOW_CORNER)
+}
+define_corners {*}$corners
+foreach corner $corners {
+  set extra {}
+  if { [info exists ::env(FLOW_LIB_[string toupper $corner])] } {
+    set extra $::env(FLOW_LIB_[string toupper $corner])
+  }
+  foreach lib [concat $kit(lib,$corner) $extra] {
+    read_liberty -corner $corner $lib
+  }
+}
+
+# =============================================================================
+# Design
+# =============================================================================
+
+if { $stage_input eq "" } {
+  read_lef $kit(tech_lef)
+  read_lef $kit(stdcell_lef)
+  foreach lef $kit(macro_lef) {
+    read_lef $lef
+  }
+  if { [info exists ::env(FLOW_LEF)] } {
+    foreach lef $::env(FLOW_LEF) {
+      read_lef $lef
+    }
+  }
+  read_verilog $::env(FLOW_NETLIST)
+  link_design $block(top)
+} elseif { [file pathtype $stage_input] eq "relative" && [file dirname $stage_input] eq "." } {
+  read_db $build_dir/$stage_input
+} else {
+  read_db $stage_input
+}
+
+# =============================================================================
+# Constraints
+# =============================================================================
+
+# The timer only warns where a query in the constraints matches nothing and
+# then drops the constraint. Such a query stops the stage here instead.
+foreach query {get_ports get_pins get_cells get_nets get_clocks} {
+  rename $query flow_$query
+  proc $query { args } [string map [list QUERY $query] {
+    set found [uplevel 1 [list flow_QUERY {*}$args]]
+    if { [llength $found] == 0 && "-quiet" ni $args } {
+      error "constraint matches nothing: QUERY $args"
+    }
+    return $found
+  }]
+}
+foreach sdc $::env(FLOW_SDC) {
+  read_sdc $sdc
+}
+foreach query {get_ports get_pins get_cells get_nets get_clocks} {
+  rename $query {}
+  rename flow_$query $query
+}
+
+source $kit(rc)
+if { $stage_input ne "" } {
+  set_routing_layers -signal $block(signal_layers) -clock $block(clock_layers)
+}

@@ -1,0 +1,131 @@
+# -----------------------------------------------------------------------------
+# place.tcl : strip global and detailed placement
+# -----------------------------------------------------------------------------
+
+set stage_input pdn.odb
+source [file dirname [info script]]/setup.tcl
+source $flow_dir/common/report.tcl
+source $flow_dir/common/fence.tcl
+
+set design [ord::get_db_block]
+set dbu    [$design getDefUnits]
+set row    $kit(row_height)
+lassign $block(core) core_lx core_ly core_ux core_uy
+lassign $block(halo) halo_x halo_y
+
+# =============================================================================
+# Fences
+# =============================================================================
+
+# The north band starts above the groups' halo, in whole rows
+set group_top 0
+foreach name $block(groups) {
+  set box [[$design findInst $name] getBBox]
+  set group_top [expr { max($group_top, [$box yMax] / double($dbu)) }]
+}
+set band_ly [expr { $core_ly + ceil(($group_top + $block(group_halo) - $core_ly) / $row) * $row }]
+
+lassign [macro_box [lindex $block(macro_row) 0]] west_lx west_ly west_ux west_uy
+lassign [macro_box [lindex $block(macro_row) 2]] east_lx east_ly east_ux east_uy
+set sram_ly [expr { min($west_ly, $east_ly) - $halo_y }]
+
+# Readout, buffer control and register port under the SRAM pair; the
+# coincidence stage west of it and the merger east of it, each over the
+# full band; each link receiver above its group's pin gap. Merger and
+# coincidence are not split across the pair, because every path inside
+# them would then cross it.
+foreach register [registers_named $block(under_sram_pattern)] {
+  set owner($register) under_sram
+}
+foreach register [registers_named $block(coincidence_pattern)] {
+  set owner($register) coincidence
+}
+foreach register [registers_named $block(merger_pattern)] {
+  set owner($register) merger
+}
+for { set group 0 } { $group < [llength $block(groups)] } { incr group } {
+  foreach register [registers_named [format $block(link_pattern) $group]] {
+    set owner($register) link$group
+  }
+}
+set members [fence_members owner]
+
+set link_boxes {}
+set links_uy $band_ly
+
+# The link receiver of a group stands over the group's north pins, and
+# reaches a little past them to both sides
+for { set group 0 } { $group < [llength $block(groups)] } { incr group } {
+  set inst [$design findInst [lindex $block(groups) $group]]
+  set pins_lx 1e9
+  set pins_ux 0
+  foreach iterm [$inst getITerms] {
+    if { [$iterm getSigType] in {POWER GROUND} || [$iterm getNet] eq "NULL" } { continue }
+    set box [$iterm getBBox]
+    if { [$box yMax] < [[$inst getBBox] yMax] } { continue }
+    set pins_lx [expr { min($pins_lx, [$box xMin] / double($dbu)) }]
+    set pins_ux [expr { max($pins_ux, [$box xMax] / double($dbu)) }]
+  }
+  set lx [expr { $pins_lx - $block(link_reach) }]
+  set ux [expr { $pins_ux + $block(link_reach) }]
+  set cells [dict get $members link$group]
+  set height [expr { [cell_area $cells] / $block(fence_density) / ($ux - $lx) }]
+  set height [expr { max(4 * $row, ceil($height / $row) * $row) }]
+  set box [list $lx $band_ly $ux [expr { $band_ly + $height }]]
+  make_fence link$group [list $box] $cells
+  lappend link_boxes $box
+  set links_uy [expr { max($links_uy, $band_ly + $height) }]
+}
+
+# A fence over a link receiver starts above it
+proc above_links { box } {
+  lassign $box lx ly ux uy
+  foreach link $::link_boxes {
+    lassign $link link_lx link_ly link_ux link_uy
+    if { $link_lx < $ux && $lx < $link_ux } { set ly [expr { max($ly, $link_uy) }] }
+  }
+  return [list $lx $ly $ux $uy]
+}
+
+make_fence under_sram [list [above_links [list [expr { $west_lx - $halo_x }] $band_ly [expr { $east_ux + $halo_x }] $sram_ly]]] \
+  [dict get $members under_sram]
+
+# Sized for the height left above the link receivers
+set band_height [expr { $core_uy - $links_uy }]
+set width [expr { [cell_area [dict get $members coincidence]] / $block(fence_density) / $band_height }]
+set width [expr { ceil($width / $kit(site_width)) * $kit(site_width) }]
+make_fence coincidence [list [above_links [list [expr { $west_lx - $halo_x - $width }] $band_ly [expr { $west_lx - $halo_x }] $core_uy]]] \
+  [dict get $members coincidence]
+set width [expr { [cell_area [dict get $members merger]] / $block(fence_density) / $band_height }]
+set width [expr { ceil($width / $kit(site_width)) * $kit(site_width) }]
+make_fence merger [list [above_links [list [expr { $east_ux + $halo_x }] $band_ly [expr { $east_ux + $halo_x + $width }] $core_uy]]] \
+  [dict get $members merger]
+
+# =============================================================================
+# Global placement
+# =============================================================================
+
+global_placement -timing_driven -density $block(density)
+
+estimate_parasitics -placement
+repair_design
+detailed_placement
+improve_placement
+estimate_parasitics -placement
+
+# =============================================================================
+# Legality and congestion
+# =============================================================================
+
+check_placement -verbose
+check_routability -report_file $build_dir/reports/congestion.rpt
+
+# =============================================================================
+# Results
+# =============================================================================
+
+report_stage place
+
+write_db      $build_dir/placed.odb
+write_def     $build_dir/placed.def
+write_verilog $build_dir/placed.v
