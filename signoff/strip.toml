@@ -1,0 +1,170 @@
+# -----------------------------------------------------------------------------
+# strip.toml : sign-off configuration of the strip top level
+# -----------------------------------------------------------------------------
+
+include = "signoff/strip.limits.toml"
+design  = "designs/strip.json"
+
+# rdo_clk is core_clk divided by two outside the strip, and the SDC times the
+# two together.
+related_clocks = [["core_clk", "rdo_clk"]]
+
+# =============================================================================
+# Files
+# =============================================================================
+
+[files]
+synth = "build/strip/synth/synth.v"
+def   = "build/strip/final.def"
+gds   = "build/strip/final.gds"
+
+# =============================================================================
+# Macros
+# =============================================================================
+
+# Event buffer here, sample rings in each group
+[[macro]]
+name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
+
+# Templates in each group
+[[macro]]
+name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
+
+# Hardened group partition
+[[macro]]
+name = "brambling_group"
+lef  = "build/group/views/brambling_group.lef"
+gds  = "build/group/views/brambling_group.gds"
+
+[macro.lib]
+slow    = "build/group/views/brambling_group_slow.lib"
+typical = "build/group/views/brambling_group_typical.lib"
+fast    = "build/group/views/brambling_group_fast.lib"
+
+# =============================================================================
+# Modes
+# =============================================================================
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/strip_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/strip_shift.sdc"]
+
+# =============================================================================
+# Port budgets
+# =============================================================================
+
+# Event and register ports keep their functional budgets in shift
+[[timing.port]]
+name      = ["evt_data", "evt_valid", "evt_ready"]
+modes     = ["shift"]
+input_ns  = [1.0, 8.0]
+output_ns = [-0.8, 7.8]
+
+[[timing.port]]
+name      = ["reg_req", "reg_write", "reg_addr", "reg_wdata", "reg_ack", "reg_rdata"]
+modes     = ["shift"]
+input_ns  = [2.0, 20.0]
+output_ns = [2.0, 20.0]
+
+# Scan chains in shift, from and to the chip's test pads
+[[timing.port]]
+name      = ["scan_in", "scan_out"]
+modes     = ["shift"]
+input_ns  = [0.0, 10.0]
+output_ns = [0.0, 10.0]
+
+# One driver and one load for every block-to-block port
+[[timing.port]]
+name    = "*"
+driver  = "sg13g2_buf_2"
+load_ff = 20
+
+# =============================================================================
+# Scan
+# =============================================================================
+
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched after global placement"
+
+# =============================================================================
+# Clock-domain crossings
+# =============================================================================
+
+[[crossing]]
+scheme = "other"
+from   = ["smp_rst_n*", "core_rst_n"]
+to     = ["u_group*.smp_rst_n", "u_group*.core_rst_n"]
+reason = "each group releases its resets through its own reset synchronizers, proved at its level"
+
+[[crossing]]
+scheme = "reset"
+from   = ["core_rst_n", "rdo_rst_n", "cfg_rst_n"]
+modes  = ["func"]
+reason = "each reset is released through the two-stage reset synchronizer of its own domain, and the register port's toggles through one on cfg_clk that either reset starts"
+
+[[crossing]]
+scheme = "other"
+from   = ["core_rst_n", "rdo_rst_n", "cfg_rst_n"]
+modes  = ["shift"]
+reason = "in shift the reset synchronizers are bypassed and the tester holds the resets still while it shifts"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_reg_frontend.request_toggle", "u_reg_bridge.answer_toggle",
+          "u_reg_bridge.core_running"]
+reason = "register port request and acknowledge toggles, and the core's running flag"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_reg_frontend.request_write", "u_reg_frontend.request_addr",
+          "u_reg_frontend.request_wdata"]
+reason = "request payload, held on cfg_clk from the request toggle until its acknowledge"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_reg_bridge.answer_rdata"]
+reason = "read data, held on core_clk from the acknowledge toggle until the next request"
+
+[[crossing]]
+scheme = "other"
+from   = ["u_tclr_sequencer.tclr_halt", "u_tclr_sequencer.tclr_req"]
+to     = ["u_group*.tclr_halt", "u_group*.tclr_req"]
+reason = "time-clear halt level and load toggle, synchronized inside each group and proved at its level"
+
+# =============================================================================
+# Power
+# =============================================================================
+
+# The TopMetal2 straps run the length of the strip, 75.6 um apart, and are
+# fed at their west and east ends.
+[power]
+mode = "func"
+sources.VDD = [
+  ["TopMetal2",    1.0,   61.58], ["TopMetal2", 7819.0,   61.58], ["TopMetal2",    1.0,  137.18], ["TopMetal2", 7819.0,  137.18],
+  ["TopMetal2",    1.0,  212.78], ["TopMetal2", 7819.0,  212.78], ["TopMetal2",    1.0,  288.38], ["TopMetal2", 7819.0,  288.38],
+  ["TopMetal2",    1.0,  363.98], ["TopMetal2", 7819.0,  363.98], ["TopMetal2",    1.0,  439.58], ["TopMetal2", 7819.0,  439.58],
+  ["TopMetal2",    1.0,  515.18], ["TopMetal2", 7819.0,  515.18], ["TopMetal2",    1.0,  590.78], ["TopMetal2", 7819.0,  590.78],
+  ["TopMetal2",    1.0,  666.38], ["TopMetal2", 7819.0,  666.38], ["TopMetal2",    1.0,  741.98], ["TopMetal2", 7819.0,  741.98],
+  ["TopMetal2",    1.0,  817.58], ["TopMetal2", 7819.0,  817.58], ["TopMetal2",    1.0,  893.18], ["TopMetal2", 7819.0,  893.18],
+  ["TopMetal2",    1.0,  968.78], ["TopMetal2", 7819.0,  968.78], ["TopMetal2",    1.0, 1044.38], ["TopMetal2", 7819.0, 1044.38],
+  ["TopMetal2",    1.0, 1119.98], ["TopMetal2", 7819.0, 1119.98], ["TopMetal2",    1.0, 1195.58], ["TopMetal2", 7819.0, 1195.58],
+  ["TopMetal2",    1.0, 1271.18], ["TopMetal2", 7819.0, 1271.18], ["TopMetal2",    1.0, 1346.78], ["TopMetal2", 7819.0, 1346.78],
+]
+sources.VSS = [
+  ["TopMetal2",    1.0,   23.78], ["TopMetal2", 7819.0,   23.78], ["TopMetal2",    1.0,   99.38], ["TopMetal2", 7819.0,   99.38],
+  ["TopMetal2",    1.0,  174.98], ["TopMetal2", 7819.0,  174.98], ["TopMetal2",    1.0,  250.58], ["TopMetal2", 7819.0,  250.58],
+  ["TopMetal2",    1.0,  326.18], ["TopMetal2", 7819.0,  326.18], ["TopMetal2",    1.0,  401.78], ["TopMetal2", 7819.0,  401.78],
+  ["TopMetal2",    1.0,  477.38], ["TopMetal2", 7819.0,  477.38], ["TopMetal2",    1.0,  552.98], ["TopMetal2", 7819.0,  552.98],
+  ["TopMetal2",    1.0,  628.58], ["TopMetal2", 7819.0,  628.58], ["TopMetal2",    1.0,  704.18], ["TopMetal2", 7819.0,  704.18],
+  ["TopMetal2",    1.0,  779.78], ["TopMetal2", 7819.0,  779.78], ["TopMetal2",    1.0,  855.38], ["TopMetal2", 7819.0,  855.38],
+  ["TopMetal2",    1.0,  930.98], ["TopMetal2", 7819.0,  930.98], ["TopMetal2",    1.0, 1006.58], ["TopMetal2", 7819.0, 1006.58],
+  ["TopMetal2",    1.0, 1082.18], ["TopMetal2", 7819.0, 1082.18], ["TopMetal2",    1.0, 1157.78], ["TopMetal2", 7819.0, 1157.78],
+  ["TopMetal2",    1.0, 1233.38], ["TopMetal2", 7819.0, 1233.38], ["TopMetal2",    1.0, 1308.98], ["TopMetal2", 7819.0, 1308.98],
+]
