@@ -7,6 +7,15 @@ LAYPNR  ?= laypnr
 EQCHECK ?= eqcheck
 POPPY   ?= poppy
 
+# Words that the rest of the build uses in place of the tool names
+LAYOUT_EXIT = $(LAYPNR) -exit
+PROOF_JOB   = tools/eqcheck/job.yaml
+TOOL_COMMANDS = $(GATESYN) $(LAYPNR) $(EQCHECK) $(POPPY)
+
+# Fails where a tool of this file is missing from the machine
+tools-present:
+	@for tool in $(TOOL_COMMANDS); do command -v $$tool >/dev/null || { echo "$$tool is not installed on this machine"; exit 1; }; done
+
 # =============================================================================
 # Synthesis
 # =============================================================================
@@ -52,8 +61,9 @@ define prove
 	    -e "s|@LIBS@|$(foreach lib,$(STDCELL_SLOW_LIB) $(MACRO_SLOW_LIBS),'$(lib)',)|; s|,\]|]|" \
 	    -e "s|@CLOCKS@|$(5)|; s|@RESETS@|$(6)|; s|@THREADS@|$(THREADS)|" \
 	    -e "s|@GOLDEN_X@|$$(grep -qE '^(x|undriven|full_case|parallel_case) ' $(2)/in/findings.txt && echo dont_care || echo free)|" \
-	    tools/eqcheck/job.yaml > $(2)/job.yaml
-	cd $$(readlink -f $(2)) && $(EQCHECK) --config job.yaml > eqcheck.log 2>&1 \
-	  || { grep -i "verdict\|diagnosis" eqcheck.log | cut -c1-300; exit 1; }
-	grep -i "verdict" $(2)/eqcheck.log | cut -c1-300
+	    $(PROOF_JOB) > $(2)/job.yaml
+	cd $$(readlink -f $(2)) && $(EQCHECK) --config job.yaml > proof.log 2>&1 \
+	  || { grep -i "verdict\|diagnosis" proof.log | cut -c1-300; echo "proof: not equal"; exit 1; }
+	grep -i "verdict" $(2)/proof.log | cut -c1-300
+	@echo "proof: equal"
 endef
