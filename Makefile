@@ -7,6 +7,8 @@
 
 include tools/tools.mk
 
+.DEFAULT_GOAL := all
+
 THREADS ?= 8
 export FLOW_THREADS = $(THREADS)
 
@@ -43,11 +45,11 @@ STRIP = build/strip
 # A stage is fresh when its output is there and its inputs are unchanged
 fresh = [ -f $(3) ] && scripts/stamp check $(1) $(2) 2>/dev/null && echo "$(1): inputs unchanged"
 
-.PHONY: all synth-group floorplan-group pdn-group place-group eqcheck-group check-floorplan-group \
+.PHONY: all tools-present synth-group floorplan-group pdn-group place-group equiv-group check-floorplan-group \
         synth-strip floorplan-strip pdn-strip place-strip abstract-group \
-        check-group check-strip check-floorplan-strip ci-flow test-checks eqcheck-case-group \
+        check-group check-strip check-floorplan-strip ci-flow test-checks equiv-case-group \
         pictures clean run-synth-group run-floorplan-group run-pdn-group run-place-group \
-        run-eqcheck-group run-synth-strip run-abstract-group run-floorplan-strip run-pdn-strip \
+        run-equiv-group run-synth-strip run-abstract-group run-floorplan-strip run-pdn-strip \
         run-place-strip
 
 all: place-group place-strip
@@ -102,16 +104,16 @@ run-place-group:
 
 GROUP_CLOCKS = ['smp_clk'$(comma) 'core_clk'$(comma) 'scan_clk']
 GROUP_RESETS = {core_rst_n: 0$(comma) smp_rst_n: 0}
-GROUP_EQ_IN  = $(GROUP)/placed.v $(RTL) tools/eqcheck/job.yaml tools/tools.mk scripts/drop_ports.py
+GROUP_EQ_IN  = $(GROUP)/placed.v $(RTL) $(PROOF_JOB) tools/tools.mk scripts/drop_ports.py
 
-eqcheck-group: place-group
-	@$(call fresh,$(GROUP)/eqcheck.stamp,$(GROUP_EQ_IN),$(GROUP)/eqcheck/eqcheck.log) \
-	  || $(MAKE) --no-print-directory run-eqcheck-group
+equiv-group: place-group
+	@$(call fresh,$(GROUP)/equiv.stamp,$(GROUP_EQ_IN),$(GROUP)/equiv/proof.log) \
+	  || $(MAKE) --no-print-directory run-equiv-group
 
-run-eqcheck-group:
-	$(call prove,brambling_group,$(GROUP)/eqcheck,$(GROUP)/placed.v,$(GROUP)/synth/stages,\
+run-equiv-group:
+	$(call prove,brambling_group,$(GROUP)/equiv,$(GROUP)/placed.v,$(GROUP)/synth/stages,\
 	  $(GROUP_CLOCKS),$(GROUP_RESETS),$(RTL),)
-	@scripts/stamp write $(GROUP)/eqcheck.stamp $(GROUP_EQ_IN)
+	@scripts/stamp write $(GROUP)/equiv.stamp $(GROUP_EQ_IN)
 
 # Constraints, macros and supplies of the placed group
 check-group: place-group
@@ -209,22 +211,22 @@ offscreen = QT_QPA_PLATFORM=offscreen
 # Synthesis, floorplan, grid and global placement of the group, with the
 # constraint, macro and supply checks of the layout stages, then the proof
 # of the placed netlist and the floorplan check.
-ci-flow: check-group eqcheck-group test-checks check-floorplan-group
+ci-flow: check-group equiv-group test-checks check-floorplan-group
 
 # Each check must fail on its own bad input
 test-checks: place-group
 	@CASE_LOGS=$(GROUP)/cases FLOW_INPUT=$(GROUP)/placed.odb FLOW_SDC=$(GROUP_SDC) \
 	  FLOW_NETLIST=$(GROUP)/synth/synth.v \
-	  LAYOUT="$(LAYPNR) -exit" \
+	  LAYOUT="$(LAYOUT_EXIT)" \
 	  FLOORPLAN_CHECK="env $(offscreen) CHECK_BLOCK=group CHECK_DEF=$(GROUP)/placed.def \
 	    $(OPENROAD) scripts/check_floorplan.tcl" \
 	  scripts/run_cases tests/cases/cases.txt
 
 # The proof on a netlist with one gate changed
-eqcheck-case-group:
+equiv-case-group:
 	mkdir -p $(GROUP)/cases
 	sed -f tests/cases/netlist_swapped_gate.sed $(GROUP)/placed.v > $(GROUP)/cases/swapped_gate.v
-	$(call prove,brambling_group,$(GROUP)/cases/eqcheck,$(GROUP)/cases/swapped_gate.v,$(GROUP)/synth/stages,\
+	$(call prove,brambling_group,$(GROUP)/cases/equiv,$(GROUP)/cases/swapped_gate.v,$(GROUP)/synth/stages,\
 	  $(GROUP_CLOCKS),$(GROUP_RESETS),$(RTL),)
 
 # =============================================================================
