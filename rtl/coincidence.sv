@@ -69,7 +69,10 @@ module coincidence (
 
   // Table scan and check
   logic [1:0]           scan_step;
-  logic [1:0]           check_count;
+  logic [31:0]          check_trigger;
+  logic [3:0]           check_channel;
+  logic [2:0]           check_count;
+  logic                 check_scan;
   logic [ENTRIES-1:0]   hit_sum;
   logic                 checking;
   logic                 check_done;
@@ -79,7 +82,6 @@ module coincidence (
   logic [3:0]           patch_entry;
   logic [2:0]           patch_left;
 
-  logic [3:0]           in_channel;
   logic [26:0]          block_new;
   logic [26:0]          block_below;
   logic [26:0]          block_above;
@@ -113,8 +115,9 @@ module coincidence (
   // ---------------------------------------------------------------------------
 
   // Four lanes look at four entries a cycle, so the whole table is seen in
-  // four cycles. A new window's first record waits that long before it is
-  // written, and a window closes at most four cycles after it may.
+  // four cycles. A new window's first record waits that long, and one cycle
+  // more for its trigger copy, before it is written. A window closes at most
+  // four cycles after it may.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       scan_step <= 2'd0;
@@ -128,14 +131,22 @@ module coincidence (
     close_time <= merged_time - {27'd0, coinc_window} - 32'd1;
   end
 
+  // The merger's output stands on the far side of the event buffer SRAMs,
+  // so the check compares the table with a local copy of the new window's
+  // trigger and channel. The copy is taken every cycle and is current from
+  // the second cycle that a first record waits at the input.
+  always_ff @(posedge clk) begin
+    check_trigger <= in_trigger;
+    check_channel <= in_data[63:60];
+  end
+
   // Two triggers lie within 31 samples only when their bits [31:5] are equal
   // or differ by one. Each lane then needs three equality tests against the
   // new trigger's blocks and a 5-bit comparison.
-  assign in_channel  = in_data[63:60];
-  assign block_new   = in_trigger[31:5];
+  assign block_new   = check_trigger[31:5];
   assign block_below = block_new - 27'd1;
   assign block_above = block_new + 27'd1;
-  assign low_new     = {1'b0, in_trigger[4:0]};
+  assign low_new     = {1'b0, check_trigger[4:0]};
   assign low_reach   = low_new + {1'b0, coinc_window};
 
   always_comb begin
@@ -157,7 +168,7 @@ module coincidence (
     end
     for (int i = 0; i < ENTRIES; i++) begin
       scanned_now[i] = (i / LANES) == int'(scan_step);
-      hit[i]         = scanned_now[i] && lane_near[i % LANES] && is_open[i] && (in_channel != 4'(i));
+      hit[i]         = scanned_now[i] && lane_near[i % LANES] && is_open[i] && (check_channel != 4'(i));
       late[i]        = lane_late[i % LANES];
     end
   end
@@ -167,22 +178,26 @@ module coincidence (
   // ---------------------------------------------------------------------------
 
   // The table is still during the check: the merger starts a window only
-  // with the write stage empty, and closing is frozen meanwhile.
+  // with the write stage empty, and closing is frozen meanwhile. The first
+  // cycle loads the trigger copy, and the four after it scan the table.
   assign checking   = in_valid & in_first;
-  assign check_done = checking & (check_count == 2'd3);
+  assign check_scan = check_count != 3'd0;
+  assign check_done = checking & (check_count == 3'd4);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      check_count <= 2'd0;
+      check_count <= 3'd0;
       hit_sum     <= '0;
     end else if (!checking || stage_load) begin
-      check_count <= 2'd0;
+      check_count <= 3'd0;
       hit_sum     <= '0;
     end else begin
-      if (check_count != 2'd3) begin
-        check_count <= check_count + 2'd1;
+      if (check_count != 3'd4) begin
+        check_count <= check_count + 3'd1;
       end
-      hit_sum <= hit_sum | hit;
+      if (check_scan) begin
+        hit_sum <= hit_sum | hit;
+      end
     end
   end
 

@@ -142,6 +142,7 @@ module fit_engine #(
     .flush            (flush),
     .window_start     (window_start),
     .trg_valid        (trg_valid),
+    .trg_pop          (trg_pop),
     .trg_channel      (trg_channel),
     .trg_trigger      (trg_trigger),
     .trg_overrange    (trg_overrange),

@@ -38,8 +38,16 @@ module merger (
   // Reference R = M - 1024, the base of every offset
   logic [31:0]       reference;
   logic [1:0]        phase;
+  logic              restart;
 
-  // Offsets, one cycle after the heads and horizons
+  // Heads and horizons as the links showed them one cycle earlier
+  logic [3:0][31:0]  capture_head;
+  logic [3:0][31:0]  capture_horizon;
+  logic [3:0]        capture_present;
+  logic [3:0]        capture_empty;
+  logic              capture_fresh;
+
+  // Offsets, one cycle after the capture
   logic [3:0][31:0]  a_head;
   logic [3:0][31:0]  a_horizon;
   logic [3:0]        a_present;
@@ -87,17 +95,16 @@ module merger (
   logic              out_clock;
 
   // ---------------------------------------------------------------------------
-  // Offsets from the reference
+  // Capture of the links
   // ---------------------------------------------------------------------------
 
-  always_comb begin
-    for (int g = 0; g < 4; g++) begin
-      head_offset[g]    = head_trigger[g] - reference;
-      horizon_offset[g] = horizon[g] - reference;
-      if (horizon_offset[g][31]) begin
-        horizon_offset[g] = CLAMP;
-      end
-    end
+  // The link receivers stand up to 3 mm away, above their groups, so their
+  // heads and horizons are registered here before any arithmetic. Heads,
+  // horizons and their valid flags are taken in the same cycle, because a
+  // head and its group's horizon agree only within one snapshot.
+  always_ff @(posedge clk) begin
+    capture_head    <= head_trigger;
+    capture_horizon <= horizon;
   end
 
   // A snapshot is fresh when it was taken with no window in flight, so the
@@ -106,13 +113,39 @@ module merger (
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      capture_present <= 4'd0;
+      capture_empty   <= 4'd0;
+      capture_fresh   <= 1'b0;
+    end else begin
+      capture_present <= horizon_valid & head_valid;
+      capture_empty   <= horizon_valid & ~head_valid;
+      capture_fresh   <= quiet;
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Offsets from the reference
+  // ---------------------------------------------------------------------------
+
+  always_comb begin
+    for (int g = 0; g < 4; g++) begin
+      head_offset[g]    = capture_head[g] - reference;
+      horizon_offset[g] = capture_horizon[g] - reference;
+      if (horizon_offset[g][31]) begin
+        horizon_offset[g] = CLAMP;
+      end
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
       a_present <= 4'd0;
       a_empty   <= 4'd0;
       a_fresh   <= 1'b0;
     end else begin
-      a_present <= horizon_valid & head_valid;
-      a_empty   <= horizon_valid & ~head_valid;
-      a_fresh   <= quiet;
+      a_present <= capture_present;
+      a_empty   <= capture_empty;
+      a_fresh   <= capture_fresh & quiet;
     end
   end
 
@@ -223,23 +256,31 @@ module merger (
   // ---------------------------------------------------------------------------
 
   // The reference moves at most once in four cycles, in phase 3, from the
-  // snapshot of phase 0. It is then constant from that snapshot to the
+  // offsets taken in phase 0. It is then constant from those offsets to the
   // update, and the step is an offset from the reference in use.
   assign step = (c_least > MARGIN) ? c_least - MARGIN : 32'd0;
 
+  // The first round after a time-clear works on a capture from the load
+  // cycle, when the horizons can still hold counts from before the clear.
+  // That round therefore leaves the reference where the load put it.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       phase       <= 2'd0;
+      restart     <= 1'b0;
       reference   <= 32'd0 - MARGIN;
       merged_time <= 32'd0;
     end else if (time_load) begin
       phase       <= 2'd0;
+      restart     <= 1'b1;
       reference   <= time_start - MARGIN;
       merged_time <= time_start;
     end else begin
       phase       <= phase + 2'd1;
       merged_time <= reference + MARGIN;
-      if (phase == 2'd3 && c_any) begin
+      if (phase == 2'd3) begin
+        restart <= 1'b0;
+      end
+      if (phase == 2'd3 && c_any && !restart) begin
         reference <= reference + step;
       end
     end

@@ -9,6 +9,7 @@ module result_order (
 
   input  logic        window_start,
   input  logic        trg_valid,
+  input  logic        trg_pop,
   input  logic [1:0]  trg_channel,
   input  logic [31:0] trg_trigger,
   input  logic        trg_overrange,
@@ -78,6 +79,7 @@ module result_order (
   logic [31:0]        candidate;
   logic [31:0]        floor_value;
   logic               candidate_earlier;
+  logic               popped;
 
   assign offset       = 32'(signed'(time_offset));
   assign head_trigger = trg_trigger + offset;
@@ -288,11 +290,18 @@ module result_order (
   assign floor_value       = wc - 32'd64 + offset;
   assign candidate_earlier = signed'(candidate - floor_value) < 0;
 
+  // In the cycle after a pop the FIFO shows no head while it copies the next
+  // record, which can be older than wc - 64. The horizon holds its value
+  // through that cycle instead of falling back to wc - 64.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      popped       <= 1'b0;
       link_horizon <= '0;
     end else begin
-      link_horizon <= candidate_valid && candidate_earlier ? candidate : floor_value;
+      popped <= trg_pop;
+      if (!popped) begin
+        link_horizon <= candidate_valid && candidate_earlier ? candidate : floor_value;
+      end
     end
   end
 

@@ -48,6 +48,11 @@ module trigger_fifo #(
   logic [3:0] seen_previous;
   logic       advance;
 
+  logic             head_load;
+  logic             head_valid;
+  logic             head_clk;
+  logic [WIDTH-1:0] head;
+
   // ---------------------------------------------------------------------------
   // Write side
   // ---------------------------------------------------------------------------
@@ -136,17 +141,44 @@ module trigger_fifo #(
 
   assign wr_pointer_seen = gray_to_binary(wr_gray_q);
   assign empty           = rd_pointer == wr_pointer_seen;
-  assign valid           = !empty && !writer_down && !flush;
-
-  // The head is shown only while valid. An empty FIFO points at the entry
-  // that the write side fills next, and that entry changes on the sample
-  // clock, so a reader that samples the head every cycle would see it move.
-  assign read_data = valid ? storage[rd_pointer[2:0]] : '0;
+  assign valid           = head_valid && !writer_down && !flush;
+  assign read_data       = head;
 
   // A flush pops one record a cycle, so the Gray pointer still moves by one
   // step. While the write side is in reset both pointers return to zero.
   assign advance = (pop && valid) || (flush && !empty && !writer_down);
   assign rd_next = writer_down ? wr_pointer_seen : rd_pointer + {3'd0, advance};
+
+  // The head is a register copy of the entry at the read pointer, so the
+  // pointer decode and the storage multiplexer end here and not in the
+  // reader's logic. It is copied only while the write pointer shows that
+  // entry written, because any other entry can change on the sample clock.
+  // After a pop the copy is not valid for one cycle, until it has been
+  // taken from the next entry.
+  assign head_load = !empty;
+
+  always_ff @(posedge rd_clk or negedge rd_rst_n) begin
+    if (!rd_rst_n) begin
+      head_valid <= 1'b0;
+    end else begin
+      head_valid <= !empty && !advance && !writer_down && !flush;
+    end
+  end
+
+  clock_gate u_head_gate (
+    .clk       (rd_clk),
+    .enable    (head_load),
+    .scan_en   (scan_en),
+    .clk_gated (head_clk)
+  );
+
+  always_ff @(posedge head_clk or negedge rd_rst_n) begin
+    if (!rd_rst_n) begin
+      head <= '0;
+    end else begin
+      head <= storage[rd_pointer[2:0]];
+    end
+  end
 
   always_ff @(posedge rd_clk or negedge rd_rst_n) begin
     if (!rd_rst_n) begin
