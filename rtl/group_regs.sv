@@ -129,18 +129,43 @@ module group_regs (
   logic             capture_clk;
 
   // ---------------------------------------------------------------------------
+  // Bus port registers
+  // ---------------------------------------------------------------------------
+
+  // The bus arrives from the strip's master late in the cycle, so every
+  // access starts one cycle after its request.
+  logic        bus_req;
+  logic        bus_write;
+  logic [9:0]  bus_addr;
+  logic [31:0] bus_wdata;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      bus_req <= 1'b0;
+    end else begin
+      bus_req <= cbus_req;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    bus_write <= cbus_write;
+    bus_addr  <= cbus_addr;
+    bus_wdata <= cbus_wdata;
+  end
+
+  // ---------------------------------------------------------------------------
   // Decode
   // ---------------------------------------------------------------------------
 
-  assign write          = cbus_req && cbus_write;
-  assign hit_control    = cbus_addr == ADDR_G_CTRL;
-  assign hit_baseline   = cbus_addr == ADDR_BASELINE;
-  assign hit_pileup     = cbus_addr == ADDR_PILEUP_THRESH;
-  assign hit_offset     = cbus_addr == ADDR_TIME_OFFSET;
-  assign hit_start      = cbus_addr == ADDR_START;
-  assign hit_cfd        = cbus_addr[9:2] == PAGE_CFD;
-  assign hit_norm       = cbus_addr[9:3] == PAGE_NORM;
-  assign hit_template   = cbus_addr[9];
+  assign write          = bus_req && bus_write;
+  assign hit_control    = bus_addr == ADDR_G_CTRL;
+  assign hit_baseline   = bus_addr == ADDR_BASELINE;
+  assign hit_pileup     = bus_addr == ADDR_PILEUP_THRESH;
+  assign hit_offset     = bus_addr == ADDR_TIME_OFFSET;
+  assign hit_start      = bus_addr == ADDR_START;
+  assign hit_cfd        = bus_addr[9:2] == PAGE_CFD;
+  assign hit_norm       = bus_addr[9:3] == PAGE_NORM;
+  assign hit_template   = bus_addr[9];
   assign settings_write = write && (hit_control || hit_baseline || hit_cfd);
 
   // ---------------------------------------------------------------------------
@@ -167,8 +192,8 @@ module group_regs (
       control_enable <= '0;
       group_enable   <= 1'b0;
     end else begin
-      control_enable <= cbus_wdata[3:0];
-      group_enable   <= cbus_wdata[31];
+      control_enable <= bus_wdata[3:0];
+      group_enable   <= bus_wdata[31];
     end
   end
 
@@ -184,8 +209,8 @@ module group_regs (
       baseline_shift <= RESET_BL_SHIFT;
       baseline_gate  <= '0;
     end else begin
-      baseline_shift <= shift_field(cbus_wdata[3:0]);
-      baseline_gate  <= cbus_wdata[27:16];
+      baseline_shift <= shift_field(bus_wdata[3:0]);
+      baseline_gate  <= bus_wdata[27:16];
     end
   end
 
@@ -200,7 +225,7 @@ module group_regs (
     if (!rst_n) begin
       pileup_thresh <= RESET_PILEUP;
     end else begin
-      pileup_thresh <= cbus_wdata[15:0];
+      pileup_thresh <= bus_wdata[15:0];
     end
   end
 
@@ -215,7 +240,7 @@ module group_regs (
     if (!rst_n) begin
       time_offset <= '0;
     end else begin
-      time_offset <= cbus_wdata[7:0];
+      time_offset <= bus_wdata[7:0];
     end
   end
 
@@ -230,7 +255,7 @@ module group_regs (
     if (!rst_n) begin
       start <= '0;
     end else begin
-      start <= cbus_wdata;
+      start <= bus_wdata;
     end
   end
 
@@ -240,7 +265,7 @@ module group_regs (
 
     clock_gate u_gate (
       .clk       (clk),
-      .enable    (bank_open || write && hit_cfd && cbus_addr[1:0] == 2'(c)),
+      .enable    (bank_open || write && hit_cfd && bus_addr[1:0] == 2'(c)),
       .scan_en   (scan_en),
       .clk_gated (word_clk)
     );
@@ -249,7 +274,7 @@ module group_regs (
       if (!rst_n) begin
         word <= RESET_CFD;
       end else begin
-        word <= {nonzero_field(cbus_wdata[19:16]), nonzero_field(cbus_wdata[15:12]), cbus_wdata[11:0]};
+        word <= {nonzero_field(bus_wdata[19:16]), nonzero_field(bus_wdata[15:12]), bus_wdata[11:0]};
       end
     end
 
@@ -262,7 +287,7 @@ module group_regs (
 
     clock_gate u_gate (
       .clk       (clk),
-      .enable    (bank_open || write && hit_norm && cbus_addr[2:0] == 3'(p)),
+      .enable    (bank_open || write && hit_norm && bus_addr[2:0] == 3'(p)),
       .scan_en   (scan_en),
       .clk_gated (word_clk)
     );
@@ -271,7 +296,7 @@ module group_regs (
       if (!rst_n) begin
         word <= '0;
       end else begin
-        word <= cbus_wdata[15:0];
+        word <= bus_wdata[15:0];
       end
     end
 
@@ -312,10 +337,10 @@ module group_regs (
   end
 
   // template words go to the fitter, which serves them between windows
-  assign tacc_req   = cbus_req && hit_template;
-  assign tacc_write = cbus_write;
-  assign tacc_addr  = cbus_addr[8:0];
-  assign tacc_wdata = cbus_wdata;
+  assign tacc_req   = bus_req && hit_template;
+  assign tacc_write = bus_write;
+  assign tacc_addr  = bus_addr[8:0];
+  assign tacc_wdata = bus_wdata;
 
   always_comb begin
     read_value = '0;
@@ -335,18 +360,18 @@ module group_regs (
       read_value = start;
     end
     if (hit_cfd) begin
-      read_value = {12'd0, cfd_word[cbus_addr[1:0]]};
+      read_value = {12'd0, cfd_word[bus_addr[1:0]]};
     end
     if (hit_norm) begin
-      read_value = {16'd0, norm_word[cbus_addr[2:0]]};
+      read_value = {16'd0, norm_word[bus_addr[2:0]]};
     end
-    if (cbus_addr == ADDR_LOST) begin
+    if (bus_addr == ADDR_LOST) begin
       read_value = lost;
     end
-    if (cbus_addr == ADDR_TRIGGERS) begin
+    if (bus_addr == ADDR_TRIGGERS) begin
       read_value = triggers;
     end
-    if (cbus_addr == ADDR_PULSES) begin
+    if (bus_addr == ADDR_PULSES) begin
       read_value = pulses;
     end
   end
@@ -356,8 +381,8 @@ module group_regs (
       cbus_ack   <= 1'b0;
       cbus_rdata <= '0;
     end else begin
-      cbus_ack <= (cbus_req && !hit_template && !settings_write) || settings_done || tacc_ack;
-      if (cbus_req && !cbus_write && !hit_template) begin
+      cbus_ack <= (bus_req && !hit_template && !settings_write) || settings_done || tacc_ack;
+      if (bus_req && !bus_write && !hit_template) begin
         cbus_rdata <= read_value;
       end else if (tacc_ack) begin
         cbus_rdata <= tacc_rdata;
