@@ -45,7 +45,7 @@ STRIP = build/strip
 # A stage is fresh when its output is there and its inputs are unchanged
 fresh = [ -f $(3) ] && scripts/stamp check $(1) $(2) 2>/dev/null && echo "$(1): inputs unchanged"
 
-.PHONY: all tools-present synth-group floorplan-group pdn-group place-group equiv-group check-floorplan-group \
+.PHONY: all ci tools-present synth-group floorplan-group pdn-group place-group equiv-group check-floorplan-group \
         synth-strip floorplan-strip pdn-strip place-strip abstract-group \
         check-group check-strip check-floorplan-strip ci-flow test-checks equiv-case-group \
         pictures clean run-synth-group run-floorplan-group run-pdn-group run-place-group \
@@ -91,7 +91,7 @@ run-pdn-group:
 	$(call layout,$(group_env),flow/group/pdn.tcl,$(GROUP)/pdn.log)
 	@scripts/stamp write $(GROUP)/pdn.stamp $(GROUP_PDN_IN)
 
-GROUP_PLACE_IN = $(GROUP)/pdn.odb $(GROUP_FLOW) flow/group/place.tcl
+GROUP_PLACE_IN = $(GROUP)/pdn.odb $(GROUP_SDC) $(COMMON_SDC) $(GROUP_FLOW) flow/group/place.tcl
 
 place-group: pdn-group
 	@$(call fresh,$(GROUP)/place.stamp,$(GROUP_PLACE_IN),$(GROUP)/placed.odb) \
@@ -181,7 +181,7 @@ run-pdn-strip:
 	$(call layout,$(strip_env),flow/strip/pdn.tcl,$(STRIP)/pdn.log)
 	@scripts/stamp write $(STRIP)/pdn.stamp $(STRIP_PDN_IN)
 
-STRIP_PLACE_IN = $(STRIP)/pdn.odb $(STRIP_FLOW) flow/strip/place.tcl
+STRIP_PLACE_IN = $(STRIP)/pdn.odb $(STRIP_SDC) $(COMMON_SDC) $(STRIP_FLOW) flow/strip/place.tcl
 
 place-strip: pdn-strip
 	@$(call fresh,$(STRIP)/place.stamp,$(STRIP_PLACE_IN),$(STRIP)/placed.odb) \
@@ -212,6 +212,10 @@ offscreen = QT_QPA_PLATFORM=offscreen
 # constraint, macro and supply checks of the layout stages, then the proof
 # of the placed netlist and the floorplan check.
 ci-flow: check-group equiv-group test-checks check-floorplan-group
+
+# The landing checks: bench, flow to global placement, early sign-off
+ci:
+	scripts/ci_checks
 
 # Each check must fail on its own bad input
 test-checks: place-group
