@@ -46,7 +46,7 @@ module fitter #(
   localparam logic [6:0] FIRST_READ   = 7'd0;
   localparam logic [6:0] LAST_READ    = 7'(WINDOW - 1);
   localparam logic [6:0] FIRST_PEAK   = 7'd8;
-  localparam logic [6:0] LAST_PEAK    = 7'(WINDOW + 5);
+  localparam logic [6:0] LAST_PEAK    = 7'(WINDOW + 4);
   localparam logic [6:0] DECIDE_PHASE = 7'(WINDOW + 7);
   localparam logic [6:0] LAST_PHASE   = 7'(WINDOW + 8);
 

@@ -57,6 +57,7 @@ module merger (
   // Least head and least empty-link horizon, one cycle after the offsets
   logic [3:0]        b_select;
   logic [31:0]       b_head;
+  logic [3:0]        b_nearest;
   logic [31:0]       b_horizon;
   logic              b_has_head;
   logic              b_has_empty;
@@ -207,11 +208,13 @@ module merger (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       b_select    <= 4'd0;
+      b_nearest   <= 4'd0;
       b_has_head  <= 1'b0;
       b_has_empty <= 1'b0;
       b_fresh     <= 1'b0;
     end else begin
       b_select    <= winner;
+      b_nearest   <= nearest;
       b_has_head  <= |a_present;
       b_has_empty <= |a_empty;
       b_fresh     <= a_fresh & quiet;
@@ -227,10 +230,12 @@ module merger (
   // Release decision
   // ---------------------------------------------------------------------------
 
-  // The smallest head is released while it is not later than the horizon of
-  // any valid group with an empty link. The smaller of the two is the least
-  // value over the valid groups, which moves the merged time.
-  assign head_first  = b_head <= b_horizon;
+  // The smallest head is released while it is earlier than the horizon of
+  // every valid group with an empty link, or equal to it and from a lower
+  // group, so that equal triggers leave in group order. The smaller of the
+  // two is the least value over the valid groups, which moves the merged
+  // time. Both selects are one-hot, so the lower group is the smaller word.
+  assign head_first  = b_head < b_horizon || (b_head == b_horizon && b_select < b_nearest);
   assign release_now = b_has_head & (~b_has_empty | head_first);
 
   always_ff @(posedge clk or negedge rst_n) begin
