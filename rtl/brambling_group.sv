@@ -2,7 +2,7 @@
 // brambling_group.sv : four-channel group partition
 // ---------------------------------------------------------------------------
 module brambling_group #(
-  parameter int WINDOW = 64
+  parameter int WINDOW = 48
 ) (
   input  logic        smp_clk,
   input  logic        smp_rst_n,

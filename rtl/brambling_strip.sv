@@ -45,7 +45,7 @@ module brambling_strip (
 );
 
   // Residual window of the groups, which keep their default
-  localparam int WINDOW = 64;
+  localparam int WINDOW = 48;
 
   // ---------------------------------------------------------------------------
   // Declarations

@@ -2,7 +2,7 @@
 // fit_engine.sv : core-domain window fitting and event link
 // ---------------------------------------------------------------------------
 module fit_engine #(
-  parameter int WINDOW = 64
+  parameter int WINDOW = 48
 ) (
   input  logic         clk,
   input  logic         rst_n,

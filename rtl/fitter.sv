@@ -2,7 +2,7 @@
 // fitter.sv : template subtraction, peak search and slope accumulation
 // ---------------------------------------------------------------------------
 module fitter #(
-  parameter int WINDOW = 64
+  parameter int WINDOW = 48
 ) (
   input  logic         clk,
   input  logic         rst_n,

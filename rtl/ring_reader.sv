@@ -2,7 +2,7 @@
 // ring_reader.sv : window admission and sample ring read stream
 // ---------------------------------------------------------------------------
 module ring_reader #(
-  parameter int WINDOW = 64
+  parameter int WINDOW = 48
 ) (
   input  logic        clk,
   input  logic        rst_n,

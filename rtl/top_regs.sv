@@ -2,7 +2,7 @@
 // top_regs.sv : strip top registers and counters
 // ---------------------------------------------------------------------------
 module top_regs #(
-  parameter int WINDOW = 64
+  parameter int WINDOW = 48
 ) (
   input  logic        clk,
   input  logic        rst_n,

@@ -2,7 +2,7 @@
 // trigger_arbiter.sv : trigger record order, queuing rule and drops
 // ---------------------------------------------------------------------------
 module trigger_arbiter #(
-  parameter int WINDOW = 64
+  parameter int WINDOW = 48
 ) (
   input  logic             clk,
   input  logic             rst_n,
