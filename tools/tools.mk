@@ -67,3 +67,13 @@ define prove
 	grep -i "verdict" $(2)/proof.log | cut -c1-300
 	@echo "proof: equal"
 endef
+
+# =============================================================================
+# Simulation
+# =============================================================================
+
+# $(call simulate,FILE_LIST,TOP,LOG): four-state, cells without timing
+define simulate
+	$(POPPY) sim -f $(1) --top $(2) -nospecify --threads $(THREADS) --seed 1 > $(3) 2>&1 \
+	  || { grep -i "error" $(3) | head -20; exit 1; }
+endef
