@@ -25,6 +25,15 @@ STDCELL_SLOW_LIB = $(PLATFORM)/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 MACRO_LEFS       = $(foreach macro,$(MACROS),$(SRAM)/lef/$(macro).lef)
 MACRO_SLOW_LIBS  = $(foreach macro,$(MACROS),$(SRAM)/lib/$(macro)_slow_1p08V_125C.lib)
 SIGNOFF_SDC_DIR  = /opt/signoff
+KLAYOUT_TECH     = $(PLATFORM)/sg13g2.lyt
+STDCELL_GDS      = $(PLATFORM)/gds/sg13g2_stdcell.gds
+MACRO_GDS        = $(foreach macro,$(MACROS),$(SRAM)/gds/$(macro).gds)
+STDCELL_MODELS   = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
+CELL_MODELS      = $(STDCELL_MODELS)/sg13g2_udp.v $(STDCELL_MODELS)/sg13g2_stdcell.v \
+                   $(foreach macro,$(MACROS),$(SRAM)/verilog/$(macro).v) \
+                   $(SRAM)/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+                   $(SRAM)/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v
+SCAN_FLOPS       = sg13g2_sdfrbpq_1 sg13g2_sdfrbpq_2 sg13g2_sdfrbp_1 sg13g2_sdfrbp_2
 
 # =============================================================================
 # Sources
@@ -102,6 +111,57 @@ run-place-group:
 	@grep -h "^report:\|^fence:" $(GROUP)/place.log
 	@scripts/stamp write $(GROUP)/place.stamp $(GROUP_PLACE_IN)
 
+GROUP_SHIFT_SDC = constraints/group_shift.sdc
+GROUP_CTS_IN    = $(GROUP)/placed.odb $(GROUP_SDC) $(GROUP_SHIFT_SDC) $(COMMON_SDC) $(GROUP_FLOW) \
+                  flow/group/cts.tcl flow/group/cts_shift.tcl
+
+cts-group: place-group
+	@$(call fresh,$(GROUP)/cts.stamp,$(GROUP_CTS_IN),$(GROUP)/cts.odb) \
+	  || $(MAKE) --no-print-directory run-cts-group
+
+# The tree and functional repair, then hold repair in shift
+run-cts-group:
+	$(call layout,$(group_env),flow/group/cts.tcl,$(GROUP)/cts.log)
+	$(call layout,$(group_env) FLOW_SDC=$(GROUP_SHIFT_SDC),flow/group/cts_shift.tcl,$(GROUP)/cts_shift.log)
+	@grep -h "^report:\|^clocks:" $(GROUP)/cts.log $(GROUP)/cts_shift.log
+	@scripts/stamp write $(GROUP)/cts.stamp $(GROUP_CTS_IN)
+
+GROUP_GRT_IN = $(GROUP)/cts.odb $(GROUP_FLOW) flow/group/grt.tcl
+
+grt-group: cts-group
+	@$(call fresh,$(GROUP)/grt.stamp,$(GROUP_GRT_IN),$(GROUP)/grt.odb) \
+	  || $(MAKE) --no-print-directory run-grt-group
+
+run-grt-group:
+	$(call layout,$(group_env),flow/group/grt.tcl,$(GROUP)/grt.log)
+	@grep -h "^report:\|^grt:" $(GROUP)/grt.log
+	@grep "GRT-9038" $(GROUP)/grt.log | tail -1
+	@scripts/stamp write $(GROUP)/grt.stamp $(GROUP_GRT_IN)
+
+GROUP_ROUTE_IN = $(GROUP)/grt.odb $(GROUP_FLOW) flow/group/route.tcl
+
+route-group: grt-group
+	@$(call fresh,$(GROUP)/route.stamp,$(GROUP_ROUTE_IN),$(GROUP)/final.def) \
+	  || $(MAKE) --no-print-directory run-route-group
+
+run-route-group:
+	$(call layout,$(group_env),flow/group/route.tcl,$(GROUP)/route.log)
+	@grep -h "^report:\|^clocks:\|DRT-0199\|ANT-000" $(GROUP)/route.log | tail -8
+	@scripts/stamp write $(GROUP)/route.stamp $(GROUP_ROUTE_IN)
+
+# The layout with the cells' and macros' own drawings in place of their
+# abstracts. The merge reads the DEF from its own folder, because the
+# technology file finds its LEF files relative to the DEF.
+GROUP_GDS_IN = $(GROUP)/final.def scripts/gds_merge.py
+
+gds-group: route-group
+	@$(call fresh,$(GROUP)/gds.stamp,$(GROUP_GDS_IN),$(GROUP)/final.gds) \
+	  || $(MAKE) --no-print-directory run-gds-group
+
+run-gds-group:
+	$(call merge_gds,$(GROUP)/final.def,$(GROUP)/final.gds,brambling_group)
+	@scripts/stamp write $(GROUP)/gds.stamp $(GROUP_GDS_IN)
+
 GROUP_CLOCKS = ['smp_clk'$(comma) 'core_clk'$(comma) 'scan_clk']
 GROUP_RESETS = {core_rst_n: 0$(comma) smp_rst_n: 0}
 GROUP_EQ_IN  = $(GROUP)/placed.v $(RTL) $(PROOF_JOB) tools/tools.mk scripts/drop_ports.py
@@ -114,6 +174,38 @@ run-equiv-group:
 	$(call prove,brambling_group,$(GROUP)/equiv,$(GROUP)/placed.v,$(GROUP)/synth/stages,\
 	  $(GROUP_CLOCKS),$(GROUP_RESETS),$(RTL),)
 	@scripts/stamp write $(GROUP)/equiv.stamp $(GROUP_EQ_IN)
+
+# Hold buffer area of the routed group by crossing, against its budget
+hold-area-group: route-group
+	$(call layout,$(group_env),flow/group/hold_area.tcl,$(GROUP)/hold_area.log)
+	@cat $(GROUP)/reports/hold_area.rpt
+
+# A pattern through every chain of a stitched netlist, in shift
+GROUP_SCAN_HIGH = test_mode scan_en smp_rst_n core_rst_n
+
+# $(call flush,DIR,NETLISTS,TOP,CHAIN_REPORTS,HIGH)
+define flush
+	mkdir -p $(1)
+	python3 scripts/scan_flush.py --netlist $(lastword $(2)) --top $(3) \
+	  $(foreach report,$(4),--chains $(report)) --clock scan_clk --high $(5) \
+	  --scan-flops $(SCAN_FLOPS) -o $(1)/scan_flush_tb.sv
+	printf '%s\n' $(CELL_MODELS) $(2) $(1)/scan_flush_tb.sv > $(1)/files.f
+	$(call simulate,$(1)/files.f,scan_flush_tb,$(1)/scan_flush.log)
+	@grep "^scan_flush:" $(1)/scan_flush.log
+	@grep -q "^scan_flush: done" $(1)/scan_flush.log
+endef
+
+scan-group: place-group
+	$(call flush,$(GROUP)/scan,$(GROUP)/placed.v,brambling_group,$(GROUP)/reports/scan_chains.txt,$(GROUP_SCAN_HIGH))
+
+scan-final-group: route-group
+	$(call flush,$(GROUP)/scan_final,$(GROUP)/final.v,brambling_group,$(GROUP)/reports/scan_chains.txt,$(GROUP_SCAN_HIGH))
+
+# The flush of a netlist with one chain cut
+scan-case-group:
+	mkdir -p $(GROUP)/cases
+	sed -f tests/cases/scan_chain_cut.sed $(GROUP)/placed.v > $(GROUP)/cases/scan_chain_cut.v
+	$(call flush,$(GROUP)/cases/scan,$(GROUP)/cases/scan_chain_cut.v,brambling_group,$(GROUP)/reports/scan_chains.txt,$(GROUP_SCAN_HIGH))
 
 # Constraints, macros and supplies of the placed group
 check-group: place-group
@@ -142,23 +234,27 @@ run-synth-strip:
 # The group enters the strip as a hardened block: an abstract and timing
 # views of its placed layout, one corner per session.
 GROUP_VIEWS   = $(GROUP)/views/brambling_group.lef $(GROUP)/views/brambling_group_slow.lib \
-                $(GROUP)/views/brambling_group_fast.lib
-GROUP_VIEW_IN = $(GROUP)/placed.odb $(GROUP_FLOW) flow/group/abstract.tcl
+                $(GROUP)/views/brambling_group_typical.lib $(GROUP)/views/brambling_group_fast.lib \
+                $(GROUP)/views/brambling_group.gds
+GROUP_VIEW_IN = $(GROUP)/final.odb $(GROUP)/final.gds $(GROUP_FLOW) flow/group/abstract.tcl
 
-abstract-group: place-group
+abstract-group: gds-group
 	@$(call fresh,$(GROUP)/views.stamp,$(GROUP_VIEW_IN),$(GROUP)/views/brambling_group_fast.lib) \
 	  || $(MAKE) --no-print-directory run-abstract-group
 
 run-abstract-group:
 	mkdir -p $(GROUP)/views
 	$(call layout,$(group_env) FLOW_CORNER=slow,flow/group/abstract.tcl,$(GROUP)/views/slow.log)
+	$(call layout,$(group_env) FLOW_CORNER=typical,flow/group/abstract.tcl,$(GROUP)/views/typical.log)
 	$(call layout,$(group_env) FLOW_CORNER=fast,flow/group/abstract.tcl,$(GROUP)/views/fast.log)
+	cp $(GROUP)/final.gds $(GROUP)/views/brambling_group.gds
 	@scripts/stamp write $(GROUP)/views.stamp $(GROUP_VIEW_IN)
 
 strip_env = FLOW_BUILD=$(STRIP) FLOW_NETLIST=$(STRIP)/synth/synth.v FLOW_SDC=$(STRIP_SDC) \
             FLOW_LEF=$(GROUP)/views/brambling_group.lef \
             FLOW_LIB_SLOW=$(GROUP)/views/brambling_group_slow.lib \
-            FLOW_LIB_FAST=$(GROUP)/views/brambling_group_fast.lib
+            FLOW_LIB_FAST=$(GROUP)/views/brambling_group_fast.lib \
+            FLOW_BLOCK_CHAINS=$(GROUP)/reports/scan_chains.txt
 
 STRIP_FLOORPLAN_IN = $(STRIP)/synth/synth.v $(STRIP_SDC) $(COMMON_SDC) $(GROUP_VIEWS) $(STRIP_FLOW) \
                      flow/strip/floorplan.tcl
@@ -181,7 +277,8 @@ run-pdn-strip:
 	$(call layout,$(strip_env),flow/strip/pdn.tcl,$(STRIP)/pdn.log)
 	@scripts/stamp write $(STRIP)/pdn.stamp $(STRIP_PDN_IN)
 
-STRIP_PLACE_IN = $(STRIP)/pdn.odb $(STRIP_SDC) $(COMMON_SDC) $(STRIP_FLOW) flow/strip/place.tcl
+STRIP_PLACE_IN = $(STRIP)/pdn.odb $(STRIP_SDC) $(COMMON_SDC) $(STRIP_FLOW) flow/strip/place.tcl \
+                 $(GROUP)/reports/scan_chains.txt
 
 place-strip: pdn-strip
 	@$(call fresh,$(STRIP)/place.stamp,$(STRIP_PLACE_IN),$(STRIP)/placed.odb) \
@@ -191,6 +288,67 @@ run-place-strip:
 	$(call layout,$(strip_env),flow/strip/place.tcl,$(STRIP)/place.log)
 	@grep -h "^report:\|^fence:" $(STRIP)/place.log
 	@scripts/stamp write $(STRIP)/place.stamp $(STRIP_PLACE_IN)
+
+STRIP_SHIFT_SDC = constraints/strip_shift.sdc
+STRIP_CTS_IN    = $(STRIP)/placed.odb $(STRIP_SDC) $(STRIP_SHIFT_SDC) $(COMMON_SDC) $(STRIP_FLOW) \
+                  flow/strip/cts.tcl flow/strip/cts_shift.tcl
+
+cts-strip: place-strip
+	@$(call fresh,$(STRIP)/cts.stamp,$(STRIP_CTS_IN),$(STRIP)/cts.odb) \
+	  || $(MAKE) --no-print-directory run-cts-strip
+
+run-cts-strip:
+	$(call layout,$(strip_env),flow/strip/cts.tcl,$(STRIP)/cts.log)
+	$(call layout,$(strip_env) FLOW_SDC=$(STRIP_SHIFT_SDC),flow/strip/cts_shift.tcl,$(STRIP)/cts_shift.log)
+	@grep -h "^report:\|^clocks:" $(STRIP)/cts.log $(STRIP)/cts_shift.log
+	@scripts/stamp write $(STRIP)/cts.stamp $(STRIP_CTS_IN)
+
+STRIP_GRT_IN = $(STRIP)/cts.odb $(STRIP_FLOW) flow/strip/grt.tcl
+
+grt-strip: cts-strip
+	@$(call fresh,$(STRIP)/grt.stamp,$(STRIP_GRT_IN),$(STRIP)/grt.odb) \
+	  || $(MAKE) --no-print-directory run-grt-strip
+
+run-grt-strip:
+	$(call layout,$(strip_env),flow/strip/grt.tcl,$(STRIP)/grt.log)
+	@grep -h "^report:\|^grt:" $(STRIP)/grt.log
+	@grep "GRT-9038" $(STRIP)/grt.log | tail -1
+	@scripts/stamp write $(STRIP)/grt.stamp $(STRIP_GRT_IN)
+
+STRIP_ROUTE_IN = $(STRIP)/grt.odb $(STRIP_FLOW) flow/strip/route.tcl
+
+route-strip: grt-strip
+	@$(call fresh,$(STRIP)/route.stamp,$(STRIP_ROUTE_IN),$(STRIP)/final.def) \
+	  || $(MAKE) --no-print-directory run-route-strip
+
+run-route-strip:
+	$(call layout,$(strip_env),flow/strip/route.tcl,$(STRIP)/route.log)
+	@grep -h "^report:\|^clocks:\|DRT-0199\|ANT-000" $(STRIP)/route.log | tail -8
+	@scripts/stamp write $(STRIP)/route.stamp $(STRIP_ROUTE_IN)
+
+STRIP_GDS_IN = $(STRIP)/final.def $(GROUP)/views/brambling_group.gds scripts/gds_merge.py
+
+gds-strip: route-strip
+	@$(call fresh,$(STRIP)/gds.stamp,$(STRIP_GDS_IN),$(STRIP)/final.gds) \
+	  || $(MAKE) --no-print-directory run-gds-strip
+
+run-gds-strip:
+	$(call merge_gds,$(STRIP)/final.def,$(STRIP)/final.gds,brambling_strip,$(abspath $(GROUP)/views/brambling_group.lef),$(abspath $(GROUP)/views/brambling_group.gds))
+	@scripts/stamp write $(STRIP)/gds.stamp $(STRIP_GDS_IN)
+
+STRIP_SCAN_HIGH = test_mode scan_en smp_rst_n0 smp_rst_n1 smp_rst_n2 smp_rst_n3 core_rst_n rdo_rst_n cfg_rst_n
+
+# The strip's chains run through the groups, so the flush takes the group's
+# routed netlist as well
+scan-strip: place-strip route-group
+	$(call flush,$(STRIP)/scan,$(GROUP)/final.v $(STRIP)/placed.v,brambling_strip,$(STRIP)/reports/scan_chains.txt,$(STRIP_SCAN_HIGH))
+
+scan-final-strip: route-strip route-group
+	$(call flush,$(STRIP)/scan_final,$(GROUP)/final.v $(STRIP)/final.v,brambling_strip,$(STRIP)/reports/scan_chains.txt,$(STRIP_SCAN_HIGH))
+
+hold-area-strip: route-strip
+	$(call layout,$(strip_env),flow/strip/hold_area.tcl,$(STRIP)/hold_area.log)
+	@cat $(STRIP)/reports/hold_area.rpt
 
 check-strip: place-strip
 	$(call layout,$(strip_env),flow/strip/check.tcl,$(STRIP)/check.log)
@@ -205,13 +363,18 @@ check-floorplan-strip: place-strip
 # =============================================================================
 
 OPENROAD = openroad -exit -no_init
+
+# $(call merge_gds,DEF,GDS,TOP)
+merge_gds = cd $(dir $(1)) && klayout -zz -r $(CURDIR)/scripts/gds_merge.py -rd def_file=$(notdir $(1)) \
+            -rd out=$(abspath $(2)) -rd tech_file=$(KLAYOUT_TECH) -rd top=$(3) \
+            -rd lefs="$(TECH_LEF) $(STDCELL_LEF) $(MACRO_LEFS) $(4)" -rd gds="$(STDCELL_GDS) $(MACRO_GDS) $(5)" 
 comma := ,
 offscreen = QT_QPA_PLATFORM=offscreen
 
 # Synthesis, floorplan, grid and global placement of the group, with the
 # constraint, macro and supply checks of the layout stages, then the proof
 # of the placed netlist and the floorplan check.
-ci-flow: check-group equiv-group test-checks check-floorplan-group
+ci-flow: check-group equiv-group scan-group test-checks check-floorplan-group
 
 # The landing checks: bench, flow to global placement, early sign-off
 ci:
@@ -238,11 +401,13 @@ equiv-case-group:
 # =============================================================================
 
 picture = QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(1) PICTURE_PNG=$(2) PICTURE_WIDTH=$(3) \
-          PICTURE_LEF="$(4)" PICTURE_DENSITY=$(5) $(OPENROAD) scripts/picture.tcl > build/$(notdir $(2:.png=.log)) 2>&1 \
+          PICTURE_LEF="$(4)" PICTURE_DENSITY=$(5) PICTURE_WIRES=$(or $(6),false) \
+          $(OPENROAD) scripts/picture.tcl > build/$(notdir $(2:.png=.log)) 2>&1 \
           && magick $(2) -colors 32 $(2)
 
-pictures: place-group place-strip
+pictures: place-group place-strip route-group
 	$(call picture,$(GROUP)/placed.def,doc/group_placed.png,900,,false)
+	$(call picture,$(GROUP)/final.def,doc/group_routed.png,900,,false,true)
 	$(call picture,$(STRIP)/placed.def,doc/strip_placed.png,1200,$(GROUP)/views/brambling_group.lef,true)
 
 clean:

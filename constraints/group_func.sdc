@@ -67,16 +67,20 @@ set_output_delay {*}$core_edge -min -0.3 $core_outputs
 set_output_delay {*}$core_edge -max  5.5 $core_outputs
 
 # =============================================================================
-# core_clk: scan ports
+# Scan ports
 # =============================================================================
 
-# The chains are idle in functional mode. Their ports keep the link budgets
-# against core_clk, so they need no exception, and the ends of the smp_clk
-# chain fall under the crossing bounds below.
-set_input_delay  {*}$core_edge -min  0.0 [get_ports scan_in*]
-set_input_delay  {*}$core_edge -max  5.0 [get_ports scan_in*]
-set_output_delay {*}$core_edge -min -0.3 [get_ports scan_out*]
-set_output_delay {*}$core_edge -max  5.5 [get_ports scan_out*]
+# The chains are idle in functional mode. Their inputs keep the link budget
+# against core_clk, and the first flop of the smp_clk chain falls under the
+# crossing bounds below.
+set_input_delay {*}$core_edge -min 0.0 [get_ports scan_in*]
+set_input_delay {*}$core_edge -max 5.0 [get_ports scan_in*]
+
+# Each chain ends in a lockup latch that launches on the falling edge, so
+# its output gets the bound of the strip's scan ports, not the link budget.
+set_max_delay 20.0 -ignore_clock_latency -to [get_ports scan_out*]
+# The chain outputs carry no data in functional mode.
+set_false_path -hold -to [get_ports scan_out*]
 
 # =============================================================================
 # Crossings between smp_clk and core_clk

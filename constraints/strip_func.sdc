@@ -97,6 +97,17 @@ set_max_delay 8.69565 -ignore_clock_latency -from [get_clocks core_clk] -to [get
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks cfg_clk]
 
 # =============================================================================
+# Crossing between rdo_clk and cfg_clk
+# =============================================================================
+
+# Only the scan chain of the two clocks passes from one to the other, through
+# a lockup latch of rdo_clk. It is idle in functional mode, so it gets the
+# crossing bound of one period of the shorter clock.
+set_max_delay 17.3913 -ignore_clock_latency -from [get_clocks rdo_clk] -to [get_clocks cfg_clk]
+# Hold is meaningless between unrelated clocks.
+set_false_path -hold -from [get_clocks rdo_clk] -to [get_clocks cfg_clk]
+
+# =============================================================================
 # Crossings between core_clk and smp_clk0 to smp_clk3
 # =============================================================================
 

@@ -6,3 +6,11 @@ g05-place,2026-12-23,2ff0b0b-dirty,group,place,-0.458,-12.114,-0.644,0.097,,5276
 s01-merge-split,2026-12-23,2ff0b0b-dirty,strip,place,-8.041,-255.130,-0.624,,,358190,72.5
 s02-merge-sides,2026-12-23,2ff0b0b-dirty,strip,place,-1.487,,,,,,72.5
 s03-links-first,2026-12-23,2ff0b0b-dirty,strip,place,-0.516,-14.326,-0.624,0.097,,350272,72.4
+g06-outline,2026-12-23,8d8ac82-dirty,group,place,+0.653,0.000,,,,531049,47.8
+s04-outline,2026-12-23,8d8ac82-dirty,strip,place,+0.534,0.000,,,,,74.2
+g07-chains,2026-12-23,8d8ac82-dirty,group,place,+0.718,0.000,,,,,47.8
+g08-trees,2026-12-24,8d8ac82-dirty,group,cts,+1.045,0.000,+0.057,,,567359,49.7
+g09-route,2026-12-24,8d8ac82-dirty,group,route,+0.943,0.000,+0.047,7,0,581958,50.5
+g10-signoff,2026-12-24,8d8ac82-dirty,group,signoff,-0.094,-0.264,+0.029,,0,588822,50.9
+g11-route,2026-12-24,44bcbf0-dirty,group,route,+0.966,0.000,+0.055,1,0,573285,50.1
+s05-route,2026-12-24,44bcbf0-dirty,strip,route,+0.553,0.000,+0.042,247,0,432020,74.8

@@ -17,10 +17,15 @@ set density false
 if { [info exists ::env(PICTURE_DENSITY)] } {
   set density $::env(PICTURE_DENSITY)
 }
+# A routed layout is drawn with its wires instead
+set wires false
+if { [info exists ::env(PICTURE_WIRES)] } {
+  set wires $::env(PICTURE_WIRES)
+}
 save_image -width $::env(PICTURE_WIDTH) \
   -display_option [list {Heat Maps/Placement Density} $density] \
-  -display_option {{Layers/*} false} \
-  -display_option {{Nets/*} false} \
+  -display_option [list {Layers/*} $wires] \
+  -display_option [list {Nets/*} $wires] \
   -display_option {{Misc/Instances/Pins} false} \
   -display_option {{Misc/Instances/Names} true} \
   -display_option {{Misc/Scale bar} true} \

@@ -58,12 +58,11 @@ name      = ["link_ready", "cbus_req", "cbus_write", "cbus_addr", "cbus_wdata",
 input_ns  = [0.0, 5.0]
 output_ns = [-0.3, 5.5]
 
-# Scan chains, idle in functional mode
+# Scan inputs, idle in functional mode, with the link inputs' budget
 [[timing.port]]
-name      = ["scan_in", "scan_out"]
-modes     = ["func"]
-input_ns  = [0.0, 5.0]
-output_ns = [-0.3, 5.5]
+name     = ["scan_in"]
+modes    = ["func"]
+input_ns = [0.0, 5.0]
 
 # Scan chains in shift, between lockup latches and tail registers of the strip
 [[timing.port]]
@@ -87,6 +86,21 @@ hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after global placement"
+
+# The chains end in lockup latches for the strip's tail registers
+[[allow]]
+what   = "latch"
+names  = ["scan_lockup*"]
+reason = "lockup latches at the ends of the scan chains, open while their clock is low, which hand the last bit to a tail register of the strip"
+
+# =============================================================================
+# Constant outputs
+# =============================================================================
+
+[[allow]]
+what   = "constant_output"
+names  = ["link_data[57]", "link_data[62]", "link_data[63]"]
+reason = "the link carries the local channel (2'b00, c) in bits 63:60 and the coincidence bit 57 at 0; the strip writes the global channel and the coincidence bit"
 
 # =============================================================================
 # Clock-domain crossings
@@ -155,134 +169,150 @@ reason = "START is written before a time-clear and held, and is loaded on the sy
 
 # The group's TopMetal1 straps are its supply pins. At the strip, TopMetal2
 # straps of the same net cross them every 75.6 um and feed them there. The
-# group stands 7.56 um above the strip's origin, which puts the first VDD
-# crossing at 54.02 um and the first VSS crossing at 16.22 um.
+# group stands 15.12 um above the strip's origin, which puts the first VDD
+# crossing at 46.46 um and the first VSS crossing at 8.66 um. The points
+# come from scripts/power_sources.py on the two levels' grids.
 [power]
 mode = "func"
 sources.VDD = [
-  ["TopMetal1",   56.2,  54.02], ["TopMetal1",  131.8,  54.02], ["TopMetal1",  207.4,  54.02], ["TopMetal1",  283.0,  54.02], ["TopMetal1",  358.6,  54.02],
-  ["TopMetal1",  434.2,  54.02], ["TopMetal1",  509.8,  54.02], ["TopMetal1",  585.4,  54.02], ["TopMetal1",  661.0,  54.02], ["TopMetal1",  736.6,  54.02],
-  ["TopMetal1",  812.2,  54.02], ["TopMetal1",  887.8,  54.02], ["TopMetal1",  963.4,  54.02], ["TopMetal1", 1039.0,  54.02], ["TopMetal1", 1114.6,  54.02],
-  ["TopMetal1", 1190.2,  54.02], ["TopMetal1", 1265.8,  54.02], ["TopMetal1", 1341.4,  54.02], ["TopMetal1", 1417.0,  54.02], ["TopMetal1", 1492.6,  54.02],
-  ["TopMetal1", 1568.2,  54.02], ["TopMetal1", 1643.8,  54.02], ["TopMetal1", 1719.4,  54.02], ["TopMetal1", 1795.0,  54.02], ["TopMetal1", 1870.6,  54.02],
-  ["TopMetal1",   56.2, 129.62], ["TopMetal1",  131.8, 129.62], ["TopMetal1",  207.4, 129.62], ["TopMetal1",  283.0, 129.62], ["TopMetal1",  358.6, 129.62],
-  ["TopMetal1",  434.2, 129.62], ["TopMetal1",  509.8, 129.62], ["TopMetal1",  585.4, 129.62], ["TopMetal1",  661.0, 129.62], ["TopMetal1",  736.6, 129.62],
-  ["TopMetal1",  812.2, 129.62], ["TopMetal1",  887.8, 129.62], ["TopMetal1",  963.4, 129.62], ["TopMetal1", 1039.0, 129.62], ["TopMetal1", 1114.6, 129.62],
-  ["TopMetal1", 1190.2, 129.62], ["TopMetal1", 1265.8, 129.62], ["TopMetal1", 1341.4, 129.62], ["TopMetal1", 1417.0, 129.62], ["TopMetal1", 1492.6, 129.62],
-  ["TopMetal1", 1568.2, 129.62], ["TopMetal1", 1643.8, 129.62], ["TopMetal1", 1719.4, 129.62], ["TopMetal1", 1795.0, 129.62], ["TopMetal1", 1870.6, 129.62],
-  ["TopMetal1",   56.2, 205.22], ["TopMetal1",  131.8, 205.22], ["TopMetal1",  207.4, 205.22], ["TopMetal1",  283.0, 205.22], ["TopMetal1",  358.6, 205.22],
-  ["TopMetal1",  434.2, 205.22], ["TopMetal1",  509.8, 205.22], ["TopMetal1",  585.4, 205.22], ["TopMetal1",  661.0, 205.22], ["TopMetal1",  736.6, 205.22],
-  ["TopMetal1",  812.2, 205.22], ["TopMetal1",  887.8, 205.22], ["TopMetal1",  963.4, 205.22], ["TopMetal1", 1039.0, 205.22], ["TopMetal1", 1114.6, 205.22],
-  ["TopMetal1", 1190.2, 205.22], ["TopMetal1", 1265.8, 205.22], ["TopMetal1", 1341.4, 205.22], ["TopMetal1", 1417.0, 205.22], ["TopMetal1", 1492.6, 205.22],
-  ["TopMetal1", 1568.2, 205.22], ["TopMetal1", 1643.8, 205.22], ["TopMetal1", 1719.4, 205.22], ["TopMetal1", 1795.0, 205.22], ["TopMetal1", 1870.6, 205.22],
-  ["TopMetal1",   56.2, 280.82], ["TopMetal1",  131.8, 280.82], ["TopMetal1",  207.4, 280.82], ["TopMetal1",  283.0, 280.82], ["TopMetal1",  358.6, 280.82],
-  ["TopMetal1",  434.2, 280.82], ["TopMetal1",  509.8, 280.82], ["TopMetal1",  585.4, 280.82], ["TopMetal1",  661.0, 280.82], ["TopMetal1",  736.6, 280.82],
-  ["TopMetal1",  812.2, 280.82], ["TopMetal1",  887.8, 280.82], ["TopMetal1",  963.4, 280.82], ["TopMetal1", 1039.0, 280.82], ["TopMetal1", 1114.6, 280.82],
-  ["TopMetal1", 1190.2, 280.82], ["TopMetal1", 1265.8, 280.82], ["TopMetal1", 1341.4, 280.82], ["TopMetal1", 1417.0, 280.82], ["TopMetal1", 1492.6, 280.82],
-  ["TopMetal1", 1568.2, 280.82], ["TopMetal1", 1643.8, 280.82], ["TopMetal1", 1719.4, 280.82], ["TopMetal1", 1795.0, 280.82], ["TopMetal1", 1870.6, 280.82],
-  ["TopMetal1",   56.2, 356.42], ["TopMetal1",  131.8, 356.42], ["TopMetal1",  207.4, 356.42], ["TopMetal1",  283.0, 356.42], ["TopMetal1",  358.6, 356.42],
-  ["TopMetal1",  434.2, 356.42], ["TopMetal1",  509.8, 356.42], ["TopMetal1",  585.4, 356.42], ["TopMetal1",  661.0, 356.42], ["TopMetal1",  736.6, 356.42],
-  ["TopMetal1",  812.2, 356.42], ["TopMetal1",  887.8, 356.42], ["TopMetal1",  963.4, 356.42], ["TopMetal1", 1039.0, 356.42], ["TopMetal1", 1114.6, 356.42],
-  ["TopMetal1", 1190.2, 356.42], ["TopMetal1", 1265.8, 356.42], ["TopMetal1", 1341.4, 356.42], ["TopMetal1", 1417.0, 356.42], ["TopMetal1", 1492.6, 356.42],
-  ["TopMetal1", 1568.2, 356.42], ["TopMetal1", 1643.8, 356.42], ["TopMetal1", 1719.4, 356.42], ["TopMetal1", 1795.0, 356.42], ["TopMetal1", 1870.6, 356.42],
-  ["TopMetal1",   56.2, 432.02], ["TopMetal1",  131.8, 432.02], ["TopMetal1",  207.4, 432.02], ["TopMetal1",  283.0, 432.02], ["TopMetal1",  358.6, 432.02],
-  ["TopMetal1",  434.2, 432.02], ["TopMetal1",  509.8, 432.02], ["TopMetal1",  585.4, 432.02], ["TopMetal1",  661.0, 432.02], ["TopMetal1",  736.6, 432.02],
-  ["TopMetal1",  812.2, 432.02], ["TopMetal1",  887.8, 432.02], ["TopMetal1",  963.4, 432.02], ["TopMetal1", 1039.0, 432.02], ["TopMetal1", 1114.6, 432.02],
-  ["TopMetal1", 1190.2, 432.02], ["TopMetal1", 1265.8, 432.02], ["TopMetal1", 1341.4, 432.02], ["TopMetal1", 1417.0, 432.02], ["TopMetal1", 1492.6, 432.02],
-  ["TopMetal1", 1568.2, 432.02], ["TopMetal1", 1643.8, 432.02], ["TopMetal1", 1719.4, 432.02], ["TopMetal1", 1795.0, 432.02], ["TopMetal1", 1870.6, 432.02],
-  ["TopMetal1",   56.2, 507.62], ["TopMetal1",  131.8, 507.62], ["TopMetal1",  207.4, 507.62], ["TopMetal1",  283.0, 507.62], ["TopMetal1",  358.6, 507.62],
-  ["TopMetal1",  434.2, 507.62], ["TopMetal1",  509.8, 507.62], ["TopMetal1",  585.4, 507.62], ["TopMetal1",  661.0, 507.62], ["TopMetal1",  736.6, 507.62],
-  ["TopMetal1",  812.2, 507.62], ["TopMetal1",  887.8, 507.62], ["TopMetal1",  963.4, 507.62], ["TopMetal1", 1039.0, 507.62], ["TopMetal1", 1114.6, 507.62],
-  ["TopMetal1", 1190.2, 507.62], ["TopMetal1", 1265.8, 507.62], ["TopMetal1", 1341.4, 507.62], ["TopMetal1", 1417.0, 507.62], ["TopMetal1", 1492.6, 507.62],
-  ["TopMetal1", 1568.2, 507.62], ["TopMetal1", 1643.8, 507.62], ["TopMetal1", 1719.4, 507.62], ["TopMetal1", 1795.0, 507.62], ["TopMetal1", 1870.6, 507.62],
-  ["TopMetal1",   56.2, 583.22], ["TopMetal1",  131.8, 583.22], ["TopMetal1",  207.4, 583.22], ["TopMetal1",  283.0, 583.22], ["TopMetal1",  358.6, 583.22],
-  ["TopMetal1",  434.2, 583.22], ["TopMetal1",  509.8, 583.22], ["TopMetal1",  585.4, 583.22], ["TopMetal1",  661.0, 583.22], ["TopMetal1",  736.6, 583.22],
-  ["TopMetal1",  812.2, 583.22], ["TopMetal1",  887.8, 583.22], ["TopMetal1",  963.4, 583.22], ["TopMetal1", 1039.0, 583.22], ["TopMetal1", 1114.6, 583.22],
-  ["TopMetal1", 1190.2, 583.22], ["TopMetal1", 1265.8, 583.22], ["TopMetal1", 1341.4, 583.22], ["TopMetal1", 1417.0, 583.22], ["TopMetal1", 1492.6, 583.22],
-  ["TopMetal1", 1568.2, 583.22], ["TopMetal1", 1643.8, 583.22], ["TopMetal1", 1719.4, 583.22], ["TopMetal1", 1795.0, 583.22], ["TopMetal1", 1870.6, 583.22],
-  ["TopMetal1",   56.2, 658.82], ["TopMetal1",  131.8, 658.82], ["TopMetal1",  207.4, 658.82], ["TopMetal1",  283.0, 658.82], ["TopMetal1",  358.6, 658.82],
-  ["TopMetal1",  434.2, 658.82], ["TopMetal1",  509.8, 658.82], ["TopMetal1",  585.4, 658.82], ["TopMetal1",  661.0, 658.82], ["TopMetal1",  736.6, 658.82],
-  ["TopMetal1",  812.2, 658.82], ["TopMetal1",  887.8, 658.82], ["TopMetal1",  963.4, 658.82], ["TopMetal1", 1039.0, 658.82], ["TopMetal1", 1114.6, 658.82],
-  ["TopMetal1", 1190.2, 658.82], ["TopMetal1", 1265.8, 658.82], ["TopMetal1", 1341.4, 658.82], ["TopMetal1", 1417.0, 658.82], ["TopMetal1", 1492.6, 658.82],
-  ["TopMetal1", 1568.2, 658.82], ["TopMetal1", 1643.8, 658.82], ["TopMetal1", 1719.4, 658.82], ["TopMetal1", 1795.0, 658.82], ["TopMetal1", 1870.6, 658.82],
-  ["TopMetal1",   56.2, 734.42], ["TopMetal1",  131.8, 734.42], ["TopMetal1",  207.4, 734.42], ["TopMetal1",  283.0, 734.42], ["TopMetal1",  358.6, 734.42],
-  ["TopMetal1",  434.2, 734.42], ["TopMetal1",  509.8, 734.42], ["TopMetal1",  585.4, 734.42], ["TopMetal1",  661.0, 734.42], ["TopMetal1",  736.6, 734.42],
-  ["TopMetal1",  812.2, 734.42], ["TopMetal1",  887.8, 734.42], ["TopMetal1",  963.4, 734.42], ["TopMetal1", 1039.0, 734.42], ["TopMetal1", 1114.6, 734.42],
-  ["TopMetal1", 1190.2, 734.42], ["TopMetal1", 1265.8, 734.42], ["TopMetal1", 1341.4, 734.42], ["TopMetal1", 1417.0, 734.42], ["TopMetal1", 1492.6, 734.42],
-  ["TopMetal1", 1568.2, 734.42], ["TopMetal1", 1643.8, 734.42], ["TopMetal1", 1719.4, 734.42], ["TopMetal1", 1795.0, 734.42], ["TopMetal1", 1870.6, 734.42],
-  ["TopMetal1",   56.2, 810.02], ["TopMetal1",  131.8, 810.02], ["TopMetal1",  207.4, 810.02], ["TopMetal1",  283.0, 810.02], ["TopMetal1",  358.6, 810.02],
-  ["TopMetal1",  434.2, 810.02], ["TopMetal1",  509.8, 810.02], ["TopMetal1",  585.4, 810.02], ["TopMetal1",  661.0, 810.02], ["TopMetal1",  736.6, 810.02],
-  ["TopMetal1",  812.2, 810.02], ["TopMetal1",  887.8, 810.02], ["TopMetal1",  963.4, 810.02], ["TopMetal1", 1039.0, 810.02], ["TopMetal1", 1114.6, 810.02],
-  ["TopMetal1", 1190.2, 810.02], ["TopMetal1", 1265.8, 810.02], ["TopMetal1", 1341.4, 810.02], ["TopMetal1", 1417.0, 810.02], ["TopMetal1", 1492.6, 810.02],
-  ["TopMetal1", 1568.2, 810.02], ["TopMetal1", 1643.8, 810.02], ["TopMetal1", 1719.4, 810.02], ["TopMetal1", 1795.0, 810.02], ["TopMetal1", 1870.6, 810.02],
-  ["TopMetal1",   56.2, 885.62], ["TopMetal1",  131.8, 885.62], ["TopMetal1",  207.4, 885.62], ["TopMetal1",  283.0, 885.62], ["TopMetal1",  358.6, 885.62],
-  ["TopMetal1",  434.2, 885.62], ["TopMetal1",  509.8, 885.62], ["TopMetal1",  585.4, 885.62], ["TopMetal1",  661.0, 885.62], ["TopMetal1",  736.6, 885.62],
-  ["TopMetal1",  812.2, 885.62], ["TopMetal1",  887.8, 885.62], ["TopMetal1",  963.4, 885.62], ["TopMetal1", 1039.0, 885.62], ["TopMetal1", 1114.6, 885.62],
-  ["TopMetal1", 1190.2, 885.62], ["TopMetal1", 1265.8, 885.62], ["TopMetal1", 1341.4, 885.62], ["TopMetal1", 1417.0, 885.62], ["TopMetal1", 1492.6, 885.62],
-  ["TopMetal1", 1568.2, 885.62], ["TopMetal1", 1643.8, 885.62], ["TopMetal1", 1719.4, 885.62], ["TopMetal1", 1795.0, 885.62], ["TopMetal1", 1870.6, 885.62],
+  ["TopMetal1",   56.20,   46.46], ["TopMetal1",  131.80,   46.46], ["TopMetal1",  207.40,   46.46], ["TopMetal1",  283.00,   46.46], ["TopMetal1",  358.60,   46.46],
+  ["TopMetal1",  434.20,   46.46], ["TopMetal1",  509.80,   46.46], ["TopMetal1",  585.40,   46.46], ["TopMetal1",  661.00,   46.46], ["TopMetal1",  736.60,   46.46],
+  ["TopMetal1",  812.20,   46.46], ["TopMetal1",  887.80,   46.46], ["TopMetal1",  963.40,   46.46], ["TopMetal1", 1039.00,   46.46], ["TopMetal1", 1114.60,   46.46],
+  ["TopMetal1", 1190.20,   46.46], ["TopMetal1", 1265.80,   46.46], ["TopMetal1", 1341.40,   46.46], ["TopMetal1", 1417.00,   46.46], ["TopMetal1", 1492.60,   46.46],
+  ["TopMetal1", 1568.20,   46.46], ["TopMetal1", 1643.80,   46.46], ["TopMetal1", 1719.40,   46.46], ["TopMetal1", 1795.00,   46.46], ["TopMetal1", 1870.60,   46.46],
+  ["TopMetal1",   56.20,  122.06], ["TopMetal1",  131.80,  122.06], ["TopMetal1",  207.40,  122.06], ["TopMetal1",  283.00,  122.06], ["TopMetal1",  358.60,  122.06],
+  ["TopMetal1",  434.20,  122.06], ["TopMetal1",  509.80,  122.06], ["TopMetal1",  585.40,  122.06], ["TopMetal1",  661.00,  122.06], ["TopMetal1",  736.60,  122.06],
+  ["TopMetal1",  812.20,  122.06], ["TopMetal1",  887.80,  122.06], ["TopMetal1",  963.40,  122.06], ["TopMetal1", 1039.00,  122.06], ["TopMetal1", 1114.60,  122.06],
+  ["TopMetal1", 1190.20,  122.06], ["TopMetal1", 1265.80,  122.06], ["TopMetal1", 1341.40,  122.06], ["TopMetal1", 1417.00,  122.06], ["TopMetal1", 1492.60,  122.06],
+  ["TopMetal1", 1568.20,  122.06], ["TopMetal1", 1643.80,  122.06], ["TopMetal1", 1719.40,  122.06], ["TopMetal1", 1795.00,  122.06], ["TopMetal1", 1870.60,  122.06],
+  ["TopMetal1",   56.20,  197.66], ["TopMetal1",  131.80,  197.66], ["TopMetal1",  207.40,  197.66], ["TopMetal1",  283.00,  197.66], ["TopMetal1",  358.60,  197.66],
+  ["TopMetal1",  434.20,  197.66], ["TopMetal1",  509.80,  197.66], ["TopMetal1",  585.40,  197.66], ["TopMetal1",  661.00,  197.66], ["TopMetal1",  736.60,  197.66],
+  ["TopMetal1",  812.20,  197.66], ["TopMetal1",  887.80,  197.66], ["TopMetal1",  963.40,  197.66], ["TopMetal1", 1039.00,  197.66], ["TopMetal1", 1114.60,  197.66],
+  ["TopMetal1", 1190.20,  197.66], ["TopMetal1", 1265.80,  197.66], ["TopMetal1", 1341.40,  197.66], ["TopMetal1", 1417.00,  197.66], ["TopMetal1", 1492.60,  197.66],
+  ["TopMetal1", 1568.20,  197.66], ["TopMetal1", 1643.80,  197.66], ["TopMetal1", 1719.40,  197.66], ["TopMetal1", 1795.00,  197.66], ["TopMetal1", 1870.60,  197.66],
+  ["TopMetal1",   56.20,  273.26], ["TopMetal1",  131.80,  273.26], ["TopMetal1",  207.40,  273.26], ["TopMetal1",  283.00,  273.26], ["TopMetal1",  358.60,  273.26],
+  ["TopMetal1",  434.20,  273.26], ["TopMetal1",  509.80,  273.26], ["TopMetal1",  585.40,  273.26], ["TopMetal1",  661.00,  273.26], ["TopMetal1",  736.60,  273.26],
+  ["TopMetal1",  812.20,  273.26], ["TopMetal1",  887.80,  273.26], ["TopMetal1",  963.40,  273.26], ["TopMetal1", 1039.00,  273.26], ["TopMetal1", 1114.60,  273.26],
+  ["TopMetal1", 1190.20,  273.26], ["TopMetal1", 1265.80,  273.26], ["TopMetal1", 1341.40,  273.26], ["TopMetal1", 1417.00,  273.26], ["TopMetal1", 1492.60,  273.26],
+  ["TopMetal1", 1568.20,  273.26], ["TopMetal1", 1643.80,  273.26], ["TopMetal1", 1719.40,  273.26], ["TopMetal1", 1795.00,  273.26], ["TopMetal1", 1870.60,  273.26],
+  ["TopMetal1",   56.20,  348.86], ["TopMetal1",  131.80,  348.86], ["TopMetal1",  207.40,  348.86], ["TopMetal1",  283.00,  348.86], ["TopMetal1",  358.60,  348.86],
+  ["TopMetal1",  434.20,  348.86], ["TopMetal1",  509.80,  348.86], ["TopMetal1",  585.40,  348.86], ["TopMetal1",  661.00,  348.86], ["TopMetal1",  736.60,  348.86],
+  ["TopMetal1",  812.20,  348.86], ["TopMetal1",  887.80,  348.86], ["TopMetal1",  963.40,  348.86], ["TopMetal1", 1039.00,  348.86], ["TopMetal1", 1114.60,  348.86],
+  ["TopMetal1", 1190.20,  348.86], ["TopMetal1", 1265.80,  348.86], ["TopMetal1", 1341.40,  348.86], ["TopMetal1", 1417.00,  348.86], ["TopMetal1", 1492.60,  348.86],
+  ["TopMetal1", 1568.20,  348.86], ["TopMetal1", 1643.80,  348.86], ["TopMetal1", 1719.40,  348.86], ["TopMetal1", 1795.00,  348.86], ["TopMetal1", 1870.60,  348.86],
+  ["TopMetal1",   56.20,  424.46], ["TopMetal1",  131.80,  424.46], ["TopMetal1",  207.40,  424.46], ["TopMetal1",  283.00,  424.46], ["TopMetal1",  358.60,  424.46],
+  ["TopMetal1",  434.20,  424.46], ["TopMetal1",  509.80,  424.46], ["TopMetal1",  585.40,  424.46], ["TopMetal1",  661.00,  424.46], ["TopMetal1",  736.60,  424.46],
+  ["TopMetal1",  812.20,  424.46], ["TopMetal1",  887.80,  424.46], ["TopMetal1",  963.40,  424.46], ["TopMetal1", 1039.00,  424.46], ["TopMetal1", 1114.60,  424.46],
+  ["TopMetal1", 1190.20,  424.46], ["TopMetal1", 1265.80,  424.46], ["TopMetal1", 1341.40,  424.46], ["TopMetal1", 1417.00,  424.46], ["TopMetal1", 1492.60,  424.46],
+  ["TopMetal1", 1568.20,  424.46], ["TopMetal1", 1643.80,  424.46], ["TopMetal1", 1719.40,  424.46], ["TopMetal1", 1795.00,  424.46], ["TopMetal1", 1870.60,  424.46],
+  ["TopMetal1",   56.20,  500.06], ["TopMetal1",  131.80,  500.06], ["TopMetal1",  207.40,  500.06], ["TopMetal1",  283.00,  500.06], ["TopMetal1",  358.60,  500.06],
+  ["TopMetal1",  434.20,  500.06], ["TopMetal1",  509.80,  500.06], ["TopMetal1",  585.40,  500.06], ["TopMetal1",  661.00,  500.06], ["TopMetal1",  736.60,  500.06],
+  ["TopMetal1",  812.20,  500.06], ["TopMetal1",  887.80,  500.06], ["TopMetal1",  963.40,  500.06], ["TopMetal1", 1039.00,  500.06], ["TopMetal1", 1114.60,  500.06],
+  ["TopMetal1", 1190.20,  500.06], ["TopMetal1", 1265.80,  500.06], ["TopMetal1", 1341.40,  500.06], ["TopMetal1", 1417.00,  500.06], ["TopMetal1", 1492.60,  500.06],
+  ["TopMetal1", 1568.20,  500.06], ["TopMetal1", 1643.80,  500.06], ["TopMetal1", 1719.40,  500.06], ["TopMetal1", 1795.00,  500.06], ["TopMetal1", 1870.60,  500.06],
+  ["TopMetal1",   56.20,  575.66], ["TopMetal1",  131.80,  575.66], ["TopMetal1",  207.40,  575.66], ["TopMetal1",  283.00,  575.66], ["TopMetal1",  358.60,  575.66],
+  ["TopMetal1",  434.20,  575.66], ["TopMetal1",  509.80,  575.66], ["TopMetal1",  585.40,  575.66], ["TopMetal1",  661.00,  575.66], ["TopMetal1",  736.60,  575.66],
+  ["TopMetal1",  812.20,  575.66], ["TopMetal1",  887.80,  575.66], ["TopMetal1",  963.40,  575.66], ["TopMetal1", 1039.00,  575.66], ["TopMetal1", 1114.60,  575.66],
+  ["TopMetal1", 1190.20,  575.66], ["TopMetal1", 1265.80,  575.66], ["TopMetal1", 1341.40,  575.66], ["TopMetal1", 1417.00,  575.66], ["TopMetal1", 1492.60,  575.66],
+  ["TopMetal1", 1568.20,  575.66], ["TopMetal1", 1643.80,  575.66], ["TopMetal1", 1719.40,  575.66], ["TopMetal1", 1795.00,  575.66], ["TopMetal1", 1870.60,  575.66],
+  ["TopMetal1",   56.20,  651.26], ["TopMetal1",  131.80,  651.26], ["TopMetal1",  207.40,  651.26], ["TopMetal1",  283.00,  651.26], ["TopMetal1",  358.60,  651.26],
+  ["TopMetal1",  434.20,  651.26], ["TopMetal1",  509.80,  651.26], ["TopMetal1",  585.40,  651.26], ["TopMetal1",  661.00,  651.26], ["TopMetal1",  736.60,  651.26],
+  ["TopMetal1",  812.20,  651.26], ["TopMetal1",  887.80,  651.26], ["TopMetal1",  963.40,  651.26], ["TopMetal1", 1039.00,  651.26], ["TopMetal1", 1114.60,  651.26],
+  ["TopMetal1", 1190.20,  651.26], ["TopMetal1", 1265.80,  651.26], ["TopMetal1", 1341.40,  651.26], ["TopMetal1", 1417.00,  651.26], ["TopMetal1", 1492.60,  651.26],
+  ["TopMetal1", 1568.20,  651.26], ["TopMetal1", 1643.80,  651.26], ["TopMetal1", 1719.40,  651.26], ["TopMetal1", 1795.00,  651.26], ["TopMetal1", 1870.60,  651.26],
+  ["TopMetal1",   56.20,  726.86], ["TopMetal1",  131.80,  726.86], ["TopMetal1",  207.40,  726.86], ["TopMetal1",  283.00,  726.86], ["TopMetal1",  358.60,  726.86],
+  ["TopMetal1",  434.20,  726.86], ["TopMetal1",  509.80,  726.86], ["TopMetal1",  585.40,  726.86], ["TopMetal1",  661.00,  726.86], ["TopMetal1",  736.60,  726.86],
+  ["TopMetal1",  812.20,  726.86], ["TopMetal1",  887.80,  726.86], ["TopMetal1",  963.40,  726.86], ["TopMetal1", 1039.00,  726.86], ["TopMetal1", 1114.60,  726.86],
+  ["TopMetal1", 1190.20,  726.86], ["TopMetal1", 1265.80,  726.86], ["TopMetal1", 1341.40,  726.86], ["TopMetal1", 1417.00,  726.86], ["TopMetal1", 1492.60,  726.86],
+  ["TopMetal1", 1568.20,  726.86], ["TopMetal1", 1643.80,  726.86], ["TopMetal1", 1719.40,  726.86], ["TopMetal1", 1795.00,  726.86], ["TopMetal1", 1870.60,  726.86],
+  ["TopMetal1",   56.20,  802.46], ["TopMetal1",  131.80,  802.46], ["TopMetal1",  207.40,  802.46], ["TopMetal1",  283.00,  802.46], ["TopMetal1",  358.60,  802.46],
+  ["TopMetal1",  434.20,  802.46], ["TopMetal1",  509.80,  802.46], ["TopMetal1",  585.40,  802.46], ["TopMetal1",  661.00,  802.46], ["TopMetal1",  736.60,  802.46],
+  ["TopMetal1",  812.20,  802.46], ["TopMetal1",  887.80,  802.46], ["TopMetal1",  963.40,  802.46], ["TopMetal1", 1039.00,  802.46], ["TopMetal1", 1114.60,  802.46],
+  ["TopMetal1", 1190.20,  802.46], ["TopMetal1", 1265.80,  802.46], ["TopMetal1", 1341.40,  802.46], ["TopMetal1", 1417.00,  802.46], ["TopMetal1", 1492.60,  802.46],
+  ["TopMetal1", 1568.20,  802.46], ["TopMetal1", 1643.80,  802.46], ["TopMetal1", 1719.40,  802.46], ["TopMetal1", 1795.00,  802.46], ["TopMetal1", 1870.60,  802.46],
+  ["TopMetal1",   56.20,  878.06], ["TopMetal1",  131.80,  878.06], ["TopMetal1",  207.40,  878.06], ["TopMetal1",  283.00,  878.06], ["TopMetal1",  358.60,  878.06],
+  ["TopMetal1",  434.20,  878.06], ["TopMetal1",  509.80,  878.06], ["TopMetal1",  585.40,  878.06], ["TopMetal1",  661.00,  878.06], ["TopMetal1",  736.60,  878.06],
+  ["TopMetal1",  812.20,  878.06], ["TopMetal1",  887.80,  878.06], ["TopMetal1",  963.40,  878.06], ["TopMetal1", 1039.00,  878.06], ["TopMetal1", 1114.60,  878.06],
+  ["TopMetal1", 1190.20,  878.06], ["TopMetal1", 1265.80,  878.06], ["TopMetal1", 1341.40,  878.06], ["TopMetal1", 1417.00,  878.06], ["TopMetal1", 1492.60,  878.06],
+  ["TopMetal1", 1568.20,  878.06], ["TopMetal1", 1643.80,  878.06], ["TopMetal1", 1719.40,  878.06], ["TopMetal1", 1795.00,  878.06], ["TopMetal1", 1870.60,  878.06],
+  ["TopMetal1",   56.20,  953.66], ["TopMetal1",  131.80,  953.66], ["TopMetal1",  207.40,  953.66], ["TopMetal1",  283.00,  953.66], ["TopMetal1",  358.60,  953.66],
+  ["TopMetal1",  434.20,  953.66], ["TopMetal1",  509.80,  953.66], ["TopMetal1",  585.40,  953.66], ["TopMetal1",  661.00,  953.66], ["TopMetal1",  736.60,  953.66],
+  ["TopMetal1",  812.20,  953.66], ["TopMetal1",  887.80,  953.66], ["TopMetal1",  963.40,  953.66], ["TopMetal1", 1039.00,  953.66], ["TopMetal1", 1114.60,  953.66],
+  ["TopMetal1", 1190.20,  953.66], ["TopMetal1", 1265.80,  953.66], ["TopMetal1", 1341.40,  953.66], ["TopMetal1", 1417.00,  953.66], ["TopMetal1", 1492.60,  953.66],
+  ["TopMetal1", 1568.20,  953.66], ["TopMetal1", 1643.80,  953.66], ["TopMetal1", 1719.40,  953.66], ["TopMetal1", 1795.00,  953.66], ["TopMetal1", 1870.60,  953.66],
 ]
 sources.VSS = [
-  ["TopMetal1",   18.4,  16.22], ["TopMetal1",   94.0,  16.22], ["TopMetal1",  169.6,  16.22], ["TopMetal1",  245.2,  16.22], ["TopMetal1",  320.8,  16.22],
-  ["TopMetal1",  396.4,  16.22], ["TopMetal1",  472.0,  16.22], ["TopMetal1",  547.6,  16.22], ["TopMetal1",  623.2,  16.22], ["TopMetal1",  698.8,  16.22],
-  ["TopMetal1",  774.4,  16.22], ["TopMetal1",  850.0,  16.22], ["TopMetal1",  925.6,  16.22], ["TopMetal1", 1001.2,  16.22], ["TopMetal1", 1076.8,  16.22],
-  ["TopMetal1", 1152.4,  16.22], ["TopMetal1", 1228.0,  16.22], ["TopMetal1", 1303.6,  16.22], ["TopMetal1", 1379.2,  16.22], ["TopMetal1", 1454.8,  16.22],
-  ["TopMetal1", 1530.4,  16.22], ["TopMetal1", 1606.0,  16.22], ["TopMetal1", 1681.6,  16.22], ["TopMetal1", 1757.2,  16.22], ["TopMetal1", 1832.8,  16.22],
-  ["TopMetal1", 1908.4,  16.22], ["TopMetal1",   18.4,  91.82], ["TopMetal1",   94.0,  91.82], ["TopMetal1",  169.6,  91.82], ["TopMetal1",  245.2,  91.82],
-  ["TopMetal1",  320.8,  91.82], ["TopMetal1",  396.4,  91.82], ["TopMetal1",  472.0,  91.82], ["TopMetal1",  547.6,  91.82], ["TopMetal1",  623.2,  91.82],
-  ["TopMetal1",  698.8,  91.82], ["TopMetal1",  774.4,  91.82], ["TopMetal1",  850.0,  91.82], ["TopMetal1",  925.6,  91.82], ["TopMetal1", 1001.2,  91.82],
-  ["TopMetal1", 1076.8,  91.82], ["TopMetal1", 1152.4,  91.82], ["TopMetal1", 1228.0,  91.82], ["TopMetal1", 1303.6,  91.82], ["TopMetal1", 1379.2,  91.82],
-  ["TopMetal1", 1454.8,  91.82], ["TopMetal1", 1530.4,  91.82], ["TopMetal1", 1606.0,  91.82], ["TopMetal1", 1681.6,  91.82], ["TopMetal1", 1757.2,  91.82],
-  ["TopMetal1", 1832.8,  91.82], ["TopMetal1", 1908.4,  91.82], ["TopMetal1",   18.4, 167.42], ["TopMetal1",   94.0, 167.42], ["TopMetal1",  169.6, 167.42],
-  ["TopMetal1",  245.2, 167.42], ["TopMetal1",  320.8, 167.42], ["TopMetal1",  396.4, 167.42], ["TopMetal1",  472.0, 167.42], ["TopMetal1",  547.6, 167.42],
-  ["TopMetal1",  623.2, 167.42], ["TopMetal1",  698.8, 167.42], ["TopMetal1",  774.4, 167.42], ["TopMetal1",  850.0, 167.42], ["TopMetal1",  925.6, 167.42],
-  ["TopMetal1", 1001.2, 167.42], ["TopMetal1", 1076.8, 167.42], ["TopMetal1", 1152.4, 167.42], ["TopMetal1", 1228.0, 167.42], ["TopMetal1", 1303.6, 167.42],
-  ["TopMetal1", 1379.2, 167.42], ["TopMetal1", 1454.8, 167.42], ["TopMetal1", 1530.4, 167.42], ["TopMetal1", 1606.0, 167.42], ["TopMetal1", 1681.6, 167.42],
-  ["TopMetal1", 1757.2, 167.42], ["TopMetal1", 1832.8, 167.42], ["TopMetal1", 1908.4, 167.42], ["TopMetal1",   18.4, 243.02], ["TopMetal1",   94.0, 243.02],
-  ["TopMetal1",  169.6, 243.02], ["TopMetal1",  245.2, 243.02], ["TopMetal1",  320.8, 243.02], ["TopMetal1",  396.4, 243.02], ["TopMetal1",  472.0, 243.02],
-  ["TopMetal1",  547.6, 243.02], ["TopMetal1",  623.2, 243.02], ["TopMetal1",  698.8, 243.02], ["TopMetal1",  774.4, 243.02], ["TopMetal1",  850.0, 243.02],
-  ["TopMetal1",  925.6, 243.02], ["TopMetal1", 1001.2, 243.02], ["TopMetal1", 1076.8, 243.02], ["TopMetal1", 1152.4, 243.02], ["TopMetal1", 1228.0, 243.02],
-  ["TopMetal1", 1303.6, 243.02], ["TopMetal1", 1379.2, 243.02], ["TopMetal1", 1454.8, 243.02], ["TopMetal1", 1530.4, 243.02], ["TopMetal1", 1606.0, 243.02],
-  ["TopMetal1", 1681.6, 243.02], ["TopMetal1", 1757.2, 243.02], ["TopMetal1", 1832.8, 243.02], ["TopMetal1", 1908.4, 243.02], ["TopMetal1",   18.4, 318.62],
-  ["TopMetal1",   94.0, 318.62], ["TopMetal1",  169.6, 318.62], ["TopMetal1",  245.2, 318.62], ["TopMetal1",  320.8, 318.62], ["TopMetal1",  396.4, 318.62],
-  ["TopMetal1",  472.0, 318.62], ["TopMetal1",  547.6, 318.62], ["TopMetal1",  623.2, 318.62], ["TopMetal1",  698.8, 318.62], ["TopMetal1",  774.4, 318.62],
-  ["TopMetal1",  850.0, 318.62], ["TopMetal1",  925.6, 318.62], ["TopMetal1", 1001.2, 318.62], ["TopMetal1", 1076.8, 318.62], ["TopMetal1", 1152.4, 318.62],
-  ["TopMetal1", 1228.0, 318.62], ["TopMetal1", 1303.6, 318.62], ["TopMetal1", 1379.2, 318.62], ["TopMetal1", 1454.8, 318.62], ["TopMetal1", 1530.4, 318.62],
-  ["TopMetal1", 1606.0, 318.62], ["TopMetal1", 1681.6, 318.62], ["TopMetal1", 1757.2, 318.62], ["TopMetal1", 1832.8, 318.62], ["TopMetal1", 1908.4, 318.62],
-  ["TopMetal1",   18.4, 394.22], ["TopMetal1",   94.0, 394.22], ["TopMetal1",  169.6, 394.22], ["TopMetal1",  245.2, 394.22], ["TopMetal1",  320.8, 394.22],
-  ["TopMetal1",  396.4, 394.22], ["TopMetal1",  472.0, 394.22], ["TopMetal1",  547.6, 394.22], ["TopMetal1",  623.2, 394.22], ["TopMetal1",  698.8, 394.22],
-  ["TopMetal1",  774.4, 394.22], ["TopMetal1",  850.0, 394.22], ["TopMetal1",  925.6, 394.22], ["TopMetal1", 1001.2, 394.22], ["TopMetal1", 1076.8, 394.22],
-  ["TopMetal1", 1152.4, 394.22], ["TopMetal1", 1228.0, 394.22], ["TopMetal1", 1303.6, 394.22], ["TopMetal1", 1379.2, 394.22], ["TopMetal1", 1454.8, 394.22],
-  ["TopMetal1", 1530.4, 394.22], ["TopMetal1", 1606.0, 394.22], ["TopMetal1", 1681.6, 394.22], ["TopMetal1", 1757.2, 394.22], ["TopMetal1", 1832.8, 394.22],
-  ["TopMetal1", 1908.4, 394.22], ["TopMetal1",   18.4, 469.82], ["TopMetal1",   94.0, 469.82], ["TopMetal1",  169.6, 469.82], ["TopMetal1",  245.2, 469.82],
-  ["TopMetal1",  320.8, 469.82], ["TopMetal1",  396.4, 469.82], ["TopMetal1",  472.0, 469.82], ["TopMetal1",  547.6, 469.82], ["TopMetal1",  623.2, 469.82],
-  ["TopMetal1",  698.8, 469.82], ["TopMetal1",  774.4, 469.82], ["TopMetal1",  850.0, 469.82], ["TopMetal1",  925.6, 469.82], ["TopMetal1", 1001.2, 469.82],
-  ["TopMetal1", 1076.8, 469.82], ["TopMetal1", 1152.4, 469.82], ["TopMetal1", 1228.0, 469.82], ["TopMetal1", 1303.6, 469.82], ["TopMetal1", 1379.2, 469.82],
-  ["TopMetal1", 1454.8, 469.82], ["TopMetal1", 1530.4, 469.82], ["TopMetal1", 1606.0, 469.82], ["TopMetal1", 1681.6, 469.82], ["TopMetal1", 1757.2, 469.82],
-  ["TopMetal1", 1832.8, 469.82], ["TopMetal1", 1908.4, 469.82], ["TopMetal1",   18.4, 545.42], ["TopMetal1",   94.0, 545.42], ["TopMetal1",  169.6, 545.42],
-  ["TopMetal1",  245.2, 545.42], ["TopMetal1",  320.8, 545.42], ["TopMetal1",  396.4, 545.42], ["TopMetal1",  472.0, 545.42], ["TopMetal1",  547.6, 545.42],
-  ["TopMetal1",  623.2, 545.42], ["TopMetal1",  698.8, 545.42], ["TopMetal1",  774.4, 545.42], ["TopMetal1",  850.0, 545.42], ["TopMetal1",  925.6, 545.42],
-  ["TopMetal1", 1001.2, 545.42], ["TopMetal1", 1076.8, 545.42], ["TopMetal1", 1152.4, 545.42], ["TopMetal1", 1228.0, 545.42], ["TopMetal1", 1303.6, 545.42],
-  ["TopMetal1", 1379.2, 545.42], ["TopMetal1", 1454.8, 545.42], ["TopMetal1", 1530.4, 545.42], ["TopMetal1", 1606.0, 545.42], ["TopMetal1", 1681.6, 545.42],
-  ["TopMetal1", 1757.2, 545.42], ["TopMetal1", 1832.8, 545.42], ["TopMetal1", 1908.4, 545.42], ["TopMetal1",   18.4, 621.02], ["TopMetal1",   94.0, 621.02],
-  ["TopMetal1",  169.6, 621.02], ["TopMetal1",  245.2, 621.02], ["TopMetal1",  320.8, 621.02], ["TopMetal1",  396.4, 621.02], ["TopMetal1",  472.0, 621.02],
-  ["TopMetal1",  547.6, 621.02], ["TopMetal1",  623.2, 621.02], ["TopMetal1",  698.8, 621.02], ["TopMetal1",  774.4, 621.02], ["TopMetal1",  850.0, 621.02],
-  ["TopMetal1",  925.6, 621.02], ["TopMetal1", 1001.2, 621.02], ["TopMetal1", 1076.8, 621.02], ["TopMetal1", 1152.4, 621.02], ["TopMetal1", 1228.0, 621.02],
-  ["TopMetal1", 1303.6, 621.02], ["TopMetal1", 1379.2, 621.02], ["TopMetal1", 1454.8, 621.02], ["TopMetal1", 1530.4, 621.02], ["TopMetal1", 1606.0, 621.02],
-  ["TopMetal1", 1681.6, 621.02], ["TopMetal1", 1757.2, 621.02], ["TopMetal1", 1832.8, 621.02], ["TopMetal1", 1908.4, 621.02], ["TopMetal1",   18.4, 696.62],
-  ["TopMetal1",   94.0, 696.62], ["TopMetal1",  169.6, 696.62], ["TopMetal1",  245.2, 696.62], ["TopMetal1",  320.8, 696.62], ["TopMetal1",  396.4, 696.62],
-  ["TopMetal1",  472.0, 696.62], ["TopMetal1",  547.6, 696.62], ["TopMetal1",  623.2, 696.62], ["TopMetal1",  698.8, 696.62], ["TopMetal1",  774.4, 696.62],
-  ["TopMetal1",  850.0, 696.62], ["TopMetal1",  925.6, 696.62], ["TopMetal1", 1001.2, 696.62], ["TopMetal1", 1076.8, 696.62], ["TopMetal1", 1152.4, 696.62],
-  ["TopMetal1", 1228.0, 696.62], ["TopMetal1", 1303.6, 696.62], ["TopMetal1", 1379.2, 696.62], ["TopMetal1", 1454.8, 696.62], ["TopMetal1", 1530.4, 696.62],
-  ["TopMetal1", 1606.0, 696.62], ["TopMetal1", 1681.6, 696.62], ["TopMetal1", 1757.2, 696.62], ["TopMetal1", 1832.8, 696.62], ["TopMetal1", 1908.4, 696.62],
-  ["TopMetal1",   18.4, 772.22], ["TopMetal1",   94.0, 772.22], ["TopMetal1",  169.6, 772.22], ["TopMetal1",  245.2, 772.22], ["TopMetal1",  320.8, 772.22],
-  ["TopMetal1",  396.4, 772.22], ["TopMetal1",  472.0, 772.22], ["TopMetal1",  547.6, 772.22], ["TopMetal1",  623.2, 772.22], ["TopMetal1",  698.8, 772.22],
-  ["TopMetal1",  774.4, 772.22], ["TopMetal1",  850.0, 772.22], ["TopMetal1",  925.6, 772.22], ["TopMetal1", 1001.2, 772.22], ["TopMetal1", 1076.8, 772.22],
-  ["TopMetal1", 1152.4, 772.22], ["TopMetal1", 1228.0, 772.22], ["TopMetal1", 1303.6, 772.22], ["TopMetal1", 1379.2, 772.22], ["TopMetal1", 1454.8, 772.22],
-  ["TopMetal1", 1530.4, 772.22], ["TopMetal1", 1606.0, 772.22], ["TopMetal1", 1681.6, 772.22], ["TopMetal1", 1757.2, 772.22], ["TopMetal1", 1832.8, 772.22],
-  ["TopMetal1", 1908.4, 772.22], ["TopMetal1",   18.4, 847.82], ["TopMetal1",   94.0, 847.82], ["TopMetal1",  169.6, 847.82], ["TopMetal1",  245.2, 847.82],
-  ["TopMetal1",  320.8, 847.82], ["TopMetal1",  396.4, 847.82], ["TopMetal1",  472.0, 847.82], ["TopMetal1",  547.6, 847.82], ["TopMetal1",  623.2, 847.82],
-  ["TopMetal1",  698.8, 847.82], ["TopMetal1",  774.4, 847.82], ["TopMetal1",  850.0, 847.82], ["TopMetal1",  925.6, 847.82], ["TopMetal1", 1001.2, 847.82],
-  ["TopMetal1", 1076.8, 847.82], ["TopMetal1", 1152.4, 847.82], ["TopMetal1", 1228.0, 847.82], ["TopMetal1", 1303.6, 847.82], ["TopMetal1", 1379.2, 847.82],
-  ["TopMetal1", 1454.8, 847.82], ["TopMetal1", 1530.4, 847.82], ["TopMetal1", 1606.0, 847.82], ["TopMetal1", 1681.6, 847.82], ["TopMetal1", 1757.2, 847.82],
-  ["TopMetal1", 1832.8, 847.82], ["TopMetal1", 1908.4, 847.82],
+  ["TopMetal1",   18.40,    8.66], ["TopMetal1",   94.00,    8.66], ["TopMetal1",  169.60,    8.66], ["TopMetal1",  245.20,    8.66], ["TopMetal1",  320.80,    8.66],
+  ["TopMetal1",  396.40,    8.66], ["TopMetal1",  472.00,    8.66], ["TopMetal1",  547.60,    8.66], ["TopMetal1",  623.20,    8.66], ["TopMetal1",  698.80,    8.66],
+  ["TopMetal1",  774.40,    8.66], ["TopMetal1",  850.00,    8.66], ["TopMetal1",  925.60,    8.66], ["TopMetal1", 1001.20,    8.66], ["TopMetal1", 1076.80,    8.66],
+  ["TopMetal1", 1152.40,    8.66], ["TopMetal1", 1228.00,    8.66], ["TopMetal1", 1303.60,    8.66], ["TopMetal1", 1379.20,    8.66], ["TopMetal1", 1454.80,    8.66],
+  ["TopMetal1", 1530.40,    8.66], ["TopMetal1", 1606.00,    8.66], ["TopMetal1", 1681.60,    8.66], ["TopMetal1", 1757.20,    8.66], ["TopMetal1", 1832.80,    8.66],
+  ["TopMetal1", 1908.40,    8.66], ["TopMetal1",   18.40,   84.26], ["TopMetal1",   94.00,   84.26], ["TopMetal1",  169.60,   84.26], ["TopMetal1",  245.20,   84.26],
+  ["TopMetal1",  320.80,   84.26], ["TopMetal1",  396.40,   84.26], ["TopMetal1",  472.00,   84.26], ["TopMetal1",  547.60,   84.26], ["TopMetal1",  623.20,   84.26],
+  ["TopMetal1",  698.80,   84.26], ["TopMetal1",  774.40,   84.26], ["TopMetal1",  850.00,   84.26], ["TopMetal1",  925.60,   84.26], ["TopMetal1", 1001.20,   84.26],
+  ["TopMetal1", 1076.80,   84.26], ["TopMetal1", 1152.40,   84.26], ["TopMetal1", 1228.00,   84.26], ["TopMetal1", 1303.60,   84.26], ["TopMetal1", 1379.20,   84.26],
+  ["TopMetal1", 1454.80,   84.26], ["TopMetal1", 1530.40,   84.26], ["TopMetal1", 1606.00,   84.26], ["TopMetal1", 1681.60,   84.26], ["TopMetal1", 1757.20,   84.26],
+  ["TopMetal1", 1832.80,   84.26], ["TopMetal1", 1908.40,   84.26], ["TopMetal1",   18.40,  159.86], ["TopMetal1",   94.00,  159.86], ["TopMetal1",  169.60,  159.86],
+  ["TopMetal1",  245.20,  159.86], ["TopMetal1",  320.80,  159.86], ["TopMetal1",  396.40,  159.86], ["TopMetal1",  472.00,  159.86], ["TopMetal1",  547.60,  159.86],
+  ["TopMetal1",  623.20,  159.86], ["TopMetal1",  698.80,  159.86], ["TopMetal1",  774.40,  159.86], ["TopMetal1",  850.00,  159.86], ["TopMetal1",  925.60,  159.86],
+  ["TopMetal1", 1001.20,  159.86], ["TopMetal1", 1076.80,  159.86], ["TopMetal1", 1152.40,  159.86], ["TopMetal1", 1228.00,  159.86], ["TopMetal1", 1303.60,  159.86],
+  ["TopMetal1", 1379.20,  159.86], ["TopMetal1", 1454.80,  159.86], ["TopMetal1", 1530.40,  159.86], ["TopMetal1", 1606.00,  159.86], ["TopMetal1", 1681.60,  159.86],
+  ["TopMetal1", 1757.20,  159.86], ["TopMetal1", 1832.80,  159.86], ["TopMetal1", 1908.40,  159.86], ["TopMetal1",   18.40,  235.46], ["TopMetal1",   94.00,  235.46],
+  ["TopMetal1",  169.60,  235.46], ["TopMetal1",  245.20,  235.46], ["TopMetal1",  320.80,  235.46], ["TopMetal1",  396.40,  235.46], ["TopMetal1",  472.00,  235.46],
+  ["TopMetal1",  547.60,  235.46], ["TopMetal1",  623.20,  235.46], ["TopMetal1",  698.80,  235.46], ["TopMetal1",  774.40,  235.46], ["TopMetal1",  850.00,  235.46],
+  ["TopMetal1",  925.60,  235.46], ["TopMetal1", 1001.20,  235.46], ["TopMetal1", 1076.80,  235.46], ["TopMetal1", 1152.40,  235.46], ["TopMetal1", 1228.00,  235.46],
+  ["TopMetal1", 1303.60,  235.46], ["TopMetal1", 1379.20,  235.46], ["TopMetal1", 1454.80,  235.46], ["TopMetal1", 1530.40,  235.46], ["TopMetal1", 1606.00,  235.46],
+  ["TopMetal1", 1681.60,  235.46], ["TopMetal1", 1757.20,  235.46], ["TopMetal1", 1832.80,  235.46], ["TopMetal1", 1908.40,  235.46], ["TopMetal1",   18.40,  311.06],
+  ["TopMetal1",   94.00,  311.06], ["TopMetal1",  169.60,  311.06], ["TopMetal1",  245.20,  311.06], ["TopMetal1",  320.80,  311.06], ["TopMetal1",  396.40,  311.06],
+  ["TopMetal1",  472.00,  311.06], ["TopMetal1",  547.60,  311.06], ["TopMetal1",  623.20,  311.06], ["TopMetal1",  698.80,  311.06], ["TopMetal1",  774.40,  311.06],
+  ["TopMetal1",  850.00,  311.06], ["TopMetal1",  925.60,  311.06], ["TopMetal1", 1001.20,  311.06], ["TopMetal1", 1076.80,  311.06], ["TopMetal1", 1152.40,  311.06],
+  ["TopMetal1", 1228.00,  311.06], ["TopMetal1", 1303.60,  311.06], ["TopMetal1", 1379.20,  311.06], ["TopMetal1", 1454.80,  311.06], ["TopMetal1", 1530.40,  311.06],
+  ["TopMetal1", 1606.00,  311.06], ["TopMetal1", 1681.60,  311.06], ["TopMetal1", 1757.20,  311.06], ["TopMetal1", 1832.80,  311.06], ["TopMetal1", 1908.40,  311.06],
+  ["TopMetal1",   18.40,  386.66], ["TopMetal1",   94.00,  386.66], ["TopMetal1",  169.60,  386.66], ["TopMetal1",  245.20,  386.66], ["TopMetal1",  320.80,  386.66],
+  ["TopMetal1",  396.40,  386.66], ["TopMetal1",  472.00,  386.66], ["TopMetal1",  547.60,  386.66], ["TopMetal1",  623.20,  386.66], ["TopMetal1",  698.80,  386.66],
+  ["TopMetal1",  774.40,  386.66], ["TopMetal1",  850.00,  386.66], ["TopMetal1",  925.60,  386.66], ["TopMetal1", 1001.20,  386.66], ["TopMetal1", 1076.80,  386.66],
+  ["TopMetal1", 1152.40,  386.66], ["TopMetal1", 1228.00,  386.66], ["TopMetal1", 1303.60,  386.66], ["TopMetal1", 1379.20,  386.66], ["TopMetal1", 1454.80,  386.66],
+  ["TopMetal1", 1530.40,  386.66], ["TopMetal1", 1606.00,  386.66], ["TopMetal1", 1681.60,  386.66], ["TopMetal1", 1757.20,  386.66], ["TopMetal1", 1832.80,  386.66],
+  ["TopMetal1", 1908.40,  386.66], ["TopMetal1",   18.40,  462.26], ["TopMetal1",   94.00,  462.26], ["TopMetal1",  169.60,  462.26], ["TopMetal1",  245.20,  462.26],
+  ["TopMetal1",  320.80,  462.26], ["TopMetal1",  396.40,  462.26], ["TopMetal1",  472.00,  462.26], ["TopMetal1",  547.60,  462.26], ["TopMetal1",  623.20,  462.26],
+  ["TopMetal1",  698.80,  462.26], ["TopMetal1",  774.40,  462.26], ["TopMetal1",  850.00,  462.26], ["TopMetal1",  925.60,  462.26], ["TopMetal1", 1001.20,  462.26],
+  ["TopMetal1", 1076.80,  462.26], ["TopMetal1", 1152.40,  462.26], ["TopMetal1", 1228.00,  462.26], ["TopMetal1", 1303.60,  462.26], ["TopMetal1", 1379.20,  462.26],
+  ["TopMetal1", 1454.80,  462.26], ["TopMetal1", 1530.40,  462.26], ["TopMetal1", 1606.00,  462.26], ["TopMetal1", 1681.60,  462.26], ["TopMetal1", 1757.20,  462.26],
+  ["TopMetal1", 1832.80,  462.26], ["TopMetal1", 1908.40,  462.26], ["TopMetal1",   18.40,  537.86], ["TopMetal1",   94.00,  537.86], ["TopMetal1",  169.60,  537.86],
+  ["TopMetal1",  245.20,  537.86], ["TopMetal1",  320.80,  537.86], ["TopMetal1",  396.40,  537.86], ["TopMetal1",  472.00,  537.86], ["TopMetal1",  547.60,  537.86],
+  ["TopMetal1",  623.20,  537.86], ["TopMetal1",  698.80,  537.86], ["TopMetal1",  774.40,  537.86], ["TopMetal1",  850.00,  537.86], ["TopMetal1",  925.60,  537.86],
+  ["TopMetal1", 1001.20,  537.86], ["TopMetal1", 1076.80,  537.86], ["TopMetal1", 1152.40,  537.86], ["TopMetal1", 1228.00,  537.86], ["TopMetal1", 1303.60,  537.86],
+  ["TopMetal1", 1379.20,  537.86], ["TopMetal1", 1454.80,  537.86], ["TopMetal1", 1530.40,  537.86], ["TopMetal1", 1606.00,  537.86], ["TopMetal1", 1681.60,  537.86],
+  ["TopMetal1", 1757.20,  537.86], ["TopMetal1", 1832.80,  537.86], ["TopMetal1", 1908.40,  537.86], ["TopMetal1",   18.40,  613.46], ["TopMetal1",   94.00,  613.46],
+  ["TopMetal1",  169.60,  613.46], ["TopMetal1",  245.20,  613.46], ["TopMetal1",  320.80,  613.46], ["TopMetal1",  396.40,  613.46], ["TopMetal1",  472.00,  613.46],
+  ["TopMetal1",  547.60,  613.46], ["TopMetal1",  623.20,  613.46], ["TopMetal1",  698.80,  613.46], ["TopMetal1",  774.40,  613.46], ["TopMetal1",  850.00,  613.46],
+  ["TopMetal1",  925.60,  613.46], ["TopMetal1", 1001.20,  613.46], ["TopMetal1", 1076.80,  613.46], ["TopMetal1", 1152.40,  613.46], ["TopMetal1", 1228.00,  613.46],
+  ["TopMetal1", 1303.60,  613.46], ["TopMetal1", 1379.20,  613.46], ["TopMetal1", 1454.80,  613.46], ["TopMetal1", 1530.40,  613.46], ["TopMetal1", 1606.00,  613.46],
+  ["TopMetal1", 1681.60,  613.46], ["TopMetal1", 1757.20,  613.46], ["TopMetal1", 1832.80,  613.46], ["TopMetal1", 1908.40,  613.46], ["TopMetal1",   18.40,  689.06],
+  ["TopMetal1",   94.00,  689.06], ["TopMetal1",  169.60,  689.06], ["TopMetal1",  245.20,  689.06], ["TopMetal1",  320.80,  689.06], ["TopMetal1",  396.40,  689.06],
+  ["TopMetal1",  472.00,  689.06], ["TopMetal1",  547.60,  689.06], ["TopMetal1",  623.20,  689.06], ["TopMetal1",  698.80,  689.06], ["TopMetal1",  774.40,  689.06],
+  ["TopMetal1",  850.00,  689.06], ["TopMetal1",  925.60,  689.06], ["TopMetal1", 1001.20,  689.06], ["TopMetal1", 1076.80,  689.06], ["TopMetal1", 1152.40,  689.06],
+  ["TopMetal1", 1228.00,  689.06], ["TopMetal1", 1303.60,  689.06], ["TopMetal1", 1379.20,  689.06], ["TopMetal1", 1454.80,  689.06], ["TopMetal1", 1530.40,  689.06],
+  ["TopMetal1", 1606.00,  689.06], ["TopMetal1", 1681.60,  689.06], ["TopMetal1", 1757.20,  689.06], ["TopMetal1", 1832.80,  689.06], ["TopMetal1", 1908.40,  689.06],
+  ["TopMetal1",   18.40,  764.66], ["TopMetal1",   94.00,  764.66], ["TopMetal1",  169.60,  764.66], ["TopMetal1",  245.20,  764.66], ["TopMetal1",  320.80,  764.66],
+  ["TopMetal1",  396.40,  764.66], ["TopMetal1",  472.00,  764.66], ["TopMetal1",  547.60,  764.66], ["TopMetal1",  623.20,  764.66], ["TopMetal1",  698.80,  764.66],
+  ["TopMetal1",  774.40,  764.66], ["TopMetal1",  850.00,  764.66], ["TopMetal1",  925.60,  764.66], ["TopMetal1", 1001.20,  764.66], ["TopMetal1", 1076.80,  764.66],
+  ["TopMetal1", 1152.40,  764.66], ["TopMetal1", 1228.00,  764.66], ["TopMetal1", 1303.60,  764.66], ["TopMetal1", 1379.20,  764.66], ["TopMetal1", 1454.80,  764.66],
+  ["TopMetal1", 1530.40,  764.66], ["TopMetal1", 1606.00,  764.66], ["TopMetal1", 1681.60,  764.66], ["TopMetal1", 1757.20,  764.66], ["TopMetal1", 1832.80,  764.66],
+  ["TopMetal1", 1908.40,  764.66], ["TopMetal1",   18.40,  840.26], ["TopMetal1",   94.00,  840.26], ["TopMetal1",  169.60,  840.26], ["TopMetal1",  245.20,  840.26],
+  ["TopMetal1",  320.80,  840.26], ["TopMetal1",  396.40,  840.26], ["TopMetal1",  472.00,  840.26], ["TopMetal1",  547.60,  840.26], ["TopMetal1",  623.20,  840.26],
+  ["TopMetal1",  698.80,  840.26], ["TopMetal1",  774.40,  840.26], ["TopMetal1",  850.00,  840.26], ["TopMetal1",  925.60,  840.26], ["TopMetal1", 1001.20,  840.26],
+  ["TopMetal1", 1076.80,  840.26], ["TopMetal1", 1152.40,  840.26], ["TopMetal1", 1228.00,  840.26], ["TopMetal1", 1303.60,  840.26], ["TopMetal1", 1379.20,  840.26],
+  ["TopMetal1", 1454.80,  840.26], ["TopMetal1", 1530.40,  840.26], ["TopMetal1", 1606.00,  840.26], ["TopMetal1", 1681.60,  840.26], ["TopMetal1", 1757.20,  840.26],
+  ["TopMetal1", 1832.80,  840.26], ["TopMetal1", 1908.40,  840.26], ["TopMetal1",   18.40,  915.86], ["TopMetal1",   94.00,  915.86], ["TopMetal1",  169.60,  915.86],
+  ["TopMetal1",  245.20,  915.86], ["TopMetal1",  320.80,  915.86], ["TopMetal1",  396.40,  915.86], ["TopMetal1",  472.00,  915.86], ["TopMetal1",  547.60,  915.86],
+  ["TopMetal1",  623.20,  915.86], ["TopMetal1",  698.80,  915.86], ["TopMetal1",  774.40,  915.86], ["TopMetal1",  850.00,  915.86], ["TopMetal1",  925.60,  915.86],
+  ["TopMetal1", 1001.20,  915.86], ["TopMetal1", 1076.80,  915.86], ["TopMetal1", 1152.40,  915.86], ["TopMetal1", 1228.00,  915.86], ["TopMetal1", 1303.60,  915.86],
+  ["TopMetal1", 1379.20,  915.86], ["TopMetal1", 1454.80,  915.86], ["TopMetal1", 1530.40,  915.86], ["TopMetal1", 1606.00,  915.86], ["TopMetal1", 1681.60,  915.86],
+  ["TopMetal1", 1757.20,  915.86], ["TopMetal1", 1832.80,  915.86], ["TopMetal1", 1908.40,  915.86], ["TopMetal1",   18.40,  991.46], ["TopMetal1",   94.00,  991.46],
+  ["TopMetal1",  169.60,  991.46], ["TopMetal1",  245.20,  991.46], ["TopMetal1",  320.80,  991.46], ["TopMetal1",  396.40,  991.46], ["TopMetal1",  472.00,  991.46],
+  ["TopMetal1",  547.60,  991.46], ["TopMetal1",  623.20,  991.46], ["TopMetal1",  698.80,  991.46], ["TopMetal1",  774.40,  991.46], ["TopMetal1",  850.00,  991.46],
+  ["TopMetal1",  925.60,  991.46], ["TopMetal1", 1001.20,  991.46], ["TopMetal1", 1076.80,  991.46], ["TopMetal1", 1152.40,  991.46], ["TopMetal1", 1228.00,  991.46],
+  ["TopMetal1", 1303.60,  991.46], ["TopMetal1", 1379.20,  991.46], ["TopMetal1", 1454.80,  991.46], ["TopMetal1", 1530.40,  991.46], ["TopMetal1", 1606.00,  991.46],
+  ["TopMetal1", 1681.60,  991.46], ["TopMetal1", 1757.20,  991.46], ["TopMetal1", 1832.80,  991.46], ["TopMetal1", 1908.40,  991.46],
 ]

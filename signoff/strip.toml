@@ -147,24 +147,26 @@ reason = "time-clear halt level and load toggle, synchronized inside each group 
 [power]
 mode = "func"
 sources.VDD = [
-  ["TopMetal2",    1.0,   61.58], ["TopMetal2", 7819.0,   61.58], ["TopMetal2",    1.0,  137.18], ["TopMetal2", 7819.0,  137.18],
-  ["TopMetal2",    1.0,  212.78], ["TopMetal2", 7819.0,  212.78], ["TopMetal2",    1.0,  288.38], ["TopMetal2", 7819.0,  288.38],
-  ["TopMetal2",    1.0,  363.98], ["TopMetal2", 7819.0,  363.98], ["TopMetal2",    1.0,  439.58], ["TopMetal2", 7819.0,  439.58],
-  ["TopMetal2",    1.0,  515.18], ["TopMetal2", 7819.0,  515.18], ["TopMetal2",    1.0,  590.78], ["TopMetal2", 7819.0,  590.78],
-  ["TopMetal2",    1.0,  666.38], ["TopMetal2", 7819.0,  666.38], ["TopMetal2",    1.0,  741.98], ["TopMetal2", 7819.0,  741.98],
-  ["TopMetal2",    1.0,  817.58], ["TopMetal2", 7819.0,  817.58], ["TopMetal2",    1.0,  893.18], ["TopMetal2", 7819.0,  893.18],
-  ["TopMetal2",    1.0,  968.78], ["TopMetal2", 7819.0,  968.78], ["TopMetal2",    1.0, 1044.38], ["TopMetal2", 7819.0, 1044.38],
-  ["TopMetal2",    1.0, 1119.98], ["TopMetal2", 7819.0, 1119.98], ["TopMetal2",    1.0, 1195.58], ["TopMetal2", 7819.0, 1195.58],
-  ["TopMetal2",    1.0, 1271.18], ["TopMetal2", 7819.0, 1271.18], ["TopMetal2",    1.0, 1346.78], ["TopMetal2", 7819.0, 1346.78],
+  ["TopMetal2",    1.00,   61.58], ["TopMetal2", 7820.12,   61.58], ["TopMetal2",    1.00,  137.18], ["TopMetal2", 7820.12,  137.18],
+  ["TopMetal2",    1.00,  212.78], ["TopMetal2", 7820.12,  212.78], ["TopMetal2",    1.00,  288.38], ["TopMetal2", 7820.12,  288.38],
+  ["TopMetal2",    1.00,  363.98], ["TopMetal2", 7820.12,  363.98], ["TopMetal2",    1.00,  439.58], ["TopMetal2", 7820.12,  439.58],
+  ["TopMetal2",    1.00,  515.18], ["TopMetal2", 7820.12,  515.18], ["TopMetal2",    1.00,  590.78], ["TopMetal2", 7820.12,  590.78],
+  ["TopMetal2",    1.00,  666.38], ["TopMetal2", 7820.12,  666.38], ["TopMetal2",    1.00,  741.98], ["TopMetal2", 7820.12,  741.98],
+  ["TopMetal2",    1.00,  817.58], ["TopMetal2", 7820.12,  817.58], ["TopMetal2",    1.00,  893.18], ["TopMetal2", 7820.12,  893.18],
+  ["TopMetal2",    1.00,  968.78], ["TopMetal2", 7820.12,  968.78], ["TopMetal2",    1.00, 1044.38], ["TopMetal2", 7820.12, 1044.38],
+  ["TopMetal2",    1.00, 1119.98], ["TopMetal2", 7820.12, 1119.98], ["TopMetal2",    1.00, 1195.58], ["TopMetal2", 7820.12, 1195.58],
+  ["TopMetal2",    1.00, 1271.18], ["TopMetal2", 7820.12, 1271.18], ["TopMetal2",    1.00, 1346.78], ["TopMetal2", 7820.12, 1346.78],
+  ["TopMetal2",    1.00, 1422.38], ["TopMetal2", 7820.12, 1422.38],
 ]
 sources.VSS = [
-  ["TopMetal2",    1.0,   23.78], ["TopMetal2", 7819.0,   23.78], ["TopMetal2",    1.0,   99.38], ["TopMetal2", 7819.0,   99.38],
-  ["TopMetal2",    1.0,  174.98], ["TopMetal2", 7819.0,  174.98], ["TopMetal2",    1.0,  250.58], ["TopMetal2", 7819.0,  250.58],
-  ["TopMetal2",    1.0,  326.18], ["TopMetal2", 7819.0,  326.18], ["TopMetal2",    1.0,  401.78], ["TopMetal2", 7819.0,  401.78],
-  ["TopMetal2",    1.0,  477.38], ["TopMetal2", 7819.0,  477.38], ["TopMetal2",    1.0,  552.98], ["TopMetal2", 7819.0,  552.98],
-  ["TopMetal2",    1.0,  628.58], ["TopMetal2", 7819.0,  628.58], ["TopMetal2",    1.0,  704.18], ["TopMetal2", 7819.0,  704.18],
-  ["TopMetal2",    1.0,  779.78], ["TopMetal2", 7819.0,  779.78], ["TopMetal2",    1.0,  855.38], ["TopMetal2", 7819.0,  855.38],
-  ["TopMetal2",    1.0,  930.98], ["TopMetal2", 7819.0,  930.98], ["TopMetal2",    1.0, 1006.58], ["TopMetal2", 7819.0, 1006.58],
-  ["TopMetal2",    1.0, 1082.18], ["TopMetal2", 7819.0, 1082.18], ["TopMetal2",    1.0, 1157.78], ["TopMetal2", 7819.0, 1157.78],
-  ["TopMetal2",    1.0, 1233.38], ["TopMetal2", 7819.0, 1233.38], ["TopMetal2",    1.0, 1308.98], ["TopMetal2", 7819.0, 1308.98],
+  ["TopMetal2",    1.00,   23.78], ["TopMetal2", 7820.12,   23.78], ["TopMetal2",    1.00,   99.38], ["TopMetal2", 7820.12,   99.38],
+  ["TopMetal2",    1.00,  174.98], ["TopMetal2", 7820.12,  174.98], ["TopMetal2",    1.00,  250.58], ["TopMetal2", 7820.12,  250.58],
+  ["TopMetal2",    1.00,  326.18], ["TopMetal2", 7820.12,  326.18], ["TopMetal2",    1.00,  401.78], ["TopMetal2", 7820.12,  401.78],
+  ["TopMetal2",    1.00,  477.38], ["TopMetal2", 7820.12,  477.38], ["TopMetal2",    1.00,  552.98], ["TopMetal2", 7820.12,  552.98],
+  ["TopMetal2",    1.00,  628.58], ["TopMetal2", 7820.12,  628.58], ["TopMetal2",    1.00,  704.18], ["TopMetal2", 7820.12,  704.18],
+  ["TopMetal2",    1.00,  779.78], ["TopMetal2", 7820.12,  779.78], ["TopMetal2",    1.00,  855.38], ["TopMetal2", 7820.12,  855.38],
+  ["TopMetal2",    1.00,  930.98], ["TopMetal2", 7820.12,  930.98], ["TopMetal2",    1.00, 1006.58], ["TopMetal2", 7820.12, 1006.58],
+  ["TopMetal2",    1.00, 1082.18], ["TopMetal2", 7820.12, 1082.18], ["TopMetal2",    1.00, 1157.78], ["TopMetal2", 7820.12, 1157.78],
+  ["TopMetal2",    1.00, 1233.38], ["TopMetal2", 7820.12, 1233.38], ["TopMetal2",    1.00, 1308.98], ["TopMetal2", 7820.12, 1308.98],
+  ["TopMetal2",    1.00, 1384.58], ["TopMetal2", 7820.12, 1384.58],
 ]

@@ -2,16 +2,18 @@
 # abstract.tcl : group abstract and timing view for the strip
 # -----------------------------------------------------------------------------
 
-# The view leaves out the port drivers of the constraints, which would
-# otherwise be counted into every arc of the model.
+# Each view is written in a session with its own corner alone, or it would
+# take the slow corner's clock-to-output. The constraints leave out the
+# port drivers, which would otherwise be counted into every arc.
 set ::env(NO_PORT_DRIVERS) 1
-set stage_input placed.odb
+set ::clock_tree_built 1
+set stage_input final.odb
 source [file dirname [info script]]/setup.tcl
 
 set corner $::env(FLOW_CORNER)
 file mkdir $build_dir/views
 
-estimate_parasitics -placement
+read_spef $build_dir/final.spef
 write_timing_model -corner $corner -library_name brambling_group_$corner \
   $build_dir/views/brambling_group_$corner.lib
 

@@ -107,7 +107,32 @@ make_fence fitter [list [list $fitter_lx $fitter_ly $fitter_ux $fitter_uy]] [dic
 # Global placement
 # =============================================================================
 
+# Every port that switches meets a buffer of its own before any logic
+source $flow_dir/common/trees.tcl
+buffer_ports -inputs -outputs -buffer_cell $kit(port_buffer)
+keep_port_buffers
+
+# A first placement without timing gives the chains and the trees of the
+# wide nets their locations. The timing-driven pass would otherwise string
+# the wide nets out as chains of repair buffers, up to 50 deep on a reset.
+global_placement -density $block(density)
+
+# =============================================================================
+# Scan chains and wide nets
+# =============================================================================
+
+source $flow_dir/common/stitch.tcl
+
+# The shift enable, the resets and other wide nets get buffer trees, with
+# leaves that drive as many pins as the library allows
+buffer_wide_nets $block(wide_net) $kit(max_fanout) $block(tree_leaf) $block(tree_branch)
+global_connect
+
 global_placement -timing_driven -density $block(density)
+
+# =============================================================================
+# Repair and legalization
+# =============================================================================
 
 estimate_parasitics -placement
 repair_design

@@ -9,9 +9,12 @@ set block(name) group
 # Floorplan
 # =============================================================================
 
-# Die of 4000 sites by 242 rows, with one row and ten sites of margin
-set block(die)        {0 0 1920.0 914.76}
-set block(core)       {4.80 3.78 1915.20 910.98}
+# The core is sized from the first placement: 531,000 um2 of placed cells
+# and 381,020 um2 of macros at 48 % need 1.900 mm2, which the core's width
+# of 1,910.40 um reaches at 264 rows (997.92 um, 47.8 %). The die is 4000
+# sites by 266 rows, with one row and ten sites of margin.
+set block(die)        {0 0 1920.0 1005.48}
+set block(core)       {4.80 3.78 1915.20 1001.70}
 
 # Macro row against the north edge, west to east; gap is the pin gap
 set block(macro_row)  {u_ring0 u_templates gap u_ring1}
@@ -57,6 +60,11 @@ set block(macro_strap_pitch) 20.0
 
 set block(density)       0.60
 
+# Nets with more loads than this get buffer trees of these cells
+set block(wide_net)    64
+set block(tree_leaf)   sg13g2_buf_4
+set block(tree_branch) sg13g2_buf_8
+
 # Cells and macros over the core once placed, before the clock tree and
 # repair add some 17 % to the cells: above 49 % the routed layout would
 # miss the 53 % target
@@ -74,8 +82,69 @@ set block(channel_patterns) {{^g_cfd\[%d\]\.} {^u_capture\.g_channel\[%d\]\.}}
 set block(fitter_pattern)   {^u_fit\.u_fitter\.}
 
 # =============================================================================
+# Clock trees and repair
+# =============================================================================
+
+set block(clocks) {smp_clk core_clk}
+
+# Each clock enters through its mux, where the tree starts
+set block(clock_muxes) {
+  smp_clk  u_smp_clk_mux.u_mux
+  core_clk u_core_clk_mux.u_mux
+}
+
+# Ports whose clock also reaches blocks, and gets a tree of its own
+set block(clock_trunks) {}
+
+# The library's fanout limit of 8 binds the leaves of the tree too
+set block(cts_buffers)      {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set block(cts_root_buffer)  sg13g2_buf_16
+set block(cts_cluster_size) 8
+set block(cts_max_skew)     0.1
+set block(gate_buffer)      sg13g2_buf_8
+set block(cts_ndr)          half
+
+# No clock of the group meets another on a timed path in functional mode
+set block(clock_matches)      {}
+set block(delay_cell)         sg13g2_dlygate4sd3_1
+set block(clock_match_margin) 0.25
+set block(block_clock_pins)   {}
+
+set block(setup_margin)        0.2
+set block(hold_margin)         0.05
+set block(hold_buffer_percent) 10
+
+# Hold buffers take at most this share of the standard-cell area
+set block(hold_area_pct)       10
+
+# =============================================================================
+# Scan
+# =============================================================================
+
+# One chain in each clock tree: input, output, the clocks of its flops in
+# turn, and whether it ends in a lockup latch for the strip's tail register
+set block(chains) {
+  {scan_in[0] scan_out[0] {smp_clk}  1}
+  {scan_in[1] scan_out[1] {core_clk} 1}
+}
+
+# First stages of the synchronizers, which no chain ends on
+set block(sync_first_stage) {\.stage1(\[[0-9]+\])?(\$|$)}
+
+# =============================================================================
 # Routing
 # =============================================================================
 
 set block(signal_layers) Metal2-Metal5
 set block(clock_layers)  Metal2-Metal5
+
+# Capacity held back from the global router on each layer. Metal2 is
+# crowded by the cells' pins and Metal3 by the rows; with more held back
+# (0.65, 0.5 and 0.15 above) the route overflowed at the fences' corners.
+set block(grt_adjustments) {Metal2 0.35 Metal3 0.2 Metal4 0.05 Metal5 0.05}
+
+# Diodes beside the first gate of every input, where the strip's wires end
+set block(antenna_diodes) inputs
+
+# Antenna ratios are repaired to this many percent below the limit
+set block(antenna_margin) 30

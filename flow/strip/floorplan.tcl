@@ -87,8 +87,9 @@ set gap_ux $sram_left($east)
 cut_rows -halo_width_x [lindex $block(halo) 0] -halo_width_y [lindex $block(halo) 1] -row_min_width 10
 
 # No cell stands beside or below the groups: the channels between them
-# and the rows under them carry the groups' south wires and nothing else.
-create_blockage -region [list $core_lx $core_ly $core_ux [expr { $group_top + $block(group_halo) }]]
+# carry the groups' south wires and nothing else. The first row stays open
+# for the buffers of the sample ports.
+create_blockage -region [list $core_lx [expr { $core_ly + $row }] $core_ux [expr { $group_top + $block(group_halo) }]]
 
 # =============================================================================
 # Ports

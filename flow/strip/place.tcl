@@ -105,7 +105,53 @@ make_fence merger [list [above_links [list [expr { $east_ux + $halo_x }] $band_l
 # Global placement
 # =============================================================================
 
+# Every port that switches meets a buffer of its own before any logic
+source $flow_dir/common/trees.tcl
+buffer_ports -inputs -outputs -buffer_cell $kit(port_buffer)
+keep_port_buffers
+
+# =============================================================================
+# Sample buffers
+# =============================================================================
+
+# Each sample port's buffer stands in the first row, straight under the
+# group pin that it feeds, and the row is fenced for them alone.
+set sample_buffers {}
+foreach bterm [$design getBTerms] {
+  if { ![string match $block(sample_ports) [$bterm getName]] } { continue }
+  lassign [$bterm getFirstPinLocation] placed pin_x pin_y
+  foreach iterm [[$bterm getNet] getITerms] {
+    set inst [$iterm getInst]
+    if { [[$inst getMaster] isBlock] } { continue }
+    set width [[$inst getMaster] getWidth]
+    set x [expr { round($core_lx * $dbu) + round(($pin_x - $width / 2.0 - $core_lx * $dbu) / ($kit(site_width) * $dbu)) * round($kit(site_width) * $dbu) }]
+    $inst setLocation $x [expr { round($core_ly * $dbu) }]
+    $inst setOrient R0
+    $inst setPlacementStatus FIRM
+    lappend sample_buffers $inst
+  }
+}
+puts "place: [llength $sample_buffers] sample port buffers in the first row"
+make_fence samples [list [list $core_lx $core_ly $core_ux [expr { $core_ly + $row }]]] $sample_buffers
+
+# A first placement without timing gives the chains and the trees of the
+# wide nets their locations, then the timed placement runs from the start
+global_placement -density $block(density)
+
+# =============================================================================
+# Scan chains and wide nets
+# =============================================================================
+
+source $flow_dir/common/stitch.tcl
+
+buffer_wide_nets $block(wide_net) $kit(max_fanout) $block(tree_leaf) $block(tree_branch)
+global_connect
+
 global_placement -timing_driven -density $block(density)
+
+# =============================================================================
+# Repair and legalization
+# =============================================================================
 
 estimate_parasitics -placement
 repair_design

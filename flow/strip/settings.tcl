@@ -9,16 +9,19 @@ set block(name) strip
 # Floorplan
 # =============================================================================
 
-# Die of 16292 sites by 361 rows, with one row and ten sites of margin
-set block(die)  {0 0 7820.16 1364.58}
-set block(core) {4.80 3.78 7815.36 1360.80}
+# Built up from the group in whole sites and rows: four groups of 1,920.00
+# um, three channels of 20.16 um (42 sites) and 40.32 um at each end make
+# 7,821.12 um (16,294 sites). A south margin of 15.12 um, the group's
+# 1,005.48 um, a channel of 18.90 um and a north band of 415.80 um make
+# 1,455.30 um (385 rows), so the strip is 5.37 times as long as it is tall.
+set block(die)  {0 0 7821.12 1455.30}
+set block(core) {4.80 3.78 7816.32 1451.52}
 
-# Four groups west to east along the south edge, two rows up, with 20 um
-# channels between them and 40 um at the ends
+# Four groups west to east along the south edge
 set block(groups)        {u_group0 u_group1 u_group2 u_group3}
-set block(group_x)       40.0
-set block(group_y)       7.56
-set block(group_channel) 20.0
+set block(group_x)       40.32
+set block(group_y)       15.12
+set block(group_channel) 20.16
 
 # Event buffer SRAMs against the north edge at the middle, west to east,
 # with the north ports in the gap between them
@@ -29,6 +32,9 @@ set block(halo)      {5.0 10.0}
 set block(group_halo) 5.0
 
 set block(pin_layers) {Metal2 Metal4}
+
+# Sample ports, whose buffers stand in the first row under the groups
+set block(sample_ports) {smp_[do]*}
 
 # Edge of each port, the first pattern that matches deciding
 set block(pin_sides) {
@@ -64,9 +70,14 @@ set block(macro_strap_pitch) 20.0
 set block(density)       0.60
 set block(fence_density) 0.60
 
+# Nets with more loads than this get buffer trees of these cells
+set block(wide_net)    64
+set block(tree_leaf)   sg13g2_buf_4
+set block(tree_branch) sg13g2_buf_8
+
 # Cells, SRAMs and groups over the core once placed: the groups and SRAMs
-# alone take 69 %
-set block(place_utilization) {68.0 75.0}
+# alone take 70.9 %, and the strip's own cells about 3 points more
+set block(place_utilization) {70.0 76.0}
 
 # Logic under the SRAM pair: readout, buffer control and register port
 set block(under_sram_pattern) {^u_(readout|event_buffer|reg_frontend|reg_bridge|top_regs|tclr_sequencer)\.}
@@ -76,8 +87,90 @@ set block(link_pattern)       {^u_link%d\.}
 set block(link_reach)         100.0
 
 # =============================================================================
+# Clock trees and scan
+# =============================================================================
+
+# Each clock of the strip's own logic enters through its mux
+set block(clock_muxes) {
+  core_clk u_core_clock_mux.u_mux
+  rdo_clk  u_rdo_clock_mux.u_mux
+  cfg_clk  u_cfg_clock_mux.u_mux
+}
+
+# core_clk also reaches the groups' own muxes, through a tree from its port
+set block(clock_trunks) {core_clk}
+
+set block(clocks) {core_clk rdo_clk cfg_clk}
+
+# The library's fanout limit of 8 binds the leaves of the tree too
+set block(cts_buffers)      {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set block(cts_root_buffer)  sg13g2_buf_16
+set block(cts_cluster_size) 8
+set block(cts_max_skew)     0.1
+set block(gate_buffer)      sg13g2_buf_8
+set block(cts_ndr)          half
+
+# rdo_clk meets core_clk at the event buffer, and in shift cfg_clk shares
+# the port-skew bar with both, so their short trees start late to land
+# with the long core_clk tree
+set block(clock_matches)      {rdo_clk core_clk cfg_clk core_clk}
+set block(delay_cell)         sg13g2_dlygate4sd3_1
+set block(clock_match_margin) 0.25
+
+# Each group's core_clk pin, with the group's own latency from its pin to
+# its registers at the slow corner (1.21 to 1.37 ns in its timing view)
+set block(block_clock_pins) {
+  u_group0 core_clk core_clk 1.3
+  u_group1 core_clk core_clk 1.3
+  u_group2 core_clk core_clk 1.3
+  u_group3 core_clk core_clk 1.3
+}
+
+set block(setup_margin)        0.2
+set block(hold_margin)         0.05
+set block(hold_buffer_percent) 10
+
+# Hold buffers take at most this share of the standard-cell area
+set block(hold_area_pct)       10
+
+# The strip's own chains: input, output, the clocks of their flops in
+# turn, and whether they end in a lockup latch
+set block(chains) {
+  {scan_in[8] scan_out[8] {core_clk}        0}
+  {scan_in[9] scan_out[9] {rdo_clk cfg_clk} 0}
+}
+
+# Each group chain between a head and a tail register of the strip's
+# core_clk tree: strip ports, group, group pins and the mux of that tree
+set block(block_chains) {
+  {scan_in[0] scan_out[0] u_group0 scan_in[0] scan_out[0] u_core_clock_mux.u_mux}
+  {scan_in[1] scan_out[1] u_group0 scan_in[1] scan_out[1] u_core_clock_mux.u_mux}
+  {scan_in[2] scan_out[2] u_group1 scan_in[0] scan_out[0] u_core_clock_mux.u_mux}
+  {scan_in[3] scan_out[3] u_group1 scan_in[1] scan_out[1] u_core_clock_mux.u_mux}
+  {scan_in[4] scan_out[4] u_group2 scan_in[0] scan_out[0] u_core_clock_mux.u_mux}
+  {scan_in[5] scan_out[5] u_group2 scan_in[1] scan_out[1] u_core_clock_mux.u_mux}
+  {scan_in[6] scan_out[6] u_group3 scan_in[0] scan_out[0] u_core_clock_mux.u_mux}
+  {scan_in[7] scan_out[7] u_group3 scan_in[1] scan_out[1] u_core_clock_mux.u_mux}
+}
+
+# First stages of the synchronizers, which no chain ends on
+set block(sync_first_stage) {\.stage1(\[[0-9]+\])?(\$|$)}
+
+# =============================================================================
 # Routing
 # =============================================================================
 
 set block(signal_layers) Metal2-TopMetal1
 set block(clock_layers)  Metal2-TopMetal1
+
+# Capacity held back from the global router on each layer. Held back as in
+# the group, the horizontal layers overflowed at the west corner of the
+# SRAM pair (641 tracks), where the coincidence stage's wires turn down
+# under the macros; this leaves 247.
+set block(grt_adjustments) {Metal2 0.3 Metal3 0.1 Metal4 0.05 Metal5 0.05 TopMetal1 0}
+
+# Diodes beside each gate that a group drives
+set block(antenna_diodes) block_loads
+
+# Antenna ratios are repaired to this many percent below the limit
+set block(antenna_margin) 30
