@@ -31,7 +31,7 @@ and the run that covers it. Section numbers refer to the specification.
      - The link carries ``link_trigger`` and ``link_last``, and the merger
        stays on one group until ``link_last`` (4.7, 5.2).
      - ``order``
-     - not yet run
+     - passed, b02-bench48 (``finding1_two_windows``)
    * - 2 Count wrap
      - A window at trigger 0xFFFF_FFC0 is still in the fitter when another
        group offers 0x0000_0010, which a plain comparison sends first.
@@ -44,7 +44,7 @@ and the run that covers it. Section numbers refer to the specification.
        difference, and a time-clear loads ``START`` (4.5, 5.2, 5.5). The
        reference was later moved (second review, case 1).
      - ``wrap``, ``backpressure``
-     - not yet run
+     - passed, b02-bench48 (``finding2_*``)
    * - 3 Time-clear in traffic
      - With a skid buffer holding trigger 4,999,950 and another group cleared
        to about 0, the merger holds the first group for 50 ms, windows opened
@@ -55,7 +55,7 @@ and the run that covers it. Section numbers refer to the specification.
        reads every window, loads the counters, resumes and only then
        acknowledges (5.5).
      - ``timeclear``
-     - not yet run
+     - passed, b02-bench48 (``finding3_*``)
    * - 4 One group stalls all
      - ``smp_rst_n0`` held for 1 ms freezes group 0's horizon, so the merger
        holds groups 1 to 3 until their FIFOs lose triggers. After release
@@ -66,7 +66,7 @@ and the run that covers it. Section numbers refer to the specification.
        group and drops and counts its records until the next time-clear
        (4.8, 5.1, 5.2).
      - ``smp_reset``
-     - not yet run
+     - passed, b02-bench48 (``finding4_*``)
    * - 5 Suppression past the window
      - With a window of 64 and trigger T, a crossing at T + 52 on the same
        channel is suppressed although its peak at T + 56 lies outside the
@@ -77,7 +77,7 @@ and the run that covers it. Section numbers refer to the specification.
        with 2 samples of margin, and the fitter accepts only a local maximum
        inside the window (4.3, 4.6).
      - ``pileup``
-     - not yet run
+     - passed, b02-bench48 (``finding5_sweep_each_pulse_once``)
    * - 6 Windows close only on traffic
      - An isolated event followed by a quiet second stays unread for that
        second, and the last windows of a run are never read.
@@ -85,7 +85,7 @@ and the run that covers it. Section numbers refer to the specification.
      - The merged time is the merger's release bound over the valid groups, so
        a window closes in bounded time (5.2, 5.3). The bound is given in 10.2.
      - ``order``, ``workload``
-     - not yet run
+     - passed, b02-bench48 (``finding6_*``)
    * - 7 Counts apart after a time-clear
      - The clear reaches four unrelated clocks through synchronizers, so one
        gamma seen in channels 0 and 4 reads 10 ns apart, differently after each
@@ -94,7 +94,7 @@ and the run that covers it. Section numbers refer to the specification.
      - Each group has a signed ``TIME_OFFSET``, added to its triggers, fitted
        times and horizon and calibrated with a coincident source (5.5).
      - ``timeclear``
-     - not yet run
+     - passed, b02-bench48 (``finding7_*``)
    * - 8 Request replayed after a one-sided reset
      - After one write every toggle is 1. ``core_rst_n`` alone clears the
        core's toggles, the core reruns the last write (a second time-clear, for
@@ -105,7 +105,7 @@ and the run that covers it. Section numbers refer to the specification.
        front end holds ``reg_ack`` low and takes no request while core logic is
        in reset (2.3, 5.6).
      - ``reg_resets``
-     - not yet run
+     - passed, b02-bench48 (``finding8_*``)
    * - 9 Outline from synthesized area
      - 400,000 um2 of synthesized cells grow to 530,000 to 560,000 um2 with
        scan, tree and repair, so a core of 1.47 mm2 ends at 62 to 64%, and the
@@ -115,7 +115,7 @@ and the run that covers it. Section numbers refer to the specification.
        the routed budget, 1,920.00 by 914.76 um, with a predicted 48.3% at
        global placement (7.2).
      - utilization script on the routed group, CI floorplan check
-     - not yet run
+     - CI floorplan check passes at placement (47.6 %, g11); routed 50.1 % on the provisional outline (g11-route); the outline at RTL freeze is open
    * - 10 Insertion window against the port-skew bar
      - Link registers at 5.1 ns and bus registers at 4.5 ns, both inside the
        window, put the bus registers 0.4 ns from a mean of 4.9 ns, over the
@@ -124,7 +124,7 @@ and the run that covers it. Section numbers refer to the specification.
      - The registers on each level's port paths lie within 0.25 ns of their
        clock's mean arrival at every corner (8.1).
      - ``port_skew`` item of sign-off timing, the project's clock skew script
-     - not yet run
+     - group passed in g10b-signoff (clocks); strip not yet run
    * - 11 ``cfg_clk`` tree in shift
      - The strip's ``scan_clk`` bar is 1.2 ns from the mean of its port
        registers. Core and readout registers sit near 4.6 ns, while a stock
@@ -135,7 +135,7 @@ and the run that covers it. Section numbers refer to the specification.
        group chain starts and ends at head and tail registers of the strip's
        tree with lockup latches (8.1, 8.3).
      - ``port_skew/shift`` at the strip, scan shift simulation
-     - not yet run
+     - not yet run (no whole run of the strip)
    * - 12 Trunk delay as skew in shift
      - With ``scan_clk`` balanced only up to the muxes, the strip's core
        registers are reached about 1 ns after group 3's, and link paths into
@@ -145,7 +145,7 @@ and the run that covers it. Section numbers refer to the specification.
        included, 3.4 ns after the port, so every sink lands between 4.5 and
        5.1 ns (8.2).
      - the project's flat timing script, ``shift``, fast corner
-     - not yet run
+     - not yet run (the flat timing script is not written yet)
    * - 13 Top logic under the event SRAMs
      - The area under the SRAM pair is about 274,000 um2, and the strip's
        logic without the link receivers needs about 209,000 um2 there, 76%
@@ -154,7 +154,7 @@ and the run that covers it. Section numbers refer to the specification.
      - The merger and coincidence stage extend east and west of the SRAM pair
        over the full height of the band, at a local density near 60% (7.6).
      - global placement density and overflow of the strip, check_placement
-     - not yet run
+     - strip placed legally (s04) and routed (s05) with 247 edges of global-route overflow cleared by the detailed router
    * - 14 Locked cell ceilings
      - With ``cells`` at 36,000 and 24,000 in the locked limits, the size check
        passes 54,000 and 36,000 cells, three times the plan's estimates.
@@ -163,13 +163,13 @@ and the run that covers it. Section numbers refer to the specification.
        settings alone move the count widely, so the lock holds a ceiling, and
        ``WINDOW`` brings the group near 18,000 cells (7.1, 7.2).
      - size check and cell count report at every synthesis
-     - not yet run
+     - passed for the group in g10b-signoff (20,368 synthesized cells); counts reported in the specification, section 1
 
 2 Review of the revised plan
 ============================
 
-The revised plan was reviewed again in the same way. The six cases that it
-found are listed in the following table.
+A second reading of the plan and the requirements found six further cases,
+listed in the following table.
 
 .. list-table::
    :header-rows: 1
@@ -191,7 +191,7 @@ found are listed in the following table.
        time, which advances without events and is reloaded at each time-clear
        (5.2).
      - ``backpressure`` (a long stall with a quiet group), ``wrap``
-     - not yet run
+     - passed, b02-bench48 (``finding2_long_stall_quiet_group``); the 21.5 s case itself is out of reach in simulation
    * - 2 Pile-up bias of the time correction
      - Each pulse is corrected from the residual of its own subtraction, which
        still holds the later pulses. Two Gaussian pulses of sigma 3 samples,
@@ -209,9 +209,10 @@ found are listed in the following table.
      - high
      - The trigger record carries ``no_report``, and the fitter subtracts but
        does not report a peak in the leading samples that the previous window
-       has reported (3.2, 4.3, 4.6).
+       has reported, and peak candidates end at the window's last sample less
+       2, the bound of the queuing rule (3.2, 4.3, 4.6).
      - ``pileup``
-     - not yet run
+     - passed, b02-bench48 (``finding5_sweep_each_pulse_once``, ``pileup_sweep_matches_model``)
    * - 4 Stopped sample clock hangs the register port
      - With one sample clock stopped, that group never drains, so the
        time-clear waits indefinitely and the register port never acknowledges.
@@ -221,7 +222,7 @@ found are listed in the following table.
        time-clear skips groups without ``smp_alive``, and every window closes
        when no group is valid (4.8, 5.2, 5.5).
      - ``smp_reset``
-     - not yet run
+     - passed, b02-bench48 (``finding4_*_stopped_clock``)
    * - 5 Register access lost or falsely acknowledged
      - A configuration reset during an access puts the toggles out of step,
        and the next write disappears. A core reset during a write lets the
@@ -231,7 +232,7 @@ found are listed in the following table.
        new request until the toggles match, and the front end issues an access
        aborted by a core reset again (5.6).
      - ``reg_resets``
-     - not yet run
+     - passed, b02-bench48 (``finding8_*``)
    * - 6 Core reset against the buffer pointers
      - An asynchronous core reset clears the event buffer's pointers while
        ``rdo_clk`` logic reads them without synchronizers, so the readout can
@@ -240,4 +241,4 @@ found are listed in the following table.
      - The block-and-clear sequence clears the pointers synchronously on both
        sides (5.4), and the minimum reset length includes it (2.3).
      - ``resets_alone``, ``resets_min``
-     - not yet run
+     - passed, b02-bench48 (``reset_min_core_rst_n_transfer_cycle*``, ``reset_min_rdo_rst_n_delivery_cycle*``)

@@ -14,3 +14,6 @@ g09-route,2026-12-24,8d8ac82-dirty,group,route,+0.943,0.000,+0.047,7,0,581958,50
 g10-signoff,2026-12-24,8d8ac82-dirty,group,signoff,-0.094,-0.264,+0.029,,0,588822,50.9
 g11-route,2026-12-24,44bcbf0-dirty,group,route,+0.966,0.000,+0.055,1,0,573285,50.1
 s05-route,2026-12-24,44bcbf0-dirty,strip,route,+0.553,0.000,+0.042,247,0,432020,74.8
+b01-mutants,2026-12-24,0191d59,strip,bench and mutants,,,,,,,
+b02-bench48,2026-12-24,6917e00,strip,bench,,,,,,,
+g10b-signoff,2026-12-24,8d8ac82-dirty,group,signoff,+0.484,0.000,+0.038,,0,594670,

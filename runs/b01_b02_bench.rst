@@ -1,0 +1,47 @@
+=====================================
+Testbench, coverage and mutant runs
+=====================================
+
+Runs b01-mutants and b02-bench48, the strip's function checks
+(``signoff run signoff/strip.toml --only ...``).
+
+1 Mutants at a window of 64
+===========================
+
+Run b01-mutants (commit 0191d59, ``WINDOW`` 64) was the first with every
+bench run passing. Coverage reached 99.1 % of lines and 98.0 % of branches.
+The mutants were caught as given in the following table.
+
+=====================  ==========  ========  ========
+Draw                   Caught      Needed    Result
+=====================  ==========  ========  ========
+All modules            20 of 30    85 %      miss
+Control logic          14 of 20    70 %      pass
+=====================  ==========  ========  ========
+
+The survivors fall into four kinds: resets that no run asserts while the
+register is away from its reset value (the trigger FIFO's read pointer, a
+synchronizer's first stage, a record valid flag), the clock muxes and reset
+bypasses of ``test_mode``, which no run operated, a trigger FIFO that no run
+filled, and single bits of the coincidence table and of the ``STATUS`` fill
+count that no run reached. Each needs a better test. The group's draw in run
+g10b-signoff, the second whole sign-off of the group at the same window,
+caught 24 of 30 and 11 of 20. That run passed every other check but the
+crossing entry of the sample inputs in ``shift`` and the port buffers of
+``scan_out[1:0]`` and ``tclr_req``, with 0.484 ns of setup slack at the slow
+corner, 0.038 ns of hold slack at the fast corner and 32.8 mW on the workload.
+
+2 Bench at a window of 48
+=========================
+
+After ``WINDOW`` was set to 48, two checks failed because their stimulus was
+written for 64: the pulses of the two-window case sat outside the smaller
+window, and the coincidence case expected a stored limit of 31 where the
+design stores ``WINDOW - 19``. Both were rewritten to take the window from
+the ``ID`` register. Run b02-bench48 (commit 6917e00) passed all twelve runs
+in 64 s of wall time on a loaded machine, with these figures::
+
+  figures: bench_window_samples=48 bench_fit_interval_cycles=57 bench_pileup4_cycles=228
+
+The locked goals hold with no margin: 57 - 48 = 9 and 228 = 4 x (48 + 9).
+The mutants have not been run again at 48.
