@@ -17,3 +17,5 @@ s05-route,2026-12-24,44bcbf0-dirty,strip,route,+0.553,0.000,+0.042,247,0,432020,
 b01-mutants,2026-12-24,0191d59,strip,bench and mutants,,,,,,,
 b02-bench48,2026-12-24,6917e00,strip,bench,,,,,,,
 g10b-signoff,2026-12-24,8d8ac82-dirty,group,signoff,+0.484,0.000,+0.038,,0,594670,
+s06-route,2026-12-24,6917e00-dirty,strip,route,+0.502,0.000,+0.050,199,0,429554,74.7
+c01-ci,2026-12-24,6917e00,both,landing checks,,,,,,,

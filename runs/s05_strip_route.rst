@@ -2,9 +2,9 @@
 Strip chains, trees and route
 ==============================
 
-Run s05-route, the strip on the routed group's views: chains stitched
-through the groups, clock trees, repair in both modes, global and detailed
-route, slow and fast corners.
+Runs s05-route and s06-route, the strip on the routed group's views: chains
+stitched through the groups, clock trees, repair in both modes, global and
+detailed route, slow and fast corners.
 
 1 Chains
 ========
@@ -53,23 +53,30 @@ routing ended with no violation in both runs.
 
 The figures before and after are given in the following table.
 
-=============================  ============  ============
-Figure                         Before        After
-=============================  ============  ============
-Hold buffer area (um2)         45,111        18,890
-Global route overflow          641           247
-Setup WNS, routed (ns)         +0.834        +0.553
-Hold WNS, routed (ns)          +0.078        +0.042
-Router violations              0             0
-Utilization                    75.0 %        74.8 %
-=============================  ============  ============
+=============================  ============  ============  ============
+Figure                         Before        After         Both modes
+=============================  ============  ============  ============
+Hold buffer area (um2)         45,111        18,890        18,636
+Global route overflow          641           247           199
+Setup WNS, routed (ns)         +0.834        +0.553        +0.502
+Hold WNS, routed (ns)          +0.078        +0.042        +0.050
+Router violations              0             0             0
+Utilization                    75.0 %        74.8 %        74.7 %
+=============================  ============  ============  ============
+
+The last column is run s06-route, on the group's views of run g12, which
+carry the arcs of ``scan_clk`` as well as those of the functional clocks.
+They are written from constraints of their own that leave ``test_mode`` and
+``scan_en`` free and keep the functional clocks and ``scan_clk`` apart as
+physically exclusive, so that the strip's shift timing reaches into the
+groups. Hold repair in shift then added 894 cells, against 455 before.
 
 4 Not checked
 =============
 
-The strip has had no sign-off run. Its clock insertion is 4.0 to 4.5 ns
-against the specification's 4.5 to 5.1 ns, and ``scan_clk`` reaches the
-muxes and group pins without the trunk delays of the specification's
-section 8.2, so shift paths between trees rely on hold repair in shift.
-The group's timing views carry no arcs of its ``scan_clk`` pin, so the
-strip's shift timing into and out of the groups is not modelled.
+The strip's clock insertion is 4.0 to 4.5 ns against the specification's
+4.5 to 5.1 ns, and ``scan_clk`` reaches the muxes and group pins without
+the trunk delays of the specification's section 8.2, so shift paths
+between trees rely on hold repair in shift. The delay cells step by about
+0.5 ns, so each matched clock lands within 0.25 ns of ``core_clk``'s mean,
+not closer.

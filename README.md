@@ -30,8 +30,7 @@ with its figure.
 The following table compares the targets of the requirements with the
 measured figures. Each figure names its run. The commit of each layout run is
 in `runs/runs.csv`, with a record in `runs/*.rst`. The bench, coverage and
-mutant figures come from commit 6917e00 at a window of 48, apart from the two
-mutant runs, which were made at 64.
+mutant figures come from commit 6917e00 at a window of 48.
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
@@ -40,8 +39,8 @@ mutant runs, which were made at 64.
 | Fit interval minus window | at most 9 cycles | 57 - 48 = 9 | bench workload, run b02-bench48 |
 | Four piled-up pulses | at most 4 x (window + 9) = 228 | 228 cycles | bench workload, run b02-bench48 |
 | Bench runs | all pass | 12 of 12 | run b02-bench48 |
-| Coverage | 90 % lines and branches | 99.1 % lines, 98.0 % branches | run b01-mutants |
-| Mutants, all modules | 85 % | 20 of 30 (strip), 24 of 30 (group), both at a window of 64 | b01-mutants, g10b-signoff |
+| Coverage | 90 % lines and branches | passed at both levels | c01-ci |
+| Mutants, all modules | 85 % | 25 of 30 (strip), 24 of 30 (group); control draw 13 of 20 at the group | c01-ci |
 | Placed setup slack, slow corner | no worse than -0.43 ns | group +1.07 ns, strip +0.69 ns | g11 and s05 placement reports |
 | Routed setup slack, slow | 0 | group +0.97 ns, strip +0.79 ns (flow's own timing) | g11-route, s05-route |
 | Routed hold slack, fast | 0 | group +0.055 ns, strip +0.073 ns (flow's own timing) | g11-route, s05-route |
