@@ -232,11 +232,14 @@ run-synth-strip:
 	@scripts/stamp write $(STRIP)/synth.stamp $(STRIP_SYNTH_IN)
 
 # The group enters the strip as a hardened block: an abstract and timing
-# views of its placed layout, one corner per session.
+# views of its routed layout, one corner per session, with the arcs of both
+# modes.
 GROUP_VIEWS   = $(GROUP)/views/brambling_group.lef $(GROUP)/views/brambling_group_slow.lib \
                 $(GROUP)/views/brambling_group_typical.lib $(GROUP)/views/brambling_group_fast.lib \
                 $(GROUP)/views/brambling_group.gds
-GROUP_VIEW_IN = $(GROUP)/final.odb $(GROUP)/final.gds $(GROUP_FLOW) flow/group/abstract.tcl
+GROUP_VIEW_SDC = constraints/group_views.sdc
+GROUP_VIEW_IN  = $(GROUP)/final.odb $(GROUP)/final.gds $(GROUP_VIEW_SDC) $(COMMON_SDC) $(GROUP_FLOW) \
+                 flow/group/abstract.tcl
 
 abstract-group: gds-group
 	@$(call fresh,$(GROUP)/views.stamp,$(GROUP_VIEW_IN),$(GROUP)/views/brambling_group_fast.lib) \
@@ -244,9 +247,9 @@ abstract-group: gds-group
 
 run-abstract-group:
 	mkdir -p $(GROUP)/views
-	$(call layout,$(group_env) FLOW_CORNER=slow,flow/group/abstract.tcl,$(GROUP)/views/slow.log)
-	$(call layout,$(group_env) FLOW_CORNER=typical,flow/group/abstract.tcl,$(GROUP)/views/typical.log)
-	$(call layout,$(group_env) FLOW_CORNER=fast,flow/group/abstract.tcl,$(GROUP)/views/fast.log)
+	$(call layout,$(group_env) FLOW_SDC=$(GROUP_VIEW_SDC) FLOW_CORNER=slow,flow/group/abstract.tcl,$(GROUP)/views/slow.log)
+	$(call layout,$(group_env) FLOW_SDC=$(GROUP_VIEW_SDC) FLOW_CORNER=typical,flow/group/abstract.tcl,$(GROUP)/views/typical.log)
+	$(call layout,$(group_env) FLOW_SDC=$(GROUP_VIEW_SDC) FLOW_CORNER=fast,flow/group/abstract.tcl,$(GROUP)/views/fast.log)
 	cp $(GROUP)/final.gds $(GROUP)/views/brambling_group.gds
 	@scripts/stamp write $(GROUP)/views.stamp $(GROUP_VIEW_IN)
 

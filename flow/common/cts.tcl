@@ -14,7 +14,7 @@ lassign $block(core) core_lx core_ly core_ux core_uy
 # =============================================================================
 
 # Each tree starts at its clock mux, which stands at the core's edge next
-# to the clock's port, so the strip drives a short wire.
+# to the clock's port, so that the wire from the port is short.
 foreach {port mux} $block(clock_muxes) {
   lassign [[$design findBTerm $port] getFirstPinLocation] placed x y
   set y [expr { min(max($y / double($dbu), $core_ly), $core_uy - $kit(row_height)) }]
@@ -33,9 +33,9 @@ detailed_placement
 # =============================================================================
 
 # The trees are built behind the muxes, and from the ports of clocks that
-# also reach blocks, and stop at the gates' buffers. They
-# are bounded in skew, or the builder spends skew on timing and the port
-# registers drift from the clock's mean.
+# also reach blocks, and stop at the gates' buffers. They are bounded in
+# skew, or the builder spends skew on timing and the port registers drift
+# from the clock's mean.
 set roots {}
 foreach {port mux} $block(clock_muxes) {
   lappend roots [[[[$design findInst $mux] findITerm X] getNet] getName]

@@ -127,6 +127,23 @@ proc connect_output { bterm net } {
   $buffer setDoNotTouch 1
 }
 
+# Net that an input port drives through a buffer of its own, made beside
+# the port
+proc buffered_input { bterm } {
+  global kit
+  set design [ord::get_db_block]
+  set name [string map {[ _ ] {}} [$bterm getName]]
+  set buffer [odb::dbInst_create $design [[ord::get_db] findMaster $kit(port_buffer)] "${name}_buffer"]
+  set net [odb::dbNet_create $design "${name}_buffered"]
+  [$buffer findITerm A] connect [port_net $bterm]
+  [$buffer findITerm X] connect $net
+  lassign [$bterm getFirstPinLocation] placed x y
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  $buffer setDoNotTouch 1
+  return $net
+}
+
 # A new cell of the chains beside a placed pin, in its fence if it has one
 proc place_beside { inst iterm } {
   lassign [$iterm getAvgXY] found x y
@@ -207,7 +224,7 @@ foreach entry $block(chains) {
   lassign [$in_bterm getFirstPinLocation] placed in_x in_y
   lassign [$out_bterm getFirstPinLocation] placed out_x out_y
 
-  set previous [port_net $in_bterm]
+  set previous [buffered_input $in_bterm]
   set length 0
   set segment 0
   foreach clock $clocks {
@@ -303,7 +320,7 @@ if { [info exists block(block_chains)] } {
         odb::dbNet_destroy $old
       }
     }
-    lassign [shift_register "scan_head$chain" [port_net [$design findBTerm $in_port]] $clock_net] head head_tie head_q
+    lassign [shift_register "scan_head$chain" [buffered_input [$design findBTerm $in_port]] $clock_net] head head_tie head_q
     lassign [lockup_latch "scan_head${chain}_lockup" $head_q $clock_net] latch latch_tie
     [$latch findITerm Q] connect [odb::dbNet_create $design "scan_head${chain}_out"]
     $block_input connect [[$latch findITerm Q] getNet]
