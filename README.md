@@ -82,10 +82,13 @@ the group's flow through global placement with its constraint, macro, supply,
 equivalence and floorplan checks, and the early sign-off of both levels, and
 ends with a line `N passed, N failed`.
 
-Other targets: `make place-group`, `make route-group`, `make place-strip`,
-`make pictures`, and `make signoff`, which rebuilds every level from a clean
-checkout and runs the full sign-off. Each stage is redone only when the
-content of its inputs changes. Build results go to `build/`, which is not
+Other targets build each stage of each level, for example `make place-group`,
+`make route-group`, `make gds-group`, `make abstract-group`, `make route-strip`,
+`make scan-final-group` (the scan flush simulation) and `make pictures`. The
+whole sign-off of a level is `signoff run signoff/group.toml` (or
+`strip.toml`) once its GDS is built; a `make signoff` target that rebuilds
+every level and runs it is not written yet. Each stage is redone only when
+the content of its inputs changes. Build results go to `build/`, which is not
 committed.
 
 ## Repository
