@@ -2,8 +2,9 @@
 Group sign-off runs
 ====================
 
-Runs g10-signoff and g12-signoff, the whole sign-off of the routed group
-(``signoff run signoff/group.toml``), every check, mode and corner.
+Runs g10-signoff, g12-signoff and g13-signoff, the whole sign-off of the
+routed group (``signoff run signoff/group.toml``), every check, mode and
+corner.
 
 1 First run
 ===========
@@ -40,26 +41,65 @@ The following changes came out of the first run:
 * the lockup latches and the three constant link bits listed in the
   group's configuration, with their reasons
 
-3 Figures
+3 Later runs
+============
+
+Run g12-signoff judged the group at a window of 48 with the changes above.
+Every check of the layout, timing and constraints passed. It listed one
+port left without a buffer (``tclr_req``'s buffer had been taken out by
+repair, and the scan ports had none), which the port buffers kept from
+repair and one buffer behind each scan output cured.
+
+Run g13-signoff added a buffer between each scan input and its chain,
+after the flow had checked, at placement, that no endpoint is left
+unconstrained (the scan inputs now keep the link budget in functional
+mode, and the early run asked for their port entry). Its verdict::
+
+  SIGNOFF FAIL group (not signed off): 24 passed; failed: bench, gatesim;
+  open: mutants, crossings, electrical, record
+
+``bench`` and ``gatesim`` failed only on pending rows that no longer have a
+miss under them. The open items are the mutant score (24 of 30 and 13 of
+20), a crossing entry for the sample inputs in shift that matches nothing,
+the run record, and ``port_buffers`` on ``scan_in[0]``. The layout that the
+flow now builds has a buffer at both scan inputs, and has not had a whole
+run.
+
+4 Figures
 =========
 
 The figures of the runs are given in the following table.
 
-==================================  ==============  ==============
-Figure                              g10-signoff     g12-signoff
-==================================  ==============  ==============
-Setup slack, slow (ns)              -0.094
-Hold slack, fast (ns)               +0.029
-Setup slack, shift, slow (ns)       +2.926
-IR drop, VDD                        0.19 %
-DRC markers                         0
-Router violations                   0
-LVS                                 clean
-Clock latency, smp_clk, slow (ns)   1.45
-Clock latency, core_clk, slow (ns)  1.65
-Port registers from mean, smp_clk   0.189 ns
-Clock slew, typical                 102.8 ps
-Cell area (um2)                     588,822
-Utilization                         50.9 %
-Power, workload (mW)                33.9
-==================================  ==============  ==============
+==================================  ============  ============  ============
+Figure                              g10-signoff   g12-signoff   g13-signoff
+==================================  ============  ============  ============
+Window (samples)                    64            48            48
+Setup slack, func, slow (ns)        -0.094        +0.574        +0.925
+Hold slack, fast (ns)               +0.029        +0.038        +0.033
+Setup slack, shift, slow (ns)       +2.926        +3.272        +3.132
+IR drop, VDD                        0.19 %        0.14 %        0.13 %
+DRC markers                         0             0             0
+Router violations                   0             0             0
+LVS                                 clean         clean         clean
+Clock latency, smp_clk, slow (ns)   1.45          1.24          1.38
+Clock latency, core_clk, slow (ns)  1.65          1.55          1.68
+Clock skew (ns)                     0.45          0.29          0.48
+Port registers from mean (ns)       0.189         0.183         0.292
+Clock slew, typical (ps)            102.8         93.7          82.7
+Placed cells                        27,119        26,445        26,019
+Cell area (um2)                     588,822       573,285       568,891
+Utilization                         50.9 %        50.1 %        49.8 %
+Power, workload (mW)                33.9          31.9          31.5
+==================================  ============  ============  ============
+
+The run g10b-signoff of the runs table read a layout that was rebuilt while
+it ran, and is left out here.
+
+5 Not checked
+=============
+
+The port registers of g13-signoff lie 0.292 ns from their clock's mean,
+inside the sign-off bar of 0.3 ns but over the specification's 0.25 ns.
+The routed utilization is 49.8 to 50.9 %, under the 53 % that the outline
+was sized for. Hold buffers take 8,600 um2 (1.5 % of the cells), reported
+by crossing in ``reports/hold_area.rpt`` of each build.

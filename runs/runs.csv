@@ -19,3 +19,5 @@ b02-bench48,2026-12-24,6917e00,strip,bench,,,,,,,
 g10b-signoff,2026-12-24,8d8ac82-dirty,group,signoff,+0.484,0.000,+0.038,,0,594670,
 s06-route,2026-12-24,6917e00-dirty,strip,route,+0.502,0.000,+0.050,199,0,429554,74.7
 c01-ci,2026-12-24,6917e00,both,landing checks,,,,,,,
+g12-signoff,2026-12-24,44bcbf0-dirty,group,signoff,+0.574,0.000,+0.038,1,0,573285,50.1
+g13-signoff,2026-12-24,6917e00-dirty,group,signoff,+0.925,0.000,+0.033,,0,568891,49.8

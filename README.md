@@ -23,8 +23,8 @@ review of the plan with the test that covers each finding is in
 The design is not signed off. The RTL, the reference model and the
 testbench are complete, the window is set from the first cell count, and both
 levels have been placed, given clock trees and routed on their designed
-floorplans. The group has had whole sign-off runs (g10-signoff and the runs
-after it); the strip has not yet. Every miss stands in `signoff/pending`
+floorplans. The group has had whole sign-off runs (g10-signoff to g13-signoff);
+the strip has not yet. Every miss stands in `signoff/pending`
 with its figure.
 
 The following table compares the targets of the requirements with the
@@ -50,6 +50,7 @@ mutant figures come from commit 6917e00 at a window of 48.
 | Clock slew at typical | 150 ps | 102.8 ps | g10-signoff |
 | Static IR drop, group | 1.5 % | 0.19 % on VDD | g10-signoff |
 | DRC, LVS, router violations (group) | none | 0 markers, clean, 0 | g10-signoff |
+| Whole sign-off of the group at a window of 48 | SIGNOFF PASS | 24 checks pass; open: mutants, a crossing entry for the sample inputs in shift, the buffer at `scan_in[0]`, the run record | g13-signoff |
 | Strip global route overflow | none | 247 edges, cleared by the detailed router | s05-route |
 
 Closed: specification, interface and review table; RTL of both levels at
@@ -58,7 +59,7 @@ finding; constraints by level and mode; floorplans, power grids, scan chains,
 clock trees and routing of both levels; the group's GDS and views.
 
 Open: the mutant scores of both levels; the group's sample inputs in the
-crossing check and three unbuffered ports (g10b-signoff); a whole sign-off
+crossing check and the buffer at one scan input (g13-signoff); a whole sign-off
 run of the strip; the outline at RTL freeze, which is derived from the routed
 group area; the project's scripts for flat timing, insertion delay and skew
 across the hierarchy, and the hold-buffer report per crossing. The
