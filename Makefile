@@ -60,6 +60,10 @@ fresh = [ -f $(3) ] && scripts/stamp check $(1) $(2) 2>/dev/null && echo "$(1): 
         pictures clean run-synth-group run-floorplan-group run-pdn-group run-place-group \
         run-equiv-group run-synth-strip run-abstract-group run-floorplan-strip run-pdn-strip \
         run-place-strip
+.PHONY: cts-group run-cts-group grt-group run-grt-group route-group run-route-group gds-group run-gds-group \
+        hold-area-group scan-group scan-final-group scan-case-group cts-strip run-cts-strip grt-strip \
+        run-grt-strip route-strip run-route-strip gds-strip run-gds-strip hold-area-strip scan-strip \
+        scan-final-strip
 
 all: place-group place-strip
 

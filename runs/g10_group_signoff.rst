@@ -61,9 +61,13 @@ mode, and the early run asked for their port entry). Its verdict::
 ``bench`` and ``gatesim`` failed only on pending rows that no longer have a
 miss under them. The open items are the mutant score (24 of 30 and 13 of
 20), a crossing entry for the sample inputs in shift that matches nothing,
-the run record, and ``port_buffers`` on ``scan_in[0]``. The layout that the
-flow now builds has a buffer at both scan inputs, and has not had a whole
-run.
+the run record, and ``port_buffers`` on ``scan_in[0]``.
+
+Run g14-route puts a buffer between each scan input and its chain. Sign-off
+of its electrical, slack, structure and clock checks alone passed them all,
+with 0.019 ns of setup slack left on the trigger arbiter's path into the
+FIFO's write pointer (``u_arbiter.channel[1]`` to ``u_fifo.wr_gray[2]``),
+where the flow's own timing read +0.543 ns. It has had no whole run.
 
 4 Figures
 =========

@@ -21,3 +21,10 @@ s06-route,2026-12-24,6917e00-dirty,strip,route,+0.502,0.000,+0.050,199,0,429554,
 c01-ci,2026-12-24,6917e00,both,landing checks,,,,,,,
 g12-signoff,2026-12-24,44bcbf0-dirty,group,signoff,+0.574,0.000,+0.038,1,0,573285,50.1
 g13-signoff,2026-12-24,6917e00-dirty,group,signoff,+0.925,0.000,+0.033,,0,568891,49.8
+g14-route,2026-12-24,6917e00-dirty,group,route,+0.543,0.000,+0.056,1,0,571391,50.0
+s06-signoff,2026-12-24,6917e00-dirty,strip,signoff (stopped in DRC),,,-1.118,,,435503,74.8
+s07-route,2026-12-24,6917e00-dirty,strip,route,+0.003,0.000,+0.056,144,0,432390,74.8
+s08-route,2026-12-24,6917e00-dirty,strip,route,-0.464,,+0.065,297,0,429998,74.7
+s08-signoff,2026-12-24,6917e00-dirty,strip,signoff (stopped),-1.024,-6.623,-0.008,,,429998,74.7
+s09-route,2026-12-24,6917e00-dirty,strip,route,+0.053,0.000,+0.095,167,0,425025,74.7
+s09-signoff,2026-12-24,6917e00-dirty,strip,signoff (DRC and LVS running),-0.464,-1.737,-0.108,,,425025,74.7

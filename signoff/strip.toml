@@ -93,6 +93,13 @@ ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after global placement"
 
+# Lockup latches of the chains: after each head register, and where chain 9
+# passes from rdo_clk to cfg_clk
+[[allow]]
+what   = "latch"
+names  = ["scan_head*_lockup", "scan_lockup*"]
+reason = "lockup latches of the scan chains, open while their clock is low, which hand a bit to the next tree half a period later"
+
 # =============================================================================
 # Clock-domain crossings
 # =============================================================================
@@ -131,6 +138,13 @@ reason = "request payload, held on cfg_clk from the request toggle until its ack
 scheme = "qualified"
 from   = ["u_reg_bridge.answer_rdata"]
 reason = "read data, held on core_clk from the acknowledge toggle until the next request"
+
+[[crossing]]
+scheme = "other"
+from   = ["scan_head*_lockup"]
+to     = ["u_group*.scan_in"]
+modes  = ["func"]
+reason = "a head register's lockup latch feeds the first flop of a group's smp_clk chain, which takes it only in shift, when scan_clk drives both"
 
 [[crossing]]
 scheme = "other"

@@ -89,52 +89,36 @@ proc mean_arrival { clock } {
   return [expr { $sum / max($count, 1) }]
 }
 
-# Delay cells between a clock's port and its mux, until the clock's
-# registers are reached within margin of the mean time of those of the
-# reference
-proc match_clock { clock mux reference cell margin } {
-  set design [ord::get_db_block]
-  set late [expr { [mean_arrival $reference] - [mean_arrival $clock] }]
-  set master [[ord::get_db] findMaster $cell]
-  set input [[$design findInst $mux] findITerm A0]
-  lassign [$input getAvgXY] found x y
-  set added 0
-  while { $late > $margin } {
-    set net [$input getNet]
-    set delay [odb::dbInst_create $design $master "${clock}_delay$added"]
-    set wire [odb::dbNet_create $design "${clock}_delay${added}_net"]
-    $wire setSigType CLOCK
-    [$delay findITerm A] connect $net
-    [$delay findITerm X] connect $wire
-    $input disconnect
-    $input connect $wire
-    $delay setLocation $x $y
-    $delay setPlacementStatus PLACED
-    $delay setDoNotTouch 1
-    incr added
-    estimate_parasitics -placement
-    set before $late
-    set late [expr { [mean_arrival $reference] - [mean_arrival $clock] }]
-    if { $late >= $before } { error "clocks: a delay cell on $clock gained nothing" }
+# Mean late arrival at the register clock pins behind a cell's output,
+# such as a clock mux, in the current mode
+proc tree_mean { inst pin } {
+  set sum 0.0
+  set count 0
+  foreach sink [get_fanout -from [get_pins $inst/$pin] -endpoints_only] {
+    set arrival [get_property $sink arrival_max_rise]
+    if { $arrival eq "" || $arrival eq "INF" } { continue }
+    set sum [expr { $sum + $arrival }]
+    incr count
   }
-  puts [format "clocks: %s behind %d delay cells, %.3f ns from %s" $clock $added [expr { -$late }] $reference]
+  if { $count == 0 } { error "clocks: no register behind $inst/$pin" }
+  return [expr { $sum / $count }]
 }
 
-# Delay cells ahead of a block's clock pin, until the block's registers,
-# reached the block's own latency after the pin, land within margin of the
-# mean arrival at this level's registers of the same clock
-proc match_block_pin { inst pin clock latency cell margin } {
+# Delay cells go in ahead of an instance pin, one at a time, while the
+# command given reports the pin's registers later than margin behind their
+# reference (in ns)
+proc delay_pin { inst pin lateness cell margin } {
   set design [ord::get_db_block]
   set input [[$design findInst $inst] findITerm $pin]
-  set sta_pin [get_pins $inst/$pin]
-  set late [expr { [mean_arrival $clock] - [get_property $sta_pin arrival_max_rise] - $latency }]
   set master [[ord::get_db] findMaster $cell]
   lassign [$input getAvgXY] found x y
+  set name [string map {. _ / _} ${inst}_$pin]
+  set late [uplevel #0 $lateness]
   set added 0
   while { $late > $margin } {
     set net [$input getNet]
-    set delay [odb::dbInst_create $design $master "${inst}_${pin}_delay$added"]
-    set wire [odb::dbNet_create $design "${inst}_${pin}_delay${added}_net"]
+    set delay [odb::dbInst_create $design $master "${name}_delay$added"]
+    set wire [odb::dbNet_create $design "${name}_delay${added}_net"]
     $wire setSigType CLOCK
     [$delay findITerm A] connect $net
     [$delay findITerm X] connect $wire
@@ -146,8 +130,44 @@ proc match_block_pin { inst pin clock latency cell margin } {
     incr added
     estimate_parasitics -placement
     set before $late
-    set late [expr { [mean_arrival $clock] - [get_property $sta_pin arrival_max_rise] - $latency }]
+    set late [uplevel #0 $lateness]
     if { $late >= $before } { error "clocks: a delay cell at $inst/$pin gained nothing" }
   }
-  puts [format "clocks: %s/%s behind %d delay cells, %.3f ns from %s" $inst $pin $added [expr { -$late }] $clock]
+  puts [format "clocks: %s/%s behind %d delay cells, %.3f ns from its reference" $inst $pin $added [expr { -$late }]]
+}
+
+# A clock's registers land within margin of the mean time of a reference
+# clock's, by delay cells ahead of the clock's mux
+proc match_clock { clock mux reference cell margin } {
+  delay_pin $mux A0 [list expr "\[mean_arrival $reference\] - \[mean_arrival $clock\]"] $cell $margin
+}
+
+# A block's registers, reached the block's own latency after its clock pin,
+# land within margin of the mean arrival at this level's registers of the
+# same clock
+proc match_block_pin { inst pin clock latency cell margin } {
+  delay_pin $inst $pin [list expr "\[mean_arrival $clock\] - \[get_property \[get_pins $inst/$pin\] arrival_max_rise\] - $latency"] $cell $margin
+}
+
+# In shift one clock drives every tree, here through each mux's scan input
+# and each block's scan clock pin. Each lands with the latest of them, by
+# delay cells on its way in; a block's registers count its own latency
+# after its pin.
+proc match_shift_trees { trees blocks cell margin } {
+  set entries {}
+  foreach {mux pin} $trees {
+    lappend entries [list $mux $pin [list tree_mean $mux X]]
+  }
+  foreach {inst pin latency} $blocks {
+    lappend entries [list $inst $pin \
+      [list expr "\[get_property \[get_pins $inst/$pin\] arrival_max_rise\] + $latency"]]
+  }
+  set target 0.0
+  foreach entry $entries {
+    set target [expr { max($target, [uplevel #0 [lindex $entry 2]]) }]
+  }
+  foreach entry $entries {
+    lassign $entry inst pin landing
+    delay_pin $inst $pin [list expr "$target - \[$landing\]"] $cell $margin
+  }
 }

@@ -9,6 +9,15 @@
 source $flow_dir/common/report.tcl
 
 estimate_parasitics -placement
+
+# scan_clk reaches the muxes and the blocks' scan clock pins without the
+# functional clocks' trunks and delay cells, so each tree and block gets
+# delay cells on that way in until they land together
+source $flow_dir/common/clocks.tcl
+if { [llength $block(shift_trees)] > 0 } {
+  match_shift_trees $block(shift_trees) $block(shift_blocks) $block(delay_cell) $block(clock_match_margin)
+}
+
 repair_timing -hold -hold_margin $block(hold_margin) -max_buffer_percent $block(hold_buffer_percent)
 detailed_placement
 check_placement -verbose

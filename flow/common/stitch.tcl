@@ -250,13 +250,11 @@ foreach entry $block(chains) {
     if { $last < 0 } { error "stitch: chain $chain holds only synchronizer stages on $clock" }
     set order [concat [lreplace $order $last $last] [list [lindex $order $last]]]
 
-    set index 0
     foreach flop $order {
       set scan_input [$flop findITerm SCD]
       $scan_input disconnect
       $scan_input connect $previous
       set previous [pin_net $flop Q "scan_chain${chain}_$length"]
-      incr index
       incr length
     }
 

@@ -111,8 +111,8 @@ proc split_clock_gates { master size buffer } {
 # Builds a buffer tree under a net of many loads, from the leaves up: each
 # buffer drives at most size pins that lie together, the leaves through the
 # leaf cell and the levels above through the branch cell, until the net's
-# own driver sees at most size loads. The tree is kept from repair, which
-# in one run of eight threads took it apart and strung a reset out as a
+# own driver sees at most size loads. Its cells are kept from repair, which
+# in one run of eight threads took a tree apart and strung a reset out as a
 # chain of 67 slew buffers (-1.49 ns of recovery slack).
 proc buffer_tree { net size leaf branch } {
   set design [ord::get_db_block]
@@ -157,16 +157,63 @@ proc buffer_tree { net size leaf branch } {
     set master [[ord::get_db] findMaster $branch]
     incr level
   }
-  foreach cell $built {
-    $cell setDoNotTouch 1
+  lappend ::tree_cells {*}$built
+  return $count
+}
+
+# Repeaters in a row on the straight way from a net's driver to the middle
+# of its loads, one every span um. Repair leaves alone the nets of ports
+# that the constraints hold at a constant, such as the scan enable, whose
+# tree then hung at the end of a 4 mm wire.
+proc repeat_wire { net span cell } {
+  if { $span <= 0 } { return 0 }
+  set design [ord::get_db_block]
+  set dbu [$design getDefUnits]
+  set loads {}
+  set driver ""
+  foreach iterm [$net getITerms] {
+    if { [$iterm isInputSignal] } { lappend loads $iterm } elseif { [$iterm isOutputSignal] } { set driver $iterm }
+  }
+  if { $driver ne "" } {
+    lassign [$driver getAvgXY] found x0 y0
+  } else {
+    lassign [[lindex [$net getBTerms] 0] getFirstPinLocation] found x0 y0
+  }
+  set sum_x 0
+  set sum_y 0
+  foreach load $loads {
+    lassign [$load getAvgXY] found x y
+    incr sum_x $x
+    incr sum_y $y
+  }
+  set x1 [expr { $sum_x / double([llength $loads]) }]
+  set y1 [expr { $sum_y / double([llength $loads]) }]
+  set count [expr { int(hypot($x1 - $x0, $y1 - $y0) / ($span * $dbu)) }]
+  set master [[ord::get_db] findMaster $cell]
+  set name [string map {\\ {} [ _ ] _ . _ / _} [$net getName]]
+  for { set index $count } { $index >= 1 } { incr index -1 } {
+    set repeater [odb::dbInst_create $design $master "repeat_${name}_$index"]
+    set wire [odb::dbNet_create $design "repeat_${name}_${index}_net"]
+    foreach load $loads {
+      $load disconnect
+      $load connect $wire
+    }
+    [$repeater findITerm A] connect $net
+    [$repeater findITerm X] connect $wire
+    set share [expr { double($index) / ($count + 1) }]
+    $repeater setLocation [expr { round($x0 + $share * ($x1 - $x0)) }] [expr { round($y0 + $share * ($y1 - $y0)) }]
+    $repeater setPlacementStatus PLACED
+    lappend ::tree_cells $repeater
+    set loads [list [$repeater findITerm A]]
   }
   return $count
 }
 
 # Buffer trees under every signal net with more than limit loads, leaving
 # out the clock networks, whose trees are built later, and the outputs of
-# tie cells, which repair copies instead
-proc buffer_wide_nets { limit size leaf branch } {
+# tie cells, which repair copies instead. The wire from each net's driver
+# to its tree gets a repeater every span um (none where span is 0).
+proc buffer_wide_nets { limit size leaf branch span } {
   global kit
   set design [ord::get_db_block]
   set wide {}
@@ -183,9 +230,14 @@ proc buffer_wide_nets { limit size leaf branch } {
     if { $loads > $limit && !$skip } { lappend wide $net }
   }
   set buffers 0
+  set ::tree_cells {}
   foreach net $wide {
     incr buffers [buffer_tree $net $size $leaf $branch]
+    incr buffers [repeat_wire $net $span $branch]
     puts "trees: [$net getName] gets a buffer tree"
+  }
+  foreach cell $::tree_cells {
+    $cell setDoNotTouch 1
   }
   puts "trees: [llength $wide] wide nets, $buffers buffers"
 }

@@ -125,7 +125,7 @@ source $flow_dir/common/stitch.tcl
 
 # The shift enable, the resets and other wide nets get buffer trees, with
 # leaves that drive as many pins as the library allows
-buffer_wide_nets $block(wide_net) $kit(max_fanout) $block(tree_leaf) $block(tree_branch)
+buffer_wide_nets $block(wide_net) $kit(max_fanout) $block(tree_leaf) $block(tree_branch) $block(tree_span)
 global_connect
 
 global_placement -timing_driven -density $block(density)

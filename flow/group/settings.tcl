@@ -65,6 +65,9 @@ set block(wide_net)    64
 set block(tree_leaf)   sg13g2_buf_4
 set block(tree_branch) sg13g2_buf_8
 
+# The group's trees lie close to their drivers and need no repeaters
+set block(tree_span)   0
+
 # Cells and macros over the core once placed, before the clock tree and
 # repair add some 17 % to the cells: above 49 % the routed layout would
 # miss the 53 % target
@@ -109,6 +112,10 @@ set block(clock_matches)      {}
 set block(delay_cell)         sg13g2_dlygate4sd3_1
 set block(clock_match_margin) 0.25
 set block(block_clock_pins)   {}
+
+# In shift the group's two trees both hang on scan_clk as they are
+set block(shift_trees) {}
+set block(shift_blocks) {}
 
 set block(setup_margin)        0.2
 set block(hold_margin)         0.05

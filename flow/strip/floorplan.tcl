@@ -87,8 +87,25 @@ set gap_ux $sram_left($east)
 cut_rows -halo_width_x [lindex $block(halo) 0] -halo_width_y [lindex $block(halo) 1] -row_min_width 10
 
 # No cell stands beside or below the groups: the channels between them
-# carry the groups' south wires and nothing else. The first row stays open
-# for the buffers of the sample ports.
+# carry the groups' south wires and fill alone. The rows west of the first
+# group, which no strap reaches, are removed. One row along the south edge,
+# under the groups from the first to the last, holds the buffers of the
+# sample ports. The channels keep their rows, because the legality check
+# fails on a die whose rows leave out whole heights.
+set rows_uy [expr { round(($group_top + $block(group_halo)) * $dbu) }]
+set site_object [[lindex [$design getRows] 0] getSite]
+foreach row_object [$design getRows] {
+  set box [$row_object getBBox]
+  if { [$box yMin] < round(($core_ly + $row) * $dbu) ||
+       ([$box yMin] < $rows_uy && [$box xMax] <= round($block(group_x) * $dbu)) } {
+    odb::dbRow_destroy $row_object
+  }
+}
+set site_dbu [expr { round($site * $dbu) }]
+set sample_row_x [expr { round($block(group_x) * $dbu) }]
+set sample_row_sites [expr { (round($x * $dbu) - round($block(group_channel) * $dbu) - $sample_row_x) / $site_dbu }]
+odb::dbRow_create $design ROW_SAMPLES $site_object $sample_row_x [expr { round($core_ly * $dbu) }] R0 HORIZONTAL \
+  $sample_row_sites $site_dbu
 create_blockage -region [list $core_lx [expr { $core_ly + $row }] $core_ux [expr { $group_top + $block(group_halo) }]]
 
 # =============================================================================
@@ -123,7 +140,10 @@ foreach bterm [$design getBTerms] {
     lappend north_ports $name
   }
 }
-set_io_pin_constraint -pin_names $west_ports -region left:*
+# The scan ports stand on the west edge beside the north band, where their
+# buffers find rows
+set_io_pin_constraint -pin_names $west_ports \
+  -region left:[format %.2f-%.2f [expr { $group_top + $block(group_halo) + $row }] [expr { $core_uy - $row }]]
 set_io_pin_constraint -pin_names $north_ports \
   -region top:[format %.2f-%.2f [expr { $gap_lx + $block(group_halo) }] [expr { $gap_ux - $block(group_halo) }]]
 place_pins -hor_layers {Metal3 Metal5} -ver_layers $block(pin_layers) -min_distance 1 -min_distance_in_tracks

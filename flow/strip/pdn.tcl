@@ -33,6 +33,20 @@ add_pdn_stripe -grid core -layer $block(strap_layer) -width $block(strap_width) 
 add_pdn_connect -grid core -layers [list Metal1 $block(band_strap_layer)]
 add_pdn_connect -grid core -layers [list $block(band_strap_layer) $block(strap_layer)]
 
+# The first row, under the groups, holds the sample port buffers. Its rails
+# are fed by straps in the channels between the groups and at the east end,
+# which meet the TopMetal2 straps there.
+set design [ord::get_db_block]
+set dbu [$design getDefUnits]
+set group_width [expr { [[[$design findInst [lindex $block(groups) 0]] getMaster] getWidth] / double($dbu) }]
+set channel_middle [expr { $block(group_x) + $group_width + $block(group_channel) / 2.0 }]
+set pair [expr { 2 * $block(channel_strap_width) + $block(channel_strap_spacing) }]
+add_pdn_stripe -grid core -layer $block(channel_strap_layer) -width $block(channel_strap_width) \
+  -spacing $block(channel_strap_spacing) -pitch [expr { $group_width + $block(group_channel) }] \
+  -offset [expr { $channel_middle - [lindex $block(core) 0] - $pair / 2.0 }]
+add_pdn_connect -grid core -layers [list Metal1 $block(channel_strap_layer)]
+add_pdn_connect -grid core -layers [list $block(channel_strap_layer) $block(strap_layer)]
+
 # =============================================================================
 # Group and SRAM grids
 # =============================================================================

@@ -144,7 +144,7 @@ global_placement -density $block(density)
 
 source $flow_dir/common/stitch.tcl
 
-buffer_wide_nets $block(wide_net) $kit(max_fanout) $block(tree_leaf) $block(tree_branch)
+buffer_wide_nets $block(wide_net) $kit(max_fanout) $block(tree_leaf) $block(tree_branch) $block(tree_span)
 global_connect
 
 global_placement -timing_driven -density $block(density)

@@ -59,6 +59,9 @@ set block(band_strap_layer)  TopMetal1
 set block(band_strap_width)  4.0
 set block(band_strap_pitch)  75.6
 set block(band_strap_offset) 13.6
+set block(channel_strap_layer)   Metal4
+set block(channel_strap_width)   2.0
+set block(channel_strap_spacing) 2.0
 set block(macro_strap_layer) Metal5
 set block(macro_strap_width) 2.0
 set block(macro_strap_pitch) 20.0
@@ -74,6 +77,10 @@ set block(fence_density) 0.60
 set block(wide_net)    64
 set block(tree_leaf)   sg13g2_buf_4
 set block(tree_branch) sg13g2_buf_8
+
+# The scan enable comes from the west edge, up to 7 mm from its loads,
+# so the wire to its tree gets a repeater every 500 um
+set block(tree_span)   500
 
 # Cells, SRAMs and groups over the core once placed: the groups and SRAMs
 # alone take 70.9 %, and the strip's own cells about 3 points more
@@ -126,8 +133,22 @@ set block(block_clock_pins) {
   u_group3 core_clk core_clk 1.3
 }
 
-set block(setup_margin)        0.2
-set block(hold_margin)         0.05
+# In shift scan_clk drives every mux and each group's scan_clk pin, with
+# the group's own latency after it
+set block(shift_trees) {
+  u_core_clock_mux.u_mux A1
+  u_rdo_clock_mux.u_mux  A1
+  u_cfg_clock_mux.u_mux  A1
+}
+set block(shift_blocks) {
+  u_group0 scan_clk 1.3
+  u_group1 scan_clk 1.3
+  u_group2 scan_clk 1.3
+  u_group3 scan_clk 1.3
+}
+
+set block(setup_margin)        0.4
+set block(hold_margin)         0.1
 set block(hold_buffer_percent) 10
 
 # Hold buffers take at most this share of the standard-cell area
