@@ -119,12 +119,6 @@ modes  = ["shift"]
 reason = "in shift the reset synchronizers are bypassed and the tester holds the resets still while it shifts"
 
 [[crossing]]
-scheme = "other"
-from   = ["smp_data", "smp_ovr"]
-modes  = ["shift"]
-reason = "in shift the capture flops take their scan inputs and ignore the sample pins"
-
-[[crossing]]
 scheme = "synchroniser"
 from   = ["tclr_halt"]
 to     = ["u_control.u_halt_sync.stage1"]
@@ -235,11 +229,6 @@ sources.VDD = [
   ["TopMetal1",  812.20,  878.06], ["TopMetal1",  887.80,  878.06], ["TopMetal1",  963.40,  878.06], ["TopMetal1", 1039.00,  878.06], ["TopMetal1", 1114.60,  878.06],
   ["TopMetal1", 1190.20,  878.06], ["TopMetal1", 1265.80,  878.06], ["TopMetal1", 1341.40,  878.06], ["TopMetal1", 1417.00,  878.06], ["TopMetal1", 1492.60,  878.06],
   ["TopMetal1", 1568.20,  878.06], ["TopMetal1", 1643.80,  878.06], ["TopMetal1", 1719.40,  878.06], ["TopMetal1", 1795.00,  878.06], ["TopMetal1", 1870.60,  878.06],
-  ["TopMetal1",   56.20,  953.66], ["TopMetal1",  131.80,  953.66], ["TopMetal1",  207.40,  953.66], ["TopMetal1",  283.00,  953.66], ["TopMetal1",  358.60,  953.66],
-  ["TopMetal1",  434.20,  953.66], ["TopMetal1",  509.80,  953.66], ["TopMetal1",  585.40,  953.66], ["TopMetal1",  661.00,  953.66], ["TopMetal1",  736.60,  953.66],
-  ["TopMetal1",  812.20,  953.66], ["TopMetal1",  887.80,  953.66], ["TopMetal1",  963.40,  953.66], ["TopMetal1", 1039.00,  953.66], ["TopMetal1", 1114.60,  953.66],
-  ["TopMetal1", 1190.20,  953.66], ["TopMetal1", 1265.80,  953.66], ["TopMetal1", 1341.40,  953.66], ["TopMetal1", 1417.00,  953.66], ["TopMetal1", 1492.60,  953.66],
-  ["TopMetal1", 1568.20,  953.66], ["TopMetal1", 1643.80,  953.66], ["TopMetal1", 1719.40,  953.66], ["TopMetal1", 1795.00,  953.66], ["TopMetal1", 1870.60,  953.66],
 ]
 sources.VSS = [
   ["TopMetal1",   18.40,    8.66], ["TopMetal1",   94.00,    8.66], ["TopMetal1",  169.60,    8.66], ["TopMetal1",  245.20,    8.66], ["TopMetal1",  320.80,    8.66],
@@ -309,10 +298,5 @@ sources.VSS = [
   ["TopMetal1",  623.20,  915.86], ["TopMetal1",  698.80,  915.86], ["TopMetal1",  774.40,  915.86], ["TopMetal1",  850.00,  915.86], ["TopMetal1",  925.60,  915.86],
   ["TopMetal1", 1001.20,  915.86], ["TopMetal1", 1076.80,  915.86], ["TopMetal1", 1152.40,  915.86], ["TopMetal1", 1228.00,  915.86], ["TopMetal1", 1303.60,  915.86],
   ["TopMetal1", 1379.20,  915.86], ["TopMetal1", 1454.80,  915.86], ["TopMetal1", 1530.40,  915.86], ["TopMetal1", 1606.00,  915.86], ["TopMetal1", 1681.60,  915.86],
-  ["TopMetal1", 1757.20,  915.86], ["TopMetal1", 1832.80,  915.86], ["TopMetal1", 1908.40,  915.86], ["TopMetal1",   18.40,  991.46], ["TopMetal1",   94.00,  991.46],
-  ["TopMetal1",  169.60,  991.46], ["TopMetal1",  245.20,  991.46], ["TopMetal1",  320.80,  991.46], ["TopMetal1",  396.40,  991.46], ["TopMetal1",  472.00,  991.46],
-  ["TopMetal1",  547.60,  991.46], ["TopMetal1",  623.20,  991.46], ["TopMetal1",  698.80,  991.46], ["TopMetal1",  774.40,  991.46], ["TopMetal1",  850.00,  991.46],
-  ["TopMetal1",  925.60,  991.46], ["TopMetal1", 1001.20,  991.46], ["TopMetal1", 1076.80,  991.46], ["TopMetal1", 1152.40,  991.46], ["TopMetal1", 1228.00,  991.46],
-  ["TopMetal1", 1303.60,  991.46], ["TopMetal1", 1379.20,  991.46], ["TopMetal1", 1454.80,  991.46], ["TopMetal1", 1530.40,  991.46], ["TopMetal1", 1606.00,  991.46],
-  ["TopMetal1", 1681.60,  991.46], ["TopMetal1", 1757.20,  991.46], ["TopMetal1", 1832.80,  991.46], ["TopMetal1", 1908.40,  991.46],
+  ["TopMetal1", 1757.20,  915.86], ["TopMetal1", 1832.80,  915.86], ["TopMetal1", 1908.40,  915.86],
 ]

@@ -9,12 +9,13 @@ set block(name) group
 # Floorplan
 # =============================================================================
 
-# The core is sized from the first placement: 531,000 um2 of placed cells
-# and 381,020 um2 of macros at 48 % need 1.900 mm2, which the core's width
-# of 1,910.40 um reaches at 264 rows (997.92 um, 47.8 %). The die is 4000
-# sites by 266 rows, with one row and ten sites of margin.
-set block(die)        {0 0 1920.0 1005.48}
-set block(core)       {4.80 3.78 1915.20 1001.70}
+# The core is sized at RTL freeze from the routed area of the first full
+# pass (run g14-route): 571,391 um2 of standard cells and 381,020 um2 of
+# macros at 53 % need 1.797 mm2, which the core's width of 1,910.40 um
+# reaches at 249 rows (941.22 um, 52.97 %). The die is 4000 sites by 251
+# rows, with one row and ten sites of margin.
+set block(die)        {0 0 1920.0 948.78}
+set block(core)       {4.80 3.78 1915.20 945.00}
 
 # Macro row against the north edge, west to east; gap is the pin gap
 set block(macro_row)  {u_ring0 u_templates gap u_ring1}
@@ -68,10 +69,10 @@ set block(tree_branch) sg13g2_buf_8
 # The group's trees lie close to their drivers and need no repeaters
 set block(tree_span)   0
 
-# Cells and macros over the core once placed, before the clock tree and
-# repair add some 17 % to the cells: above 49 % the routed layout would
-# miss the 53 % target
-set block(place_utilization) {42.0 49.0}
+# Cells and macros over the core once placed. The clock tree, repair and
+# hold buffers add about 7.6 % to the placed cells (g14), so 51 % placed
+# predicts 53.3 % routed and 48 % predicts 50.1 %.
+set block(place_utilization) {48.0 51.0}
 
 # Fences are sized for their cells at this density, which leaves room for
 # scan, the clock tree and repair
@@ -117,8 +118,11 @@ set block(block_clock_pins)   {}
 set block(shift_trees) {}
 set block(shift_blocks) {}
 
+# At 0.05 ns of hold margin the extracted layout missed hold by 0.023 ns at
+# the fast corner into the ring's address pins (g15-signoff), since the
+# wires that routing adds are slower to estimate at the fast corner
 set block(setup_margin)        0.2
-set block(hold_margin)         0.05
+set block(hold_margin)         0.10
 set block(hold_buffer_percent) 10
 
 # Hold buffers take at most this share of the standard-cell area

@@ -12,10 +12,10 @@ set block(name) strip
 # Built up from the group in whole sites and rows: four groups of 1,920.00
 # um, three channels of 20.16 um (42 sites) and 40.32 um at each end make
 # 7,821.12 um (16,294 sites). A south margin of 15.12 um, the group's
-# 1,005.48 um, a channel of 18.90 um and a north band of 415.80 um make
-# 1,455.30 um (385 rows), so the strip is 5.37 times as long as it is tall.
-set block(die)  {0 0 7821.12 1455.30}
-set block(core) {4.80 3.78 7816.32 1451.52}
+# 948.78 um, a channel of 18.90 um and a north band of 415.80 um make
+# 1,398.60 um (370 rows), so the strip is 5.59 times as long as it is tall.
+set block(die)  {0 0 7821.12 1398.60}
+set block(core) {4.80 3.78 7816.32 1394.82}
 
 # Four groups west to east along the south edge
 set block(groups)        {u_group0 u_group1 u_group2 u_group3}
