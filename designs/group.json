@@ -68,6 +68,8 @@
       "rtl/event_counter.sv",
       "rtl/top_regs.sv",
       "rtl/tclr_sequencer.sv",
+      "rtl/lockup_latch.sv",
+      "rtl/scan_link.sv",
       "rtl/brambling_strip.sv",
       "tb/brambling_model_pkg.sv",
       "tb/brambling_tb.sv"

@@ -34,6 +34,8 @@
     "rtl/event_counter.sv",
     "rtl/top_regs.sv",
     "rtl/tclr_sequencer.sv",
+    "rtl/lockup_latch.sv",
+    "rtl/scan_link.sv",
     "rtl/brambling_strip.sv"
   ],
   "inc": [],

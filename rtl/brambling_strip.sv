@@ -80,7 +80,11 @@ module brambling_strip (
   logic [3:0]        tclr_ack;
   logic [3:0]        tclr_idle;
   logic [3:0]        smp_alive;
+
+  // Group chains
+  logic [7:0]        group_scan_in;
   logic [7:0]        group_scan_out;
+  logic [7:0]        chain_scan_out;
 
   // Skid buffer heads
   logic [3:0]        head_valid;
@@ -221,7 +225,7 @@ module brambling_strip (
     .scan_clk           (scan_clk),
     .test_mode          (test_mode),
     .scan_en            (scan_en),
-    .scan_in            (scan_in[1:0]),
+    .scan_in            (group_scan_in[1:0]),
     .scan_out           (group_scan_out[1:0]),
     .link_data          (link_data[0]),
     .link_trigger       (link_trigger[0]),
@@ -253,7 +257,7 @@ module brambling_strip (
     .scan_clk           (scan_clk),
     .test_mode          (test_mode),
     .scan_en            (scan_en),
-    .scan_in            (scan_in[3:2]),
+    .scan_in            (group_scan_in[3:2]),
     .scan_out           (group_scan_out[3:2]),
     .link_data          (link_data[1]),
     .link_trigger       (link_trigger[1]),
@@ -285,7 +289,7 @@ module brambling_strip (
     .scan_clk           (scan_clk),
     .test_mode          (test_mode),
     .scan_en            (scan_en),
-    .scan_in            (scan_in[5:4]),
+    .scan_in            (group_scan_in[5:4]),
     .scan_out           (group_scan_out[5:4]),
     .link_data          (link_data[2]),
     .link_trigger       (link_trigger[2]),
@@ -317,7 +321,7 @@ module brambling_strip (
     .scan_clk           (scan_clk),
     .test_mode          (test_mode),
     .scan_en            (scan_en),
-    .scan_in            (scan_in[7:6]),
+    .scan_in            (group_scan_in[7:6]),
     .scan_out           (group_scan_out[7:6]),
     .link_data          (link_data[3]),
     .link_trigger       (link_trigger[3]),
@@ -343,8 +347,83 @@ module brambling_strip (
   // Scan
   // ---------------------------------------------------------------------------
 
+  // Chain n of the groups runs from scan_in[n] through a head register and
+  // a lockup latch of the core tree into group n/2, and back to scan_out[n]
+  // through a tail register of the same tree.
+  scan_link u_scan_link0 (
+    .clk            (core_clock),
+    .scan_en        (scan_en),
+    .scan_in        (scan_in[0]),
+    .group_scan_in  (group_scan_in[0]),
+    .group_scan_out (group_scan_out[0]),
+    .scan_out       (chain_scan_out[0])
+  );
+
+  scan_link u_scan_link1 (
+    .clk            (core_clock),
+    .scan_en        (scan_en),
+    .scan_in        (scan_in[1]),
+    .group_scan_in  (group_scan_in[1]),
+    .group_scan_out (group_scan_out[1]),
+    .scan_out       (chain_scan_out[1])
+  );
+
+  scan_link u_scan_link2 (
+    .clk            (core_clock),
+    .scan_en        (scan_en),
+    .scan_in        (scan_in[2]),
+    .group_scan_in  (group_scan_in[2]),
+    .group_scan_out (group_scan_out[2]),
+    .scan_out       (chain_scan_out[2])
+  );
+
+  scan_link u_scan_link3 (
+    .clk            (core_clock),
+    .scan_en        (scan_en),
+    .scan_in        (scan_in[3]),
+    .group_scan_in  (group_scan_in[3]),
+    .group_scan_out (group_scan_out[3]),
+    .scan_out       (chain_scan_out[3])
+  );
+
+  scan_link u_scan_link4 (
+    .clk            (core_clock),
+    .scan_en        (scan_en),
+    .scan_in        (scan_in[4]),
+    .group_scan_in  (group_scan_in[4]),
+    .group_scan_out (group_scan_out[4]),
+    .scan_out       (chain_scan_out[4])
+  );
+
+  scan_link u_scan_link5 (
+    .clk            (core_clock),
+    .scan_en        (scan_en),
+    .scan_in        (scan_in[5]),
+    .group_scan_in  (group_scan_in[5]),
+    .group_scan_out (group_scan_out[5]),
+    .scan_out       (chain_scan_out[5])
+  );
+
+  scan_link u_scan_link6 (
+    .clk            (core_clock),
+    .scan_en        (scan_en),
+    .scan_in        (scan_in[6]),
+    .group_scan_in  (group_scan_in[6]),
+    .group_scan_out (group_scan_out[6]),
+    .scan_out       (chain_scan_out[6])
+  );
+
+  scan_link u_scan_link7 (
+    .clk            (core_clock),
+    .scan_en        (scan_en),
+    .scan_in        (scan_in[7]),
+    .group_scan_in  (group_scan_in[7]),
+    .group_scan_out (group_scan_out[7]),
+    .scan_out       (chain_scan_out[7])
+  );
+
   // The top's own chains on scan_in[9:8] are stitched in the layout
-  assign scan_out       = {2'b00, group_scan_out};
+  assign scan_out       = {2'b00, chain_scan_out};
   assign unused_scan_in = scan_in[9:8];
 
   // ---------------------------------------------------------------------------

@@ -99,8 +99,12 @@ module top_regs #(
   // Read mux
   // ---------------------------------------------------------------------------
 
-  // The status field has nine bits, so a full buffer of 512 reads as 511
-  assign fill_shown = fill[9] ? 9'h1FF : fill[8:0];
+  // The fill level is registered ahead of the mux, so that no read value
+  // depends on the buffer pointers in the cycle that captures it. The
+  // status field has nine bits, so a full buffer of 512 reads as 511.
+  always_ff @(posedge clk) begin
+    fill_shown <= fill[9] ? 9'h1FF : fill[8:0];
+  end
 
   always_comb begin
     rdata = 32'd0;

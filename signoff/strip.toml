@@ -93,11 +93,11 @@ ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after global placement"
 
-# Lockup latches of the chains: after each head register, and where chain 9
-# passes from rdo_clk to cfg_clk
+# Lockup latches of the chains: after the head register of each group
+# chain's link, and where chain 9 passes from rdo_clk to cfg_clk
 [[allow]]
 what   = "latch"
-names  = ["scan_head*_lockup", "scan_lockup*"]
+names  = ["u_scan_link*.u_lockup.u_latch", "scan_lockup*"]
 reason = "lockup latches of the scan chains, open while their clock is low, which hand a bit to the next tree half a period later"
 
 # =============================================================================
@@ -141,7 +141,7 @@ reason = "read data, held on core_clk from the acknowledge toggle until the next
 
 [[crossing]]
 scheme = "other"
-from   = ["scan_head*_lockup"]
+from   = ["u_scan_link*.u_lockup.u_latch"]
 to     = ["u_group*.scan_in"]
 modes  = ["func"]
 reason = "a head register's lockup latch feeds the first flop of a group's smp_clk chain, which takes it only in shift, when scan_clk drives both"

@@ -176,25 +176,24 @@ proc lockup_latch { name data clock_net } {
   return [list $latch $tie]
 }
 
-# A scan flop that only shifts: its function holds its own output
-proc shift_register { name scan_data clock_net } {
-  global kit scan_enable
-  set design [ord::get_db_block]
-  set flop [odb::dbInst_create $design [[ord::get_db] findMaster [lindex $kit(scan_map) 1]] $name]
-  lassign [tie_high ${name}_tie] tie high
-  set output [odb::dbNet_create $design "${name}_q"]
-  [$flop findITerm Q] connect $output
-  [$flop findITerm D] connect $output
-  [$flop findITerm SCD] connect $scan_data
-  [$flop findITerm SCE] connect $scan_enable
-  [$flop findITerm CLK] connect $clock_net
-  [$flop findITerm RESET_B] connect $high
-  return [list $flop $tie $output]
+# The one cell of a link instance whose name, without the escapes that the
+# database keeps, is the given part or the part with a synthesis suffix
+proc link_cell { link part } {
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [string map {\\ {}} [$inst getName]]
+    if { [string equal $name $link.$part] || [string match "$link.$part\$*" $name] } {
+      lappend found $inst
+    }
+  }
+  if { [llength $found] != 1 } {
+    error "stitch: [llength $found] cells named $link.$part"
+  }
+  return [lindex $found 0]
 }
 
 set design [ord::get_db_block]
 set dbu    [$design getDefUnits]
-set scan_enable [port_net [$design findBTerm scan_en]]
 
 set scan_masters {}
 foreach {plain scan} $kit(scan_map) {
@@ -205,6 +204,74 @@ file mkdir $build_dir/reports
 set chain_report [open $build_dir/reports/scan_chains.txt w]
 puts $chain_report [format "%-6s %-12s %-12s %-18s %6s %6s  %s" chain input output clocks flops inside last]
 set stitched {}
+
+# =============================================================================
+# Chains through hardened blocks
+# =============================================================================
+
+# A block's chain is reached through a head register of this level's tree
+# and its lockup latch, and left through a tail register, which takes the
+# bit from the block's own last latch. These are RTL cells of the link
+# instance, found by name and kept out of this level's own chains. The
+# lengths of the block's chains come from the block's own chain report.
+if { [info exists block(block_chains)] } {
+  set inside [dict create]
+  set block_report [open $::env(FLOW_BLOCK_CHAINS)]
+  foreach line [split [read $block_report] \n] {
+    if { [regexp {^\s*[0-9]+\s+(\S+)\s+(\S+)\s+\S+\s+([0-9]+)} $line -> block_in block_out flops] } {
+      dict set inside $block_in $flops
+    }
+  }
+  close $block_report
+
+  foreach entry $block(block_chains) {
+    lassign $entry in_port out_port inst_name block_in block_out link fence_name
+    regexp {\[([0-9]+)\]} $in_port -> chain
+    set inst [$design findInst $inst_name]
+    if { $inst eq "NULL" } { error "stitch: no block $inst_name" }
+    if { ![dict exists $inside $block_in] } { error "stitch: $inst_name has no chain at $block_in" }
+
+    set head  [link_cell $link head]
+    set tail  [link_cell $link tail]
+    set latch [link_cell $link u_lockup.u_latch]
+    foreach flop [list $head $tail] {
+      if { [[$flop getMaster] getName] ni $scan_masters } {
+        error "stitch: [$flop getName] is not a scan flop"
+      }
+    }
+
+    # The link must reach the block's pins as the RTL has it
+    set block_input  [$inst findITerm [string map {\\ {}} $block_in]]
+    set block_output [$inst findITerm [string map {\\ {}} $block_out]]
+    if { [$block_input getNet] ne [[$latch findITerm Q] getNet] } {
+      error "stitch: $inst_name/$block_in is not driven by [$latch getName]"
+    }
+    if { [$block_output getNet] eq "NULL" } {
+      error "stitch: $inst_name/$block_out is open"
+    }
+
+    # The RTL selects the chain bit on D while scan_en is high, and holds
+    # the register otherwise, so the scan input takes the net on D.
+    foreach flop [list $head $tail] {
+      set scan_input [$flop findITerm SCD]
+      $scan_input disconnect
+      $scan_input connect [[$flop findITerm D] getNet]
+      dict set stitched $flop $chain
+    }
+
+    # The head, its latch and the tail stand above the block's pins
+    set fence [$design findGroup $fence_name]
+    if { $fence eq "NULL" } { error "stitch: no fence $fence_name" }
+    foreach cell [list $head $latch $tail] {
+      $fence addInst $cell
+    }
+
+    set flops [expr { 2 + [dict get $inside $block_in] }]
+    puts $chain_report [format "%-6d %-12s %-12s %-18s %6d %6d  %s" $chain $in_port $out_port \
+      "via:$inst_name" $flops [dict get $inside $block_in] [string map {\\ {}} [$tail getName]]]
+    puts [format "stitch: chain %d from %s to %s through %s, %d flops" $chain $in_port $out_port $inst_name $flops]
+  }
+}
 
 # =============================================================================
 # Chains of this level's own flops
@@ -278,85 +345,12 @@ foreach entry $block(chains) {
   puts [format "stitch: chain %d from %s to %s on %s, %d flops" $chain $in_port $out_port [join $clocks ", "] $length]
 }
 
-# =============================================================================
-# Chains through hardened blocks
-# =============================================================================
-
-# A block's chain is reached through a head register of this level's tree
-# with its lockup latch, and left through a tail register, which takes the
-# bit from the block's own last latch. The lengths of the block's chains
-# come from the block's own chain report.
-if { [info exists block(block_chains)] } {
-  set inside [dict create]
-  set block_report [open $::env(FLOW_BLOCK_CHAINS)]
-  foreach line [split [read $block_report] \n] {
-    if { [regexp {^\s*[0-9]+\s+(\S+)\s+(\S+)\s+\S+\s+([0-9]+)} $line -> block_in block_out flops] } {
-      dict set inside $block_in $flops
-    }
-  }
-  close $block_report
-
-  foreach entry $block(block_chains) {
-    lassign $entry in_port out_port inst_name block_in block_out clock_mux
-    regexp {\[([0-9]+)\]} $in_port -> chain
-    set inst [$design findInst $inst_name]
-    if { $inst eq "NULL" } { error "stitch: no block $inst_name" }
-    if { ![dict exists $inside $block_in] } { error "stitch: $inst_name has no chain at $block_in" }
-    set clock_net [[[$design findInst $clock_mux] findITerm X] getNet]
-
-    # Head register and latch before the block's input
-    set block_input [$inst findITerm [string map {\\ {}} $block_in]]
-    set old [$block_input getNet]
-    $block_input disconnect
-    if { $old ne "NULL" && [llength [$old getBTerms]] == 0 } {
-      set loads 0
-      foreach iterm [$old getITerms] {
-        if { [$iterm isInputSignal] } { incr loads }
-      }
-      if { $loads == 0 } {
-        remove_drivers $old
-        odb::dbNet_destroy $old
-      }
-    }
-    lassign [shift_register "scan_head$chain" [buffered_input [$design findBTerm $in_port]] $clock_net] head head_tie head_q
-    lassign [lockup_latch "scan_head${chain}_lockup" $head_q $clock_net] latch latch_tie
-    [$latch findITerm Q] connect [odb::dbNet_create $design "scan_head${chain}_out"]
-    $block_input connect [[$latch findITerm Q] getNet]
-    foreach cell [list $head $head_tie $latch $latch_tie] {
-      place_beside $cell $block_input
-    }
-
-    # Tail register after the block's output. The port's former drivers go
-    # first, since they may lead back to the block's pin.
-    set block_output [$inst findITerm [string map {\\ {}} $block_out]]
-    set from_block [odb::dbNet_create $design "scan_tail${chain}_in"]
-    lassign [shift_register "scan_tail$chain" $from_block $clock_net] tail tail_tie tail_q
-    connect_output [$design findBTerm $out_port] $tail_q
-    set old [$block_output getNet]
-    if { $old ne "NULL" } {
-      $block_output disconnect
-      if { [llength [$old getITerms]] == 0 && [llength [$old getBTerms]] == 0 } {
-        odb::dbNet_destroy $old
-      }
-    }
-    $block_output connect $from_block
-    foreach cell [list $tail $tail_tie] {
-      place_beside $cell $block_output
-    }
-
-    set flops [expr { 2 + [dict get $inside $block_in] }]
-    puts $chain_report [format "%-6d %-12s %-12s %-18s %6d %6d  %s" $chain $in_port $out_port \
-      "via:$inst_name" $flops [dict get $inside $block_in] scan_tail$chain]
-    puts [format "stitch: chain %d from %s to %s through %s, %d flops" $chain $in_port $out_port $inst_name $flops]
-  }
-}
 close $chain_report
 
 # Every scan flop stands in a chain
 set loose 0
 foreach inst [$design getInsts] {
-  if { [[$inst getMaster] getName] in $scan_masters && ![dict exists $stitched $inst] &&
-       ![string match scan_head* [$inst getName]] && ![string match scan_tail* [$inst getName]] } {
+  if { [[$inst getMaster] getName] in $scan_masters && ![dict exists $stitched $inst] } {
     puts "stitch: [$inst getName] is in no chain"
     incr loose
   }

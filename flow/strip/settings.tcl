@@ -161,17 +161,18 @@ set block(chains) {
   {scan_in[9] scan_out[9] {rdo_clk cfg_clk} 0}
 }
 
-# Each group chain between a head and a tail register of the strip's
-# core_clk tree: strip ports, group, group pins and the mux of that tree
+# Each group chain between the head and tail registers of its link in the
+# RTL: strip ports, group, group pins, link instance and the fence of the
+# group's link receiver, which the link joins
 set block(block_chains) {
-  {scan_in[0] scan_out[0] u_group0 scan_in[0] scan_out[0] u_core_clock_mux.u_mux}
-  {scan_in[1] scan_out[1] u_group0 scan_in[1] scan_out[1] u_core_clock_mux.u_mux}
-  {scan_in[2] scan_out[2] u_group1 scan_in[0] scan_out[0] u_core_clock_mux.u_mux}
-  {scan_in[3] scan_out[3] u_group1 scan_in[1] scan_out[1] u_core_clock_mux.u_mux}
-  {scan_in[4] scan_out[4] u_group2 scan_in[0] scan_out[0] u_core_clock_mux.u_mux}
-  {scan_in[5] scan_out[5] u_group2 scan_in[1] scan_out[1] u_core_clock_mux.u_mux}
-  {scan_in[6] scan_out[6] u_group3 scan_in[0] scan_out[0] u_core_clock_mux.u_mux}
-  {scan_in[7] scan_out[7] u_group3 scan_in[1] scan_out[1] u_core_clock_mux.u_mux}
+  {scan_in[0] scan_out[0] u_group0 scan_in[0] scan_out[0] u_scan_link0 link0}
+  {scan_in[1] scan_out[1] u_group0 scan_in[1] scan_out[1] u_scan_link1 link0}
+  {scan_in[2] scan_out[2] u_group1 scan_in[0] scan_out[0] u_scan_link2 link1}
+  {scan_in[3] scan_out[3] u_group1 scan_in[1] scan_out[1] u_scan_link3 link1}
+  {scan_in[4] scan_out[4] u_group2 scan_in[0] scan_out[0] u_scan_link4 link2}
+  {scan_in[5] scan_out[5] u_group2 scan_in[1] scan_out[1] u_scan_link5 link2}
+  {scan_in[6] scan_out[6] u_group3 scan_in[0] scan_out[0] u_scan_link6 link3}
+  {scan_in[7] scan_out[7] u_group3 scan_in[1] scan_out[1] u_scan_link7 link3}
 }
 
 # First stages of the synchronizers, which no chain ends on
