@@ -28,6 +28,6 @@ s08-route,2026-12-24,6917e00-dirty,strip,route,-0.464,,+0.065,297,0,429998,74.7
 s08-signoff,2026-12-24,6917e00-dirty,strip,signoff (stopped),-1.024,-6.623,-0.008,,,429998,74.7
 s09-route,2026-12-24,6917e00-dirty,strip,route,+0.053,0.000,+0.095,167,0,425025,74.7
 s09-signoff,2026-12-24,6917e00-dirty,strip,signoff (DRC and LVS running),-0.464,-1.737,-0.108,,,425025,74.7
-g15-signoff,2026-12-24,467c2ef-dirty,group,signoff (all but mutants),+0.709,0.000,-0.023,2,0,567570,52.8
-g16-route,2026-12-24,467c2ef-dirty,group,route,+0.822,0.000,+0.100,2,0,568400,52.8
-g16-signoff,2026-12-24,467c2ef-dirty,group,signoff (slack clocks electrical ir),+0.743,0.000,+0.018,,,568400,52.8
+g15-signoff,2026-12-24,a93593e-dirty,group,signoff (all but mutants),+0.709,0.000,-0.023,2,0,567570,52.8
+g16-route,2026-12-24,a93593e-dirty,group,route,+0.822,0.000,+0.100,2,0,568400,52.8
+g16-signoff,2026-12-24,a93593e-dirty,group,signoff (slack clocks electrical ir),+0.743,0.000,+0.018,,,568400,52.8
