@@ -77,3 +77,13 @@ define simulate
 	$(POPPY) sim -f $(1) --top $(2) -nospecify --threads $(THREADS) --seed 1 > $(3) 2>&1 \
 	  || { grep -i "error" $(3) | head -20; exit 1; }
 endef
+
+# $(call simulate_annotated,FILE_LIST,TOP,LOG,SDF,DEFINES): four-state, cell
+# paths on with the delays of SDF, timing checks off. A delay file that is
+# not read, or not applied in full, fails the run.
+define simulate_annotated
+	$(POPPY) sim -f $(1) --top $(2) $(foreach define,$(5),-D$(define)) -notimingchecks \
+	  --threads $(THREADS) --seed 1 +sdf=$(4) > $(3) 2>&1 \
+	  || { grep -i "error\|fatal" $(3) | head -20; exit 1; }
+	@if grep -i "warning.*sdf" $(3); then echo "simulation: delays of $(4) not applied"; exit 1; fi
+endef
