@@ -404,6 +404,46 @@ equiv-case-group:
 	  $(GROUP_CLOCKS),$(GROUP_RESETS),$(RTL),)
 
 # =============================================================================
+# Four-state reset run
+# =============================================================================
+
+.PHONY: fourstate-group fourstate-strip fourstate-case-group
+
+# The netlists under test are copied first, so that a layout run that
+# rewrites them cannot change them halfway.
+FOURSTATE     ?= build/fourstate
+FOURSTATE_TB   = tb/fourstate_tb.sv
+FOURSTATE_SDF  = tb/fourstate_clock_to_q.sdf
+
+# $(call fourstate,DIR,NETLISTS,DEFINES)
+define fourstate
+	printf '%s\n' $(CELL_MODELS) $(2) $(FOURSTATE_TB) > $(1)/files.f
+	$(call simulate_annotated,$(1)/files.f,fourstate_tb,$(1)/fourstate.log,$(FOURSTATE_SDF),$(3))
+	@grep "^fourstate:" $(1)/fourstate.log
+	@grep -q "^fourstate: PASS" $(1)/fourstate.log
+endef
+
+fourstate-group: route-group
+	mkdir -p $(FOURSTATE)/group
+	cp $(GROUP)/final.v $(FOURSTATE)/group/brambling_group.v
+	$(call fourstate,$(FOURSTATE)/group,$(FOURSTATE)/group/brambling_group.v,)
+
+# The strip instantiates the group as a block, so the group's routed
+# netlist stands in for it
+fourstate-strip: route-strip route-group
+	mkdir -p $(FOURSTATE)/strip
+	cp $(GROUP)/final.v $(FOURSTATE)/strip/brambling_group.v
+	cp $(STRIP)/final.v $(FOURSTATE)/strip/brambling_strip.v
+	$(call fourstate,$(FOURSTATE)/strip,$(FOURSTATE)/strip/brambling_group.v \
+	  $(FOURSTATE)/strip/brambling_strip.v,STRIP_LEVEL)
+
+# The reset run on a placed group with one counter bit left without reset
+fourstate-case-group:
+	mkdir -p $(FOURSTATE)/case
+	sed -f tests/cases/fourstate_reset_removed.sed $(GROUP)/placed.v > $(FOURSTATE)/case/brambling_group.v
+	$(call fourstate,$(FOURSTATE)/case,$(FOURSTATE)/case/brambling_group.v,)
+
+# =============================================================================
 # Pictures
 # =============================================================================
 
@@ -419,3 +459,182 @@ pictures: place-group place-strip route-group
 
 clean:
 	rm -rf $(GROUP) $(STRIP)
+
+# =============================================================================
+# Sign-off
+# =============================================================================
+
+.PHONY: signoff signoff-group signoff-strip flat-timing run-flat-timing clock-tree run-clock-tree \
+        utilization hold-buffers run-hold-buffers test-signoff-checks
+
+# The project's own checks of the routed levels. Where GROUP_RUN and
+# STRIP_RUN name sign-off run folders, they read the netlists, layouts and
+# extractions that sign-off exported, one extraction for each corner, and
+# otherwise the flow's final files, with one extraction for every corner.
+CHECKS      ?= build/checks
+SIGNOFF_OUT  = build/signoff
+GROUP_RUN   ?=
+STRIP_RUN   ?=
+CORNERS      = slow typical fast
+MODES        = func shift
+STA          = sta -no_init -exit -threads $(THREADS)
+
+# $(call level_files,RUN,BUILD)
+level_files = $(if $(1),$(1)/layout/final.v $(1)/layout/final.def $(wildcard $(1)/parasitics/*.spef),\
+                $(2)/final.v $(2)/final.def $(2)/final.spef)
+GROUP_FILES = $(call level_files,$(GROUP_RUN),$(GROUP))
+STRIP_FILES = $(call level_files,$(STRIP_RUN),$(STRIP))
+GROUP_DEF   = $(word 2,$(GROUP_FILES))
+STRIP_DEF   = $(word 2,$(STRIP_FILES))
+ROUTED      = $(if $(and $(GROUP_RUN),$(STRIP_RUN)),,route-group route-strip)
+LEVEL_IN    = $(GROUP_FILES) $(STRIP_FILES) $(COMMON_SDC) flow/common/kit.tcl \
+              flow/common/constraints.tcl scripts/level_files.tcl
+
+# =============================================================================
+# Flat timing and clock trees
+# =============================================================================
+
+# Both levels linked flat, one session for each mode and corner. A check
+# is skipped only while its inputs are those of its last pass.
+flat_env = FLAT_GROUP=$(or $(GROUP_RUN),$(GROUP)) FLAT_STRIP=$(or $(STRIP_RUN),$(STRIP)) \
+           FLAT_REPORTS=$(CHECKS)/flat
+FLAT_IN  = $(LEVEL_IN) constraints/strip_func.sdc constraints/strip_shift.sdc scripts/flat_design.tcl
+
+FLAT_TIMING_IN = $(FLAT_IN) scripts/flat_timing.tcl
+
+flat-timing: $(ROUTED)
+	@$(call fresh,$(CHECKS)/flat_timing.stamp,$(FLAT_TIMING_IN),$(CHECKS)/flat_timing.stamp) \
+	  || $(MAKE) --no-print-directory run-flat-timing
+
+run-flat-timing:
+	@mkdir -p $(CHECKS)/flat
+	@rm -f $(CHECKS)/flat_timing.stamp
+	@failed=0; \
+	for mode in $(MODES); do for corner in $(CORNERS); do \
+	  log=$(CHECKS)/flat/timing_$${mode}_$$corner.log; \
+	  $(flat_env) FLAT_MODE=$$mode FLAT_CORNER=$$corner $(STA) scripts/flat_timing.tcl > $$log 2>&1; \
+	  grep -h "^flat_timing:\|^Error" $$log; \
+	  grep -q "^flat_timing: PASS" $$log || failed=1; \
+	done; done; \
+	[ $$failed = 0 ] && scripts/stamp write $(CHECKS)/flat_timing.stamp $(FLAT_TIMING_IN)
+
+CLOCK_TREE_IN = $(FLAT_IN) scripts/clock_tree.tcl
+
+clock-tree: $(ROUTED)
+	@$(call fresh,$(CHECKS)/clock_tree.stamp,$(CLOCK_TREE_IN),$(CHECKS)/clock_tree.stamp) \
+	  || $(MAKE) --no-print-directory run-clock-tree
+
+run-clock-tree:
+	@mkdir -p $(CHECKS)/flat
+	@rm -f $(CHECKS)/clock_tree.stamp
+	@failed=0; \
+	for mode in $(MODES); do for corner in $(CORNERS); do \
+	  log=$(CHECKS)/flat/clocks_$${mode}_$$corner.log; \
+	  $(flat_env) FLAT_MODE=$$mode FLAT_CORNER=$$corner $(STA) scripts/clock_tree.tcl > $$log 2>&1; \
+	  grep -h "^clock_tree:\|^Error" $$log; \
+	  grep -q "^clock_tree: PASS" $$log || failed=1; \
+	done; done; \
+	[ $$failed = 0 ] && scripts/stamp write $(CHECKS)/clock_tree.stamp $(CLOCK_TREE_IN)
+
+# =============================================================================
+# Utilization and hold buffers
+# =============================================================================
+
+# The routed group against its target, and the strip's north band
+utilization: $(ROUTED)
+	@mkdir -p $(CHECKS)
+	@UTIL_LEVEL=group UTIL_DEF=$(GROUP_DEF) $(OPENROAD) scripts/utilization.tcl \
+	  > $(CHECKS)/utilization_group.log 2>&1; \
+	grep -h "^utilization:\|^Error" $(CHECKS)/utilization_group.log; \
+	UTIL_LEVEL=strip UTIL_DEF=$(STRIP_DEF) UTIL_LEF=$(GROUP)/views/brambling_group.lef \
+	  $(OPENROAD) scripts/utilization.tcl > $(CHECKS)/utilization_strip.log 2>&1; \
+	grep -h "^utilization:\|^Error" $(CHECKS)/utilization_strip.log; \
+	grep -q "^utilization: PASS group" $(CHECKS)/utilization_group.log \
+	  && grep -q "^utilization: strip band cells and macros" $(CHECKS)/utilization_strip.log
+
+# Each level on its own, one session for each corner. The strip reads the
+# group's abstract and its timing view of that corner.
+hold_env = HOLD_REPORTS=$(CHECKS)/hold
+HOLD_IN  = $(LEVEL_IN) constraints/group_func.sdc constraints/strip_func.sdc $(GROUP_VIEWS) \
+           scripts/hold_buffers.tcl
+
+hold-buffers: $(ROUTED) $(if $(GROUP_RUN),,abstract-group)
+	@$(call fresh,$(CHECKS)/hold_buffers.stamp,$(HOLD_IN),$(CHECKS)/hold_buffers.stamp) \
+	  || $(MAKE) --no-print-directory run-hold-buffers
+
+run-hold-buffers:
+	@mkdir -p $(CHECKS)/hold
+	@rm -f $(CHECKS)/hold_buffers.stamp
+	@failed=0; \
+	for corner in $(CORNERS); do \
+	  log=$(CHECKS)/hold/group_$$corner.log; \
+	  $(hold_env) HOLD_LEVEL=group HOLD_CORNER=$$corner HOLD_FOLDER=$(or $(GROUP_RUN),$(GROUP)) \
+	    $(OPENROAD) scripts/hold_buffers.tcl > $$log 2>&1; \
+	  grep -h "^hold_buffers:\|^Error" $$log; \
+	  grep -q "^hold_buffers: PASS" $$log || failed=1; \
+	  log=$(CHECKS)/hold/strip_$$corner.log; \
+	  $(hold_env) HOLD_LEVEL=strip HOLD_CORNER=$$corner HOLD_FOLDER=$(or $(STRIP_RUN),$(STRIP)) \
+	    HOLD_LEF=$(GROUP)/views/brambling_group.lef HOLD_LIB=$(GROUP)/views/brambling_group_$$corner.lib \
+	    $(OPENROAD) scripts/hold_buffers.tcl > $$log 2>&1; \
+	  grep -h "^hold_buffers:\|^Error" $$log; \
+	  grep -q "^hold_buffers: PASS" $$log || failed=1; \
+	done; \
+	[ $$failed = 0 ] && scripts/stamp write $(CHECKS)/hold_buffers.stamp $(HOLD_IN)
+
+# =============================================================================
+# Bad inputs of the sign-off checks
+# =============================================================================
+
+# These need both routed levels, which the landing checks do not build, so
+# they stand in their own table beside that of make test-checks.
+test-signoff-checks: $(ROUTED)
+	@CASE_LOGS=$(CHECKS)/cases \
+	  FLAT="env $(flat_env) FLAT_REPORTS=$(CHECKS)/cases $(STA)" \
+	  UTILIZATION="env UTIL_DEF=$(GROUP_DEF) $(OPENROAD)" \
+	  HOLD="env HOLD_REPORTS=$(CHECKS)/cases HOLD_FOLDER=$(or $(GROUP_RUN),$(GROUP)) $(OPENROAD)" \
+	  scripts/run_cases tests/cases/signoff_cases.txt
+
+# =============================================================================
+# Whole sign-off
+# =============================================================================
+
+# Each level is judged by the sign-off command, the group first, since the
+# strip's levels check reads the group's run under build/signoff. A run
+# counts only with SIGNOFF PASS, and is skipped while its inputs are those
+# of its last pass.
+SIGNOFF_SOURCES = $(RTL) $(shell find tb constraints designs signoff -type f | sort)
+SIGNOFF_GROUP_IN = $(SIGNOFF_SOURCES) $(GROUP)/synth/synth.v $(GROUP)/final.def $(GROUP)/final.gds
+SIGNOFF_STRIP_IN = $(SIGNOFF_SOURCES) $(STRIP)/synth/synth.v $(STRIP)/final.def $(STRIP)/final.gds \
+                   $(GROUP_VIEWS) $(SIGNOFF_OUT)/group/report.json
+
+# $(call judge,LEVEL,INPUTS)
+define judge
+	@$(call fresh,$(SIGNOFF_OUT)/$(1).stamp,$(2),$(SIGNOFF_OUT)/$(1)/report.json) || { \
+	  mkdir -p $(SIGNOFF_OUT); rm -f $(SIGNOFF_OUT)/$(1).stamp; \
+	  signoff run signoff/$(1).toml --out $(SIGNOFF_OUT)/$(1) -j $(THREADS) > $(SIGNOFF_OUT)/$(1).log 2>&1; \
+	  tail -1 $(SIGNOFF_OUT)/$(1).log; \
+	  tail -1 $(SIGNOFF_OUT)/$(1).log | grep -q "SIGNOFF PASS" \
+	    && scripts/stamp write $(SIGNOFF_OUT)/$(1).stamp $(2); }
+endef
+
+signoff-group: gds-group
+	$(call judge,group,$(SIGNOFF_GROUP_IN))
+
+signoff-strip: gds-strip abstract-group
+	$(call judge,strip,$(SIGNOFF_STRIP_IN))
+
+# Every level rebuilt to GDS, then every judgement, each run even where an
+# earlier one failed. The project's checks read the sign-off runs' files.
+SIGNOFF_STEPS = signoff-group signoff-strip scan-final-group scan-final-strip fourstate-group \
+                fourstate-strip flat-timing clock-tree utilization hold-buffers test-signoff-checks
+
+signoff:
+	$(MAKE) --no-print-directory gds-group abstract-group gds-strip
+	@failed=""; \
+	for step in $(SIGNOFF_STEPS); do \
+	  echo "=== $$step"; \
+	  $(MAKE) --no-print-directory $$step GROUP_RUN=$(SIGNOFF_OUT)/group STRIP_RUN=$(SIGNOFF_OUT)/strip \
+	    || failed="$$failed $$step"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "signoff: FAIL in$$failed"; exit 1; fi; \
+	echo "signoff: PASS"
