@@ -60,3 +60,36 @@ Draw                   Strip           Group           Needed
 All modules            25 of 30        24 of 30        85 %
 Control logic          passed          13 of 20        70 %
 =====================  ==============  ==============  ========
+
+4 Mutants after the scan links (b03-mutants)
+============================================
+
+Run b03-mutants judged the bench of commit be82b72 with the strip's scan
+links in the RTL, which moved the strip's draw. New checks answered the
+group's survivors: time-clears that meet a record on its way into the
+trigger FIFO (``timeclear_halt_edge_*``), nine drops after each sample reset
+(``finding4_lost_counted_smp_rst_n*``), small pulses after a sample reset, a
+short pause of every sample clock (``watchdog_short_pause_valid``), overrange
+flags after the peak (``pileup_overrange_after_search``), a window that
+starts on a slow falling edge (``pileup_window_start_on_slope``), a CFD
+setting changed while the groups are valid (``registers_setting_while_valid``)
+and ``scan_out`` held in ``func`` (``scan_out_holds_in_func``). Each was seen
+to fail with its mutant on. The scores are given in the following table.
+
+=====================  ==============  ==============  ========
+Draw                   Before          After           Needed
+=====================  ==============  ==============  ========
+group, all modules     24 of 30        27 of 30        85 %
+group, control logic   13 of 20        17 of 20        70 %
+strip, all modules     24 of 30        25 of 30        85 %
+strip, control logic   19 of 20        19 of 20        70 %
+=====================  ==============  ==============  ========
+
+The strip's five survivors remain open. Three are lost resets of registers
+that reload from a register the same reset clears, with the clocks running
+through reset as section 2.3 of the specification requires (``rd_gray_q``,
+``record_valid``, the halt synchronizer's first stage). One is bit 25 of the
+``DROPPED[1]`` counter, which needs 2^25 dropped records. The last holds
+``reader_down`` low, which the read side's flush hides before any time-clear.
+The group's survivors change only when a setting reaches the sample side
+within the bound of the specification, or an input that is never used.

@@ -31,3 +31,4 @@ s09-signoff,2026-12-24,6917e00-dirty,strip,signoff (DRC and LVS running),-0.464,
 g15-signoff,2026-12-24,a93593e-dirty,group,signoff (all but mutants),+0.709,0.000,-0.023,2,0,567570,52.8
 g16-route,2026-12-24,a93593e-dirty,group,route,+0.822,0.000,+0.100,2,0,568400,52.8
 g16-signoff,2026-12-24,a93593e-dirty,group,signoff (slack clocks electrical ir),+0.743,0.000,+0.018,,,568400,52.8
+b03-mutants,2026-12-24,be82b72-dirty,both,mutants,,,,,,,
