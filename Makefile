@@ -9,7 +9,7 @@ include tools/tools.mk
 
 .DEFAULT_GOAL := all
 
-THREADS ?= 8
+THREADS ?= 4
 export FLOW_THREADS = $(THREADS)
 
 # =============================================================================

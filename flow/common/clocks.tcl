@@ -150,10 +150,10 @@ proc match_block_pin { inst pin clock latency cell margin } {
 }
 
 # In shift one clock drives every tree, here through each mux's scan input
-# and each block's scan clock pin. Each lands with the latest of them, by
-# delay cells on its way in; a block's registers count its own latency
-# after its pin.
-proc match_shift_trees { trees blocks cell margin } {
+# and each block's scan clock pin. Each lands with the latest of them, or
+# at least at the floor given, by delay cells on its way in; a block's
+# registers count its own latency after its pin.
+proc match_shift_trees { trees blocks cell margin floor } {
   set entries {}
   foreach {mux pin} $trees {
     lappend entries [list $mux $pin [list tree_mean $mux X]]
@@ -166,6 +166,7 @@ proc match_shift_trees { trees blocks cell margin } {
   foreach entry $entries {
     set target [expr { max($target, [uplevel #0 [lindex $entry 2]]) }]
   }
+  set target [expr { max($target, $floor) }]
   foreach entry $entries {
     lassign $entry inst pin landing
     delay_pin $inst $pin [list expr "$target - \[$landing\]"] $cell $margin

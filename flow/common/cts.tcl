@@ -57,6 +57,14 @@ source $flow_dir/common/constraints.tcl
 
 estimate_parasitics -placement
 
+# A clock whose sinks must land in a window after its port is delayed
+# ahead of its mux until its mean arrival is within margin of the window's
+# middle. The other clocks and the blocks are matched to it below.
+foreach {clock target margin} $block(clock_insertion) {
+  delay_pin [dict get $block(clock_muxes) $clock] A0 \
+    [list expr "$target - \[mean_arrival $clock\]"] $block(delay_cell) $margin
+}
+
 # Clocks that meet another on timed paths start later where their trees
 # are shorter
 foreach {clock reference} $block(clock_matches) {

@@ -15,7 +15,8 @@ estimate_parasitics -placement
 # delay cells on that way in until they land together
 source $flow_dir/common/clocks.tcl
 if { [llength $block(shift_trees)] > 0 } {
-  match_shift_trees $block(shift_trees) $block(shift_blocks) $block(delay_cell) $block(clock_match_margin)
+  match_shift_trees $block(shift_trees) $block(shift_blocks) $block(delay_cell) $block(clock_match_margin) \
+    $block(shift_insertion)
 }
 
 repair_timing -hold -hold_margin $block(hold_margin) -max_buffer_percent $block(hold_buffer_percent)

@@ -68,10 +68,19 @@ report_stage grt_first
 # Repair on global routes
 # =============================================================================
 
+# A level that repairs hold again on its routed wires sets its own margin
+# here. Just under zero, repair pads only the ends that miss, and not the
+# many that meet hold narrowly, whose padding overfilled the strip's band
+# and stopped the global router.
+set hold_margin $block(hold_margin)
+if { [info exists block(grt_hold_margin)] } {
+  set hold_margin $block(grt_hold_margin)
+}
+
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $block(setup_margin)
-repair_timing -hold -hold_margin $block(hold_margin) -max_buffer_percent $block(hold_buffer_percent)
+repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $block(hold_buffer_percent)
 detailed_placement
 check_placement -verbose
 global_route -end_incremental

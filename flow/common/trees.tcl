@@ -108,6 +108,17 @@ proc split_clock_gates { master size buffer } {
   return $copies
 }
 
+# Moves a load pin to another net. A cell kept from repair can't have its
+# pins moved, so the mark is lifted for the move and put back.
+proc move_load { iterm net } {
+  set inst [$iterm getInst]
+  set kept [$inst isDoNotTouch]
+  $inst setDoNotTouch 0
+  $iterm disconnect
+  $iterm connect $net
+  $inst setDoNotTouch $kept
+}
+
 # Builds a buffer tree under a net of many loads, from the leaves up: each
 # buffer drives at most size pins that lie together, the leaves through the
 # leaf cell and the levels above through the branch cell, until the net's
@@ -142,8 +153,7 @@ proc buffer_tree { net size leaf branch } {
         incr sum_x $x
         incr sum_y $y
         lappend fences [[$load getInst] getGroup]
-        $load disconnect
-        $load connect $wire
+        move_load $load $wire
       }
       $cell setLocation [expr { $sum_x / [llength $group] }] [expr { $sum_y / [llength $group] }]
       $cell setPlacementStatus PLACED
@@ -161,58 +171,184 @@ proc buffer_tree { net size leaf branch } {
   return $count
 }
 
-# Repeaters in a row on the straight way from a net's driver to the middle
-# of its loads, one every span um. Repair leaves alone the nets of ports
-# that the constraints hold at a constant, such as the scan enable, whose
-# tree then hung at the end of a 4 mm wire.
-proc repeat_wire { net span cell } {
-  if { $span <= 0 } { return 0 }
+# Exclusive region that holds a point, or NULL
+proc region_at { x y } {
+  foreach region [[ord::get_db_block] getRegions] {
+    foreach box [$region getBoundaries] {
+      if { $x >= [$box xMin] && $x < [$box xMax] && $y >= [$box yMin] && $y < [$box yMax] } {
+        return $region
+      }
+    }
+  }
+  return NULL
+}
+
+# A trunk of repeaters from a net's driver through its loads, nearest
+# first, with a repeater every span um along the way. Each load hangs on
+# the last repeater before it, so no wire is much longer than span. A net
+# driven by a port gets its first repeater at the pin.
+proc build_trunk { net span cell } {
   set design [ord::get_db_block]
   set dbu [$design getDefUnits]
-  set loads {}
+  set master [[ord::get_db] findMaster $cell]
+  set name [string map {\\ {} [ _ ] _ . _ / _} [$net getName]]
+
   set driver ""
+  set loads {}
   foreach iterm [$net getITerms] {
-    if { [$iterm isInputSignal] } { lappend loads $iterm } elseif { [$iterm isOutputSignal] } { set driver $iterm }
+    if { [$iterm isInputSignal] } {
+      lassign [$iterm getAvgXY] found x y
+      lappend loads [list $iterm $x $y]
+    } elseif { [$iterm isOutputSignal] } {
+      set driver $iterm
+    }
   }
   if { $driver ne "" } {
     lassign [$driver getAvgXY] found x0 y0
+    set at_port 0
   } else {
     lassign [[lindex [$net getBTerms] 0] getFirstPinLocation] found x0 y0
+    set at_port 1
   }
-  set sum_x 0
-  set sum_y 0
-  foreach load $loads {
-    lassign [$load getAvgXY] found x y
-    incr sum_x $x
-    incr sum_y $y
-  }
-  set x1 [expr { $sum_x / double([llength $loads]) }]
-  set y1 [expr { $sum_y / double([llength $loads]) }]
-  set count [expr { int(hypot($x1 - $x0, $y1 - $y0) / ($span * $dbu)) }]
-  set master [[ord::get_db] findMaster $cell]
-  set name [string map {\\ {} [ _ ] _ . _ / _} [$net getName]]
-  for { set index $count } { $index >= 1 } { incr index -1 } {
-    set repeater [odb::dbInst_create $design $master "repeat_${name}_$index"]
-    set wire [odb::dbNet_create $design "repeat_${name}_${index}_net"]
-    foreach load $loads {
-      $load disconnect
-      $load connect $wire
+
+  # Loads in order along the way
+  set path {}
+  set x $x0
+  set y $y0
+  while { [llength $loads] > 0 } {
+    set best 0
+    set best_distance 1e30
+    for { set index 0 } { $index < [llength $loads] } { incr index } {
+      lassign [lindex $loads $index] iterm load_x load_y
+      set distance [expr { abs($load_x - $x) + abs($load_y - $y) }]
+      if { $distance < $best_distance } {
+        set best $index
+        set best_distance $distance
+      }
     }
-    [$repeater findITerm A] connect $net
+    lappend path [lindex $loads $best]
+    lassign [lindex $loads $best] iterm x y
+    set loads [lreplace $loads $best $best]
+  }
+
+  # Repeater sites along the way, in database units from the driver
+  set step [expr { $span * $dbu }]
+  set sites {}
+  if { $at_port } { lappend sites [list 0 $x0 $y0] }
+  set walked 0.0
+  set next $step
+  set x $x0
+  set y $y0
+  set order 0
+  foreach entry $path {
+    lassign $entry iterm load_x load_y
+    set length [expr { abs($load_x - $x) + abs($load_y - $y) }]
+    while { $walked + $length >= $next && $length > 0 } {
+      set share [expr { ($next - $walked) / $length }]
+      lappend sites [list $order [expr { round($x + $share * ($load_x - $x)) }] [expr { round($y + $share * ($load_y - $y)) }]]
+      set next [expr { $next + $step }]
+    }
+    set walked [expr { $walked + $length }]
+    set x $load_x
+    set y $load_y
+    incr order
+  }
+
+  # Each repeater takes the loads from its site to the next one's
+  set count 0
+  set feed $net
+  foreach site $sites {
+    lassign $site order x y
+    set repeater [odb::dbInst_create $design $master "trunk_${name}_$count"]
+    set wire [odb::dbNet_create $design "trunk_${name}_${count}_net"]
+    [$repeater findITerm A] connect $feed
     [$repeater findITerm X] connect $wire
-    set share [expr { double($index) / ($count + 1) }]
-    $repeater setLocation [expr { round($x0 + $share * ($x1 - $x0)) }] [expr { round($y0 + $share * ($y1 - $y0)) }]
+    foreach entry [lrange $path $order end] {
+      move_load [lindex $entry 0] $wire
+    }
+    $repeater setLocation $x $y
     $repeater setPlacementStatus PLACED
-    lappend ::tree_cells $repeater
-    set loads [list [$repeater findITerm A]]
+    $repeater setDoNotTouch 1
+    set region [region_at $x $y]
+    if { $region ne "NULL" } { [lindex [$region getGroups] 0] addInst $repeater }
+    set feed $wire
+    incr count
   }
   return $count
 }
 
+# Trunks for the nets that buffer_wide_nets marked. Run after global
+# placement, which would otherwise gather the repeaters at one end.
+proc build_trunks { } {
+  if { ![info exists ::trunk_nets] } { return }
+  set repeaters 0
+  foreach entry $::trunk_nets {
+    lassign $entry net span cell
+    incr repeaters [build_trunk $net $span $cell]
+  }
+  puts "trees: [llength $::trunk_nets] trunks, $repeaters repeaters"
+  set ::trunk_nets {}
+}
+
+# Nets that the constraints hold at a constant through the given ports,
+# such as those behind the scan enable, keep the wires that placement gives
+# them, since repair times nothing on them. Each that reaches farther than
+# span gets a trunk, so that no wire of it is much longer than span.
+proc trunk_constant_nets { ports span cell } {
+  global kit
+  set design [ord::get_db_block]
+  set dbu [$design getDefUnits]
+
+  # Other ports held still in this mode, such as a clock of another mode,
+  # are let go for the search, because their nets are not constant in all
+  # modes
+  set lifted {}
+  foreach port [all_inputs] {
+    if { [get_full_name $port] in $ports } { continue }
+    set value [sta::pin_sim_logic_value [sta::get_port_pin $port]]
+    if { $value in {0 1} } { lappend lifted [list $port $value] }
+  }
+  foreach entry $lifted {
+    unset_case_analysis [lindex $entry 0]
+  }
+
+  set long {}
+  foreach net [$design getNets] {
+    if { [$net getSigType] in {POWER GROUND CLOCK} } { continue }
+    set box [$net getTermBBox]
+    if { [$box dx] + [$box dy] <= $span * $dbu } { continue }
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if { [$iterm isOutputSignal] } { set driver $iterm }
+    }
+    if { $driver ne "" } {
+      set inst [$driver getInst]
+      if { [[$inst getMaster] getName] in $kit(tie_cells) || [string match trunk_* [$inst getName]] } { continue }
+      set pin [get_pins -quiet [string map {[ \\[ ] \\]} [$inst getName]]/[[$driver getMTerm] getName]]
+    } elseif { [llength [$net getBTerms]] > 0 } {
+      set pin [sta::get_port_pin [get_ports [[lindex [$net getBTerms] 0] getName]]]
+    } else {
+      continue
+    }
+    if { $pin eq "" || [sta::pin_sim_logic_value $pin] ni {0 1} } { continue }
+    lappend long $net
+  }
+  foreach entry $lifted {
+    set_case_analysis [lindex $entry 1] [lindex $entry 0]
+  }
+
+  set repeaters 0
+  foreach net $long {
+    incr repeaters [build_trunk $net $span $cell]
+  }
+  puts "trees: [llength $long] constant nets, $repeaters repeaters"
+}
+
 # Buffer trees under every signal net with more than limit loads, leaving
 # out the clock networks, whose trees are built later, and the outputs of
-# tie cells, which repair copies instead. The wire from each net's driver
-# to its tree gets a repeater every span um (none where span is 0).
+# tie cells, which repair copies instead. Where span is over 0, each net is
+# marked for a trunk of repeaters from its driver to its tree, which
+# build_trunks adds once the trees are placed.
 proc buffer_wide_nets { limit size leaf branch span } {
   global kit
   set design [ord::get_db_block]
@@ -231,9 +367,10 @@ proc buffer_wide_nets { limit size leaf branch span } {
   }
   set buffers 0
   set ::tree_cells {}
+  set ::trunk_nets {}
   foreach net $wide {
     incr buffers [buffer_tree $net $size $leaf $branch]
-    incr buffers [repeat_wire $net $span $branch]
+    if { $span > 0 } { lappend ::trunk_nets [list $net $span $branch] }
     puts "trees: [$net getName] gets a buffer tree"
   }
   foreach cell $::tree_cells {

@@ -108,6 +108,10 @@ set block(cts_max_skew)     0.1
 set block(gate_buffer)      sg13g2_buf_8
 set block(cts_ndr)          half
 
+# The group's trees are as short as they come: the strip's trunks bring
+# its sinks into the insertion window
+set block(clock_insertion)    {}
+
 # No clock of the group meets another on a timed path in functional mode
 set block(clock_matches)      {}
 set block(delay_cell)         sg13g2_dlygate4sd3_1
@@ -117,6 +121,7 @@ set block(block_clock_pins)   {}
 # In shift the group's two trees both hang on scan_clk as they are
 set block(shift_trees) {}
 set block(shift_blocks) {}
+set block(shift_insertion) 0
 
 # At 0.05 ns of hold margin the extracted layout missed hold by 0.023 ns at
 # the fast corner into the ring's address pins (g15-signoff), since the

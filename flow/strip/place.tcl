@@ -149,12 +149,28 @@ global_connect
 
 global_placement -timing_driven -density $block(density)
 
+# The trunks to the trees go in where the trees now stand
+build_trunks
+trunk_constant_nets $block(mode_ports) $block(tree_span) $block(tree_branch)
+global_connect
+
 # =============================================================================
 # Repair and legalization
 # =============================================================================
 
+# Repair leaves the nets behind ports that the constraints hold constant
+# alone, and the scan enable reaches logic all along the strip, so the mode
+# ports are let go while slew and load are repaired
 estimate_parasitics -placement
+set mode_ports [get_ports $block(mode_ports)]
+foreach port $mode_ports {
+  set case_value([get_full_name $port]) [sta::pin_sim_logic_value [sta::get_port_pin $port]]
+}
+unset_case_analysis $mode_ports
 repair_design
+foreach port $mode_ports {
+  set_case_analysis $case_value([get_full_name $port]) $port
+}
 detailed_placement
 improve_placement
 estimate_parasitics -placement

@@ -78,9 +78,13 @@ set block(wide_net)    64
 set block(tree_leaf)   sg13g2_buf_4
 set block(tree_branch) sg13g2_buf_8
 
-# The scan enable comes from the west edge, up to 7 mm from its loads,
-# so the wire to its tree gets a repeater every 500 um
+# The scan enable comes from the west edge, up to 7 mm from its loads, so
+# its tree hangs on a trunk with a repeater every 500 um. Other nets that
+# the constraints hold constant get trunks alike where they reach farther.
 set block(tree_span)   500
+
+# Ports that the constraints of every mode hold at a constant
+set block(mode_ports)  {scan_en test_mode}
 
 # Cells, SRAMs and groups over the core once placed: the groups and SRAMs
 # alone take 70.9 %, and the strip's own cells about 3 points more
@@ -117,6 +121,12 @@ set block(cts_max_skew)     0.1
 set block(gate_buffer)      sg13g2_buf_8
 set block(cts_ndr)          half
 
+# Every core_clk, rdo_clk and cfg_clk sink lands 4.5 to 5.1 ns after its
+# port at the slow corner, so the strip's own core_clk tree is delayed
+# until its mean is within 0.2 ns of 4.8 ns. The other clocks and the
+# groups' pins are matched to that mean below.
+set block(clock_insertion)    {core_clk 4.8 0.2}
+
 # rdo_clk meets core_clk at the event buffer, and in shift cfg_clk shares
 # the port-skew bar with both, so their short trees start late to land
 # with the long core_clk tree
@@ -146,6 +156,11 @@ set block(shift_blocks) {
   u_group2 scan_clk 1.3
   u_group3 scan_clk 1.3
 }
+
+# In shift every sink of the strip lands 4.5 to 5.1 ns after the scan_clk
+# port. Each tree and group pin is delayed to within the match margin of
+# 5.0 ns, unless another lands later still.
+set block(shift_insertion) 5.0
 
 set block(setup_margin)        0.4
 set block(hold_margin)         0.1
@@ -196,3 +211,21 @@ set block(antenna_diodes) block_loads
 
 # Antenna ratios are repaired to this many percent below the limit
 set block(antenna_margin) 30
+
+# Hold is repaired once more on the extracted wires, in both modes, so the
+# global routes pad only the ends that miss
+set block(grt_hold_margin) -0.001
+set block(route_hold_modes) {
+  func  constraints/strip_func.sdc
+  shift constraints/strip_shift.sdc
+}
+
+# Slew and load on the extracted wires are repaired to this many percent
+# below their limits, since sign-off times the slow corner with 12 % more
+# capacitance than the extraction gives
+set block(route_cap_margin)  20
+set block(route_slew_margin) 20
+set block(route_setup_margin) 0.5
+
+# Hold uncertainty of every clock in both modes, as the constraints set it
+set block(hold_uncertainty) 0.050
