@@ -111,17 +111,15 @@ set_false_path -hold -from [get_clocks rdo_clk] -to [get_clocks cfg_clk]
 # Crossings between core_clk and smp_clk0 to smp_clk3
 # =============================================================================
 
-# These paths pass through a group's own crossings: the time-clear toggles
-# and the ends of its smp_clk scan chain, which the views of the group relate
-# to its smp_clk pin. They get the group's bound of one core period.
+# These paths pass through a group's own crossings: the time-clear toggles,
+# which the views of the group relate to its smp_clk pin. They get the
+# group's bound of one core period. No path returns from a group's smp_clk
+# to the strip's core_clk, since the group's sample domain reaches its
+# ports only through its own synchronizers.
 foreach group {0 1 2 3} {
   set_max_delay 8.69565 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks smp_clk$group]
   # Hold is meaningless between unrelated clocks.
   set_false_path -hold -from [get_clocks core_clk] -to [get_clocks smp_clk$group]
-  # The return direction, bounded alike.
-  set_max_delay 8.69565 -ignore_clock_latency -from [get_clocks smp_clk$group] -to [get_clocks core_clk]
-  # Hold is meaningless between unrelated clocks.
-  set_false_path -hold -from [get_clocks smp_clk$group] -to [get_clocks core_clk]
 }
 
 # =============================================================================
