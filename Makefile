@@ -452,10 +452,11 @@ picture = QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(1) PICTURE_PNG=$(2) PICTURE_WI
           $(OPENROAD) scripts/picture.tcl > build/$(notdir $(2:.png=.log)) 2>&1 \
           && magick $(2) -colors 32 $(2)
 
-pictures: place-group place-strip route-group
+pictures: place-group place-strip route-group route-strip
 	$(call picture,$(GROUP)/placed.def,doc/group_placed.png,900,,false)
 	$(call picture,$(GROUP)/final.def,doc/group_routed.png,900,,false,true)
 	$(call picture,$(STRIP)/placed.def,doc/strip_placed.png,1200,$(GROUP)/views/brambling_group.lef,true)
+	$(call picture,$(STRIP)/final.def,doc/strip_routed.png,1200,$(GROUP)/views/brambling_group.lef,false,true)
 
 clean:
 	rm -rf $(GROUP) $(STRIP)

@@ -41,7 +41,12 @@ def main():
                         help="distance of a strip feed point from the die's edge, um")
     arguments = parser.parse_args()
 
+    # Only the straps that run the whole length are fed. pdngen leaves a
+    # short piece along the south edge, which no feed point reaches.
     strip_straps = stripes(arguments.strip, "TopMetal2")
+    west = min(s[1] for s in strip_straps)
+    east = max(s[3] for s in strip_straps)
+    strip_straps = [s for s in strip_straps if s[1] <= west + 1.0 and s[3] >= east - 1.0]
     for net in ("VDD", "VSS"):
         if arguments.level == "strip":
             # Each strap is fed at its west and east ends

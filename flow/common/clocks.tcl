@@ -10,7 +10,7 @@ proc clock_arrivals { clock kind report } {
   set sinks {}
   foreach pin [all_registers -clock [get_clocks $clock] -clock_pins] {
     set arrival [get_property $pin arrival_${kind}_rise]
-    if { $arrival eq "" || $arrival eq "INF" } { continue }
+    if { $arrival eq "" || [string is double -strict $arrival] == 0 || abs($arrival) > 1e6 } { continue }
     lappend sinks [list [get_full_name $pin] $arrival]
   }
   if { [llength $sinks] == 0 } {
@@ -104,26 +104,59 @@ proc tree_mean { inst pin } {
   return [expr { $sum / $count }]
 }
 
+# Where cells that drive an instance pin go: at the pin, or for a block
+# just outside the edge nearest the pin, beyond its halo, since the
+# legalizer otherwise moved them hundreds of um away
+proc beside_pin { iterm } {
+  set inst [$iterm getInst]
+  lassign [$iterm getAvgXY] found x y
+  if { ![[$inst getMaster] isBlock] } { return [list $x $y] }
+  set dbu [[ord::get_db_block] getDefUnits]
+  set box [$inst getBBox]
+  set gap [expr { round(10.0 * $dbu) }]
+  set west  [expr { $x - [$box xMin] }]
+  set east  [expr { [$box xMax] - $x }]
+  set south [expr { $y - [$box yMin] }]
+  set north [expr { [$box yMax] - $y }]
+  set nearest [expr { min($west, $east, $south, $north) }]
+  if { $nearest == $north } { return [list $x [expr { [$box yMax] + $gap }]] }
+  if { $nearest == $south } { return [list $x [expr { [$box yMin] - $gap }]] }
+  if { $nearest == $west }  { return [list [expr { [$box xMin] - $gap }] $y] }
+  return [list [expr { [$box xMax] + $gap }] $y]
+}
+
 # Delay cells go in ahead of an instance pin, one at a time, while the
 # command given reports the pin's registers later than margin behind their
-# reference (in ns)
-proc delay_pin { inst pin lateness cell margin } {
+# reference (in ns). The first cell of the pair is used while they are
+# more than step later than that, and the second, a shorter delay cell,
+# for the rest, because one long delay cell moves a tree by about 0.55 ns
+# at the slow corner.
+proc delay_pin { inst pin lateness cells margin } {
   set design [ord::get_db_block]
   set input [[$design findInst $inst] findITerm $pin]
-  set master [[ord::get_db] findMaster $cell]
-  lassign [$input getAvgXY] found x y
+  lassign $cells coarse step fine
+  lassign [beside_pin $input] x y
   set name [string map {. _ / _} ${inst}_$pin]
   set late [uplevel #0 $lateness]
   set added 0
   while { $late > $margin } {
     set net [$input getNet]
+    set cell [expr { $late > $margin + $step ? $coarse : $fine }]
+    set master [[ord::get_db] findMaster $cell]
     set delay [odb::dbInst_create $design $master "${name}_delay$added"]
     set wire [odb::dbNet_create $design "${name}_delay${added}_net"]
     $wire setSigType CLOCK
+
+    # A trunk's nets are kept from repair, and the mark is lifted for the
+    # connection and passed on to the new net
+    set kept [$net isDoNotTouch]
+    $net setDoNotTouch 0
     [$delay findITerm A] connect $net
     [$delay findITerm X] connect $wire
     $input disconnect
     $input connect $wire
+    $net setDoNotTouch $kept
+    $wire setDoNotTouch $kept
     $delay setLocation $x $y
     $delay setPlacementStatus PLACED
     $delay setDoNotTouch 1

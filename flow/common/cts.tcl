@@ -10,6 +10,26 @@ set dbu    [$design getDefUnits]
 lassign $block(core) core_lx core_ly core_ux core_uy
 
 # =============================================================================
+# Fences
+# =============================================================================
+
+# A level may let its fences go once it is placed. Repair places its
+# buffers legally at once, so a buffer for a pin inside an exclusive fence
+# stood outside it, on the strip up to 166 um from the SRAM pin that it
+# served, and each later round of repair added another (s12).
+if { [info exists block(release_fences)] && $block(release_fences) } {
+  foreach group [$design getGroups] {
+    foreach inst [$group getInsts] {
+      $group removeInst $inst
+    }
+    odb::dbGroup_destroy $group
+  }
+  foreach region [$design getRegions] {
+    odb::dbRegion_destroy $region
+  }
+}
+
+# =============================================================================
 # Clock muxes and gates
 # =============================================================================
 

@@ -42,7 +42,7 @@ foreach clock $block(clocks) {
 close $report
 
 # =============================================================================
-# Hold on the routed wires
+# Repair on the routed wires
 # =============================================================================
 
 # Hold was repaired against estimated wires, and the router puts long wires
@@ -52,7 +52,23 @@ close $report
 # resized cells are routed again.
 if { [info exists block(route_hold_modes)] } {
   set design [ord::get_db_block]
-  read_spef -name routed $build_dir/final.spef
+
+  # Sign-off times the slow corner with 1.12 times the extracted
+  # capacitance and the fast corner with 0.88 times. Read at its nominal
+  # value, the link from group 0 to the merger, on long wires behind small
+  # inverters, looked 0.67 ns better than sign-off found it (s11). The
+  # repair therefore reads the extraction scaled alike.
+  proc read_scaled_spef { } {
+    global build_dir flow_dir corners
+    foreach corner $corners {
+      set scaled $build_dir/final_$corner.spef
+      exec python3 $flow_dir/../scripts/scale_spef.py $build_dir/final.spef $scaled \
+        [dict get {slow 1.12 fast 0.88} $corner]
+      read_spef -corner $corner $scaled
+      read_spef -name routed_$corner $scaled
+    }
+  }
+  read_scaled_spef
 
   # The first mode takes over the stage's constraints. Each other mode gets
   # its scenes before its constraints are read, so that its port budgets
@@ -66,7 +82,7 @@ if { [info exists block(route_hold_modes)] } {
       if { [info exists ::env(FLOW_LIB_[string toupper $corner])] } {
         lappend libs {*}$::env(FLOW_LIB_[string toupper $corner])
       }
-      define_scene ${mode}_$corner -mode $mode -liberty $libs -spef routed
+      define_scene ${mode}_$corner -mode $mode -liberty $libs -spef routed_$corner
     }
     read_sdc $sdc
   }
@@ -89,9 +105,6 @@ if { [info exists block(route_hold_modes)] } {
   global_route -start_incremental
   repair_design -cap_margin $block(route_cap_margin) -slew_margin $block(route_slew_margin)
 
-  # Sign-off read the register answer path 0.5 ns slower than the flow's
-  # extraction did (s10), on long wires whose capacitance it derates, so
-  # setup is repaired here with that much margin
   repair_timing -setup -setup_margin $block(route_setup_margin)
 
   # With a hold margin of zero or more, repair also pads many ends that meet
@@ -150,8 +163,7 @@ if { [info exists block(route_hold_modes)] } {
 
   extract_parasitics -ext_model_file $kit(rcx_rules)
   write_spef $build_dir/final.spef
-  read_spef $build_dir/final.spef
-  read_spef -name routed $build_dir/final.spef
+  read_scaled_spef
 }
 
 # =============================================================================

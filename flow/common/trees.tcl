@@ -277,6 +277,43 @@ proc build_trunk { net span cell } {
   return $count
 }
 
+# The net behind a clock port's own buffer, marked as a clock net and
+# kept from repair, which would buffer it as data
+proc clock_port_net { port } {
+  set design [ord::get_db_block]
+  set net [[$design findBTerm $port] getNet]
+  set loads [$net getITerms]
+  if { [llength $loads] == 1 } {
+    set buffer [[lindex $loads 0] getInst]
+    if { [string match sg13g2_buf_* [[$buffer getMaster] getName]] } {
+      set net [[$buffer findITerm X] getNet]
+    }
+  }
+  $net setSigType CLOCK
+  $net setDoNotTouch 1
+  return $net
+}
+
+# A trunk of repeaters from a clock port to the pins that it feeds, such
+# as the muxes and blocks that scan_clk reaches. Its nets are clock nets
+# and kept from repair.
+proc clock_port_trunk { port span cell } {
+  set design [ord::get_db_block]
+  set net [clock_port_net $port]
+  $net setDoNotTouch 0
+  set count [build_trunk $net $span $cell]
+  set name [string map {\\ {} [ _ ] _ . _ / _} [$net getName]]
+  set nets [list $net]
+  for { set index 0 } { $index < $count } { incr index } {
+    lappend nets [$design findNet "trunk_${name}_${index}_net"]
+  }
+  foreach trunk $nets {
+    $trunk setSigType CLOCK
+    $trunk setDoNotTouch 1
+  }
+  puts "trees: $port on a trunk of $count repeaters"
+}
+
 # Trunks for the nets that buffer_wide_nets marked. Run after global
 # placement, which would otherwise gather the repeaters at one end.
 proc build_trunks { } {

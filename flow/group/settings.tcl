@@ -114,7 +114,7 @@ set block(clock_insertion)    {}
 
 # No clock of the group meets another on a timed path in functional mode
 set block(clock_matches)      {}
-set block(delay_cell)         sg13g2_dlygate4sd3_1
+set block(delay_cell)         {sg13g2_dlygate4sd3_1 0.5 sg13g2_dlygate4sd1_1}
 set block(clock_match_margin) 0.25
 set block(block_clock_pins)   {}
 

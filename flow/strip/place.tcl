@@ -147,11 +147,20 @@ source $flow_dir/common/stitch.tcl
 buffer_wide_nets $block(wide_net) $kit(max_fanout) $block(tree_leaf) $block(tree_branch) $block(tree_span)
 global_connect
 
+# The timing-driven placement buffered scan_clk as data, with slews of
+# 0.8 ns, so its net is kept from it and gets its trunk below
+foreach {port span cell} $block(clock_port_trunks) {
+  clock_port_net $port
+}
+
 global_placement -timing_driven -density $block(density)
 
 # The trunks to the trees go in where the trees now stand
 build_trunks
 trunk_constant_nets $block(mode_ports) $block(tree_span) $block(tree_branch)
+foreach {port span cell} $block(clock_port_trunks) {
+  clock_port_trunk $port $span $cell
+}
 global_connect
 
 # =============================================================================

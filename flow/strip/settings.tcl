@@ -123,48 +123,62 @@ set block(cts_ndr)          half
 
 # Every core_clk, rdo_clk and cfg_clk sink lands 4.5 to 5.1 ns after its
 # port at the slow corner, so the strip's own core_clk tree is delayed
-# until its mean is within 0.2 ns of 4.8 ns. The other clocks and the
-# groups' pins are matched to that mean below.
-set block(clock_insertion)    {core_clk 4.8 0.2}
+# until its mean is 4.65 to 4.77 ns at placement. The routed trees came
+# out about 0.1 ns later than that estimate (s11). The other clocks and
+# the groups' pins are matched to that mean below.
+set block(clock_insertion)    {core_clk 4.70 0.05}
 
 # rdo_clk meets core_clk at the event buffer, and in shift cfg_clk shares
 # the port-skew bar with both, so their short trees start late to land
 # with the long core_clk tree
 set block(clock_matches)      {rdo_clk core_clk cfg_clk core_clk}
-set block(delay_cell)         sg13g2_dlygate4sd3_1
-set block(clock_match_margin) 0.25
+set block(delay_cell)         {sg13g2_dlygate4sd3_1 0.5 sg13g2_dlygate4sd1_1}
+set block(clock_match_margin) 0.1
 
 # Each group's core_clk pin, with the group's own latency from its pin to
-# its registers at the slow corner (1.21 to 1.37 ns in its timing view)
+# its registers at the slow corner, as flat timing read it at the strip
+# (1.07 to 1.24 ns, s11)
 set block(block_clock_pins) {
-  u_group0 core_clk core_clk 1.3
-  u_group1 core_clk core_clk 1.3
-  u_group2 core_clk core_clk 1.3
-  u_group3 core_clk core_clk 1.3
+  u_group0 core_clk core_clk 1.2
+  u_group1 core_clk core_clk 1.2
+  u_group2 core_clk core_clk 1.2
+  u_group3 core_clk core_clk 1.2
 }
 
-# In shift scan_clk drives every mux and each group's scan_clk pin, with
-# the group's own latency after it
+# In shift scan_clk drives every mux and each group's scan_clk pin. The
+# group's latency from that pin is longer than from its core_clk pin,
+# because the pin's buffer drives both muxes and the lockup latches: flat
+# timing read 1.6 to 1.9 ns to the group's sinks at the slow corner (s13).
 set block(shift_trees) {
   u_core_clock_mux.u_mux A1
   u_rdo_clock_mux.u_mux  A1
   u_cfg_clock_mux.u_mux  A1
 }
 set block(shift_blocks) {
-  u_group0 scan_clk 1.3
-  u_group1 scan_clk 1.3
-  u_group2 scan_clk 1.3
-  u_group3 scan_clk 1.3
+  u_group0 scan_clk 1.7
+  u_group1 scan_clk 1.7
+  u_group2 scan_clk 1.7
+  u_group3 scan_clk 1.7
 }
 
 # In shift every sink of the strip lands 4.5 to 5.1 ns after the scan_clk
 # port. Each tree and group pin is delayed to within the match margin of
-# 5.0 ns, unless another lands later still.
-set block(shift_insertion) 5.0
+# 4.85 ns, unless another lands later still.
+set block(shift_insertion) 4.85
+
+# scan_clk runs from the west edge to the muxes and the groups' pins on a
+# trunk of repeaters, one every 400 um, which repair leaves alone. Left to
+# repair, the net got small buffers with slews of 0.8 ns and reached group 3
+# at 4.3 ns, too late for the window (s11).
+set block(clock_port_trunks) {scan_clk 400 sg13g2_buf_16}
 
 set block(setup_margin)        0.4
 set block(hold_margin)         0.1
 set block(hold_buffer_percent) 10
+
+# The fences go once the strip is placed, so that repair can put its
+# buffers beside the pins that they serve
+set block(release_fences)      1
 
 # Hold buffers take at most this share of the standard-cell area
 set block(hold_area_pct)       10
@@ -220,12 +234,12 @@ set block(route_hold_modes) {
   shift constraints/strip_shift.sdc
 }
 
-# Slew and load on the extracted wires are repaired to this many percent
-# below their limits, since sign-off times the slow corner with 12 % more
-# capacitance than the extraction gives
-set block(route_cap_margin)  20
-set block(route_slew_margin) 20
-set block(route_setup_margin) 0.5
+# Slew and load on the extracted wires, scaled as sign-off scales them,
+# are repaired to this many percent below their limits, and setup to this
+# margin in ns
+set block(route_cap_margin)   20
+set block(route_slew_margin)  20
+set block(route_setup_margin) 0.15
 
 # Hold uncertainty of every clock in both modes, as the constraints set it
 set block(hold_uncertainty) 0.050
