@@ -13,10 +13,16 @@ related_clocks = [["core_clk", "rdo_clk"]]
 # Files
 # =============================================================================
 
+# Build folders of both levels, which a trial layout may point elsewhere
+# with -D strip_build=FOLDER
+[vars]
+strip_build = "build/strip"
+group_build = "build/group"
+
 [files]
-synth = "build/strip/synth/synth.v"
-def   = "build/strip/final.def"
-gds   = "build/strip/final.gds"
+synth = "$strip_build/synth/synth.v"
+def   = "$strip_build/final.def"
+gds   = "$strip_build/final.gds"
 
 # =============================================================================
 # Macros
@@ -33,13 +39,13 @@ name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
 # Hardened group partition
 [[macro]]
 name = "brambling_group"
-lef  = "build/group/views/brambling_group.lef"
-gds  = "build/group/views/brambling_group.gds"
+lef  = "$group_build/views/brambling_group.lef"
+gds  = "$group_build/views/brambling_group.gds"
 
 [macro.lib]
-slow    = "build/group/views/brambling_group_slow.lib"
-typical = "build/group/views/brambling_group_typical.lib"
-fast    = "build/group/views/brambling_group_fast.lib"
+slow    = "$group_build/views/brambling_group_slow.lib"
+typical = "$group_build/views/brambling_group_typical.lib"
+fast    = "$group_build/views/brambling_group_fast.lib"
 
 # =============================================================================
 # Modes
@@ -170,7 +176,6 @@ sources.VDD = [
   ["TopMetal2",    1.00,  968.78], ["TopMetal2", 7820.12,  968.78], ["TopMetal2",    1.00, 1044.38], ["TopMetal2", 7820.12, 1044.38],
   ["TopMetal2",    1.00, 1119.98], ["TopMetal2", 7820.12, 1119.98], ["TopMetal2",    1.00, 1195.58], ["TopMetal2", 7820.12, 1195.58],
   ["TopMetal2",    1.00, 1271.18], ["TopMetal2", 7820.12, 1271.18], ["TopMetal2",    1.00, 1346.78], ["TopMetal2", 7820.12, 1346.78],
-  ["TopMetal2",    1.00, 1422.38], ["TopMetal2", 7820.12, 1422.38],
 ]
 sources.VSS = [
   ["TopMetal2",    1.00,   23.78], ["TopMetal2", 7820.12,   23.78], ["TopMetal2",    1.00,   99.38], ["TopMetal2", 7820.12,   99.38],
