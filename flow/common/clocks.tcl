@@ -143,8 +143,10 @@ proc delay_pin { inst pin lateness cells margin } {
     set net [$input getNet]
     set cell [expr { $late > $margin + $step ? $coarse : $fine }]
     set master [[ord::get_db] findMaster $cell]
-    set delay [odb::dbInst_create $design $master "${name}_delay$added"]
-    set wire [odb::dbNet_create $design "${name}_delay${added}_net"]
+    set index $added
+    while { [$design findInst "${name}_delay$index"] ne "NULL" } { incr index }
+    set delay [odb::dbInst_create $design $master "${name}_delay$index"]
+    set wire [odb::dbNet_create $design "${name}_delay${index}_net"]
     $wire setSigType CLOCK
 
     # A trunk's nets are kept from repair, and the mark is lifted for the
@@ -167,6 +169,7 @@ proc delay_pin { inst pin lateness cells margin } {
     if { $late >= $before } { error "clocks: a delay cell at $inst/$pin gained nothing" }
   }
   puts [format "clocks: %s/%s behind %d delay cells, %.3f ns from its reference" $inst $pin $added [expr { -$late }]]
+  return $added
 }
 
 # A clock's registers land within margin of the mean time of a reference
@@ -185,7 +188,9 @@ proc match_block_pin { inst pin clock latency cell margin } {
 # In shift one clock drives every tree, here through each mux's scan input
 # and each block's scan clock pin. Each lands with the latest of them, or
 # at least at the floor given, by delay cells on its way in; a block's
-# registers count its own latency after its pin.
+# registers count its own latency after its pin. A delay cell at a block
+# pin takes the pin's load off the shared trunk, which then reaches the
+# muxes up to 0.3 ns sooner (s14), so passes repeat until none adds a cell.
 proc match_shift_trees { trees blocks cell margin floor } {
   set entries {}
   foreach {mux pin} $trees {
@@ -195,13 +200,18 @@ proc match_shift_trees { trees blocks cell margin floor } {
     lappend entries [list $inst $pin \
       [list expr "\[get_property \[get_pins $inst/$pin\] arrival_max_rise\] + $latency"]]
   }
-  set target 0.0
+  set target $floor
   foreach entry $entries {
     set target [expr { max($target, [uplevel #0 [lindex $entry 2]]) }]
   }
-  set target [expr { max($target, $floor) }]
-  foreach entry $entries {
-    lassign $entry inst pin landing
-    delay_pin $inst $pin [list expr "$target - \[$landing\]"] $cell $margin
+  puts [format "clocks: shift trees land at %.3f ns" $target]
+  for { set pass 1 } { $pass <= 4 } { incr pass } {
+    set added 0
+    foreach entry $entries {
+      lassign $entry inst pin landing
+      incr added [delay_pin $inst $pin [list expr "$target - \[$landing\]"] $cell $margin]
+    }
+    if { $added == 0 } { return }
   }
+  error "clocks: shift trees still gain delay cells after four passes"
 }

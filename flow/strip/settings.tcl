@@ -147,24 +147,28 @@ set block(block_clock_pins) {
 
 # In shift scan_clk drives every mux and each group's scan_clk pin. The
 # group's latency from that pin is longer than from its core_clk pin,
-# because the pin's buffer drives both muxes and the lockup latches: flat
-# timing read 1.6 to 1.9 ns to the group's sinks at the slow corner (s13).
+# because the pin's buffer drives both muxes and the lockup latches. Flat
+# timing read 1.84 to 1.85 ns from the pin to the mean late arrival at the
+# group's sinks at the slow corner (s14).
 set block(shift_trees) {
   u_core_clock_mux.u_mux A1
   u_rdo_clock_mux.u_mux  A1
   u_cfg_clock_mux.u_mux  A1
 }
 set block(shift_blocks) {
-  u_group0 scan_clk 1.7
-  u_group1 scan_clk 1.7
-  u_group2 scan_clk 1.7
-  u_group3 scan_clk 1.7
+  u_group0 scan_clk 1.85
+  u_group1 scan_clk 1.85
+  u_group2 scan_clk 1.85
+  u_group3 scan_clk 1.85
 }
 
 # In shift every sink of the strip lands 4.5 to 5.1 ns after the scan_clk
-# port. Each tree and group pin is delayed to within the match margin of
-# 4.85 ns, unless another lands later still.
-set block(shift_insertion) 4.85
+# port, judged at the midpoint of early and late arrival. Around the mean
+# late arrival of its tree, a group's or the strip's core_clk sinks spread
+# from 0.35 ns earlier to 0.04 ns earlier at that midpoint (s14). Each
+# tree's mean is therefore brought to 4.87 ns or up to one fine delay cell
+# (0.18 to 0.25 ns) later, by matching to 4.97 ns with the 0.1 ns margin.
+set block(shift_insertion) 4.97
 
 # scan_clk runs from the west edge to the muxes and the groups' pins on a
 # trunk of repeaters, one every 400 um, which repair leaves alone. Left to
