@@ -86,6 +86,21 @@ source $root/flow/common/constraints.tcl
 trace remove execution source leave raise_mux_count
 set_propagated_clock [all_clocks]
 
+# Crossings inside each group
+#
+# The group's own constraints bound its crossings from smp_clk to core_clk
+# (Gray pointers and synchronized toggles) by one core period. The strip's
+# constraints see the group as a timing view, in which no such path exists,
+# so the bound is added here, as the group's constraints give it.
+if { $mode eq "func" } {
+  foreach group $groups {
+    set sample_clock [get_clocks smp_clk[string range $group end end]]
+    set_max_delay 8.69565 -ignore_clock_latency -from $sample_clock -to [get_clocks core_clk]
+    # Hold is meaningless between unrelated clocks.
+    set_false_path -hold -from $sample_clock -to [get_clocks core_clk]
+  }
+}
+
 # A test case edits the design or the constraints before the checks
 if { [info exists ::env(FLAT_CASE)] } {
   source $::env(FLAT_CASE)
