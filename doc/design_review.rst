@@ -115,7 +115,7 @@ and the run that covers it. Section numbers refer to the specification.
        the routed budget, 1,920.00 by 914.76 um, with a predicted 48.3% at
        global placement (7.2).
      - utilization script on the routed group, CI floorplan check
-     - CI floorplan check passes at placement (47.6 %, g11); routed 50.1 % on the provisional outline (g11-route); the outline at RTL freeze is open
+     - passed: the routed group reaches 52.81 % on the outline fixed at RTL freeze (utilization script on g19); the CI floorplan check passes at placement
    * - 10 Insertion window against the port-skew bar
      - Link registers at 5.1 ns and bus registers at 4.5 ns, both inside the
        window, put the bus registers 0.4 ns from a mean of 4.9 ns, over the
@@ -124,7 +124,7 @@ and the run that covers it. Section numbers refer to the specification.
      - The registers on each level's port paths lie within 0.25 ns of their
        clock's mean arrival at every corner (8.1).
      - ``port_skew`` item of sign-off timing, the project's clock skew script
-     - group passed in g10b-signoff (clocks); strip not yet run
+     - passed at both levels in g19-signoff and s15-signoff (clocks); the clock script on s15 puts every level's port registers within 0.096 ns of their clock's mean at every corner and mode
    * - 11 ``cfg_clk`` tree in shift
      - The strip's ``scan_clk`` bar is 1.2 ns from the mean of its port
        registers. Core and readout registers sit near 4.6 ns, while a stock
@@ -135,17 +135,17 @@ and the run that covers it. Section numbers refer to the specification.
        group chain starts and ends at head and tail registers of the strip's
        tree with lockup latches (8.1, 8.3).
      - ``port_skew/shift`` at the strip, scan shift simulation
-     - not yet run (no whole run of the strip)
+     - passed in s15-signoff (``port_skew/shift`` at every corner); the scan flush on s15 shifts 256 bits through each of the ten chains without error
    * - 12 Trunk delay as skew in shift
      - With ``scan_clk`` balanced only up to the muxes, the strip's core
        registers are reached about 1 ns after group 3's, and link paths into
        the skid buffers miss hold in flat shift timing.
      - medium
-     - The ``scan_clk`` trunk reaches every mux, each group's ``scan_clk`` pin
-       included, 3.4 ns after the port, so every sink lands between 4.5 and
-       5.1 ns (8.2).
+     - Delay cells ahead of each mux's scan input and each group's
+       ``scan_clk`` pin bring every tree to the same mean arrival, so every
+       sink lands between 4.5 and 5.1 ns (8.2).
      - the project's flat timing script, ``shift``, fast corner
-     - not yet run (the flat timing script is not written yet)
+     - passed on s15: flat hold in ``shift`` +0.019 ns at the fast corner, and every ``scan_clk`` sink at 4.557 to 5.018 ns at the slow corner
    * - 13 Top logic under the event SRAMs
      - The area under the SRAM pair is about 274,000 um2, and the strip's
        logic without the link receivers needs about 209,000 um2 there, 76%
@@ -154,7 +154,7 @@ and the run that covers it. Section numbers refer to the specification.
      - The merger and coincidence stage extend east and west of the SRAM pair
        over the full height of the band, at a local density near 60% (7.6).
      - global placement density and overflow of the strip, check_placement
-     - strip placed legally (s04) and routed (s05) with 247 edges of global-route overflow cleared by the detailed router
+     - passed in s15-signoff (placement); global route of s15 left 135 overflowing edges, which the detailed router cleared with no violation
    * - 14 Locked cell ceilings
      - With ``cells`` at 36,000 and 24,000 in the locked limits, the size check
        passes 54,000 and 36,000 cells, three times the plan's estimates.
