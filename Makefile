@@ -59,7 +59,7 @@ fresh = [ -f $(3) ] && scripts/stamp check $(1) $(2) 2>/dev/null && echo "$(1): 
         check-group check-strip check-floorplan-strip ci-flow test-checks equiv-case-group \
         pictures clean run-synth-group run-floorplan-group run-pdn-group run-place-group \
         run-equiv-group run-synth-strip run-abstract-group run-floorplan-strip run-pdn-strip \
-        run-place-strip
+        run-place-strip abstract-strip run-abstract-strip handoff
 .PHONY: cts-group run-cts-group grt-group run-grt-group route-group run-route-group gds-group run-gds-group \
         hold-area-group scan-group scan-final-group scan-case-group cts-strip run-cts-strip grt-strip \
         run-grt-strip route-strip run-route-strip gds-strip run-gds-strip hold-area-strip scan-strip \
@@ -342,6 +342,41 @@ gds-strip: route-strip
 run-gds-strip:
 	$(call merge_gds,$(STRIP)/final.def,$(STRIP)/final.gds,brambling_strip,$(abspath $(GROUP)/views/brambling_group.lef),$(abspath $(GROUP)/views/brambling_group.gds))
 	@scripts/stamp write $(STRIP)/gds.stamp $(STRIP_GDS_IN)
+
+# The strip's hand-off views carry the functional arcs, one corner per
+# session, as the group's do.
+STRIP_VIEW_IN = $(STRIP)/final.odb $(STRIP)/final.gds $(STRIP_SDC) $(COMMON_SDC) $(STRIP_FLOW) \
+                $(GROUP_VIEWS) flow/strip/abstract.tcl
+
+abstract-strip: gds-strip abstract-group
+	@$(call fresh,$(STRIP)/views.stamp,$(STRIP_VIEW_IN),$(STRIP)/views/brambling_strip_fast.lib) \
+	  || $(MAKE) --no-print-directory run-abstract-strip
+
+run-abstract-strip:
+	mkdir -p $(STRIP)/views
+	$(call layout,$(strip_env) FLOW_CORNER=slow,flow/strip/abstract.tcl,$(STRIP)/views/slow.log)
+	$(call layout,$(strip_env) FLOW_CORNER=typical FLOW_LIB_TYPICAL=$(GROUP)/views/brambling_group_typical.lib,flow/strip/abstract.tcl,$(STRIP)/views/typical.log)
+	$(call layout,$(strip_env) FLOW_CORNER=fast,flow/strip/abstract.tcl,$(STRIP)/views/fast.log)
+	@scripts/stamp write $(STRIP)/views.stamp $(STRIP_VIEW_IN)
+
+# Hand-off: for each level its GDS, abstract, timing views of every corner,
+# routed netlist, parasitics and the constraints of both modes
+HANDOFF = build/handoff
+
+handoff: abstract-group abstract-strip
+	rm -rf $(HANDOFF)
+	mkdir -p $(HANDOFF)/group $(HANDOFF)/strip
+	cp $(GROUP)/views/brambling_group.gds $(GROUP)/views/brambling_group.lef $(GROUP)/views/brambling_group_*.lib \
+	  $(HANDOFF)/group/
+	cp $(GROUP)/final.v $(HANDOFF)/group/brambling_group.v
+	cp $(GROUP)/final.spef $(HANDOFF)/group/brambling_group.spef
+	cp $(GROUP_SDC) $(GROUP_SHIFT_SDC) $(COMMON_SDC) $(HANDOFF)/group/
+	cp $(STRIP)/final.gds $(HANDOFF)/strip/brambling_strip.gds
+	cp $(STRIP)/views/brambling_strip.lef $(STRIP)/views/brambling_strip_*.lib $(HANDOFF)/strip/
+	cp $(STRIP)/final.v $(HANDOFF)/strip/brambling_strip.v
+	cp $(STRIP)/final.spef $(HANDOFF)/strip/brambling_strip.spef
+	cp $(STRIP_SDC) $(STRIP_SHIFT_SDC) $(COMMON_SDC) $(HANDOFF)/strip/
+	@ls $(HANDOFF)/group $(HANDOFF)/strip
 
 STRIP_SCAN_HIGH = test_mode scan_en smp_rst_n0 smp_rst_n1 smp_rst_n2 smp_rst_n3 core_rst_n rdo_rst_n cfg_rst_n
 
