@@ -665,7 +665,7 @@ SIGNOFF_STEPS = signoff-group signoff-strip scan-final-group scan-final-strip fo
                 fourstate-strip flat-timing clock-tree utilization hold-buffers test-signoff-checks
 
 signoff:
-	$(MAKE) --no-print-directory gds-group abstract-group gds-strip
+	$(MAKE) --no-print-directory gds-group abstract-group gds-strip handoff
 	@failed=""; \
 	for step in $(SIGNOFF_STEPS); do \
 	  echo "=== $$step"; \
