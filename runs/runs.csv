@@ -32,3 +32,14 @@ g15-signoff,2026-12-24,a93593e-dirty,group,signoff (all but mutants),+0.709,0.00
 g16-route,2026-12-24,a93593e-dirty,group,route,+0.822,0.000,+0.100,2,0,568400,52.8
 g16-signoff,2026-12-24,a93593e-dirty,group,signoff (slack clocks electrical ir),+0.743,0.000,+0.018,,,568400,52.8
 b03-mutants,2026-12-24,be82b72-dirty,both,mutants,,,,,,,
+g18-signoff,2026-12-24,9f4f4e8-dirty,group,signoff (all checks; failed only the record row left in the pending list),+0.743,0.000,+0.018,2,0,568564,52.8
+g19-signoff,2026-12-24,9f4f4e8-dirty,group,signoff (SIGNOFF PASS),+0.743,0.000,+0.018,2,0,568564,52.8
+s11-signoff,2026-12-24,,strip,signoff (slack electrical clocks exceptions),-0.140,,,,,,
+s12-route,2026-12-24,,strip,route,+0.262,,,,0,,73.9
+s12-signoff,2026-12-24,,strip,signoff (slack electrical clocks exceptions),+0.305,,+0.021,,,,
+s13-route,2026-12-24,,strip,route,+0.269,,,,0,,73.8
+s13-signoff,2026-12-24,,strip,signoff (slack electrical clocks exceptions),+0.369,,+0.087,,,,
+s14-route,2026-12-24,9f4f4e8-dirty,strip,route,+0.417,,,153,0,,73.7
+s14-signoff,2026-12-24,9f4f4e8-dirty,strip,signoff (slack electrical clocks exceptions; all four pass),+0.500,0.000,+0.038,,,,
+s15-route,2026-12-24,6d2375c,strip,route,+0.394,,,135,0,421198,73.7
+s15-signoff,2026-12-24,6d2375c,strip,signoff (SIGNOFF OPEN: all checks pass but mutants 25 of 30),+0.486,0.000,+0.042,135,0,421198,73.7
