@@ -11,7 +11,7 @@ buffers 512 records and drives a valid/ready event port and a register port.
 The target is IHP SG13G2 at 115 MHz, with 14 SRAMs and about 84,000 placed
 cells, signed off in a functional and a scan shift mode at both levels.
 
-![Routed group partition](doc/group_routed.png)
+![Routed strip with its four groups](doc/strip_routed.png)
 
 The specification is [doc/specification.rst](doc/specification.rst), the
 ports and registers are in [doc/interface.rst](doc/interface.rst), and the
@@ -20,51 +20,78 @@ review of the plan with the test that covers each finding is in
 
 ## Status
 
-The design is not signed off. The RTL, the reference model and the
-testbench are complete, the window is set from the first cell count, and both
-levels have been placed, given clock trees and routed on their designed
-floorplans. The group has had whole sign-off runs (g10-signoff to g13-signoff);
-the strip has not yet. Every miss stands in `signoff/pending`
-with its figure.
+The RTL is frozen. The group's outline was fixed at RTL freeze from the
+routed cell area of the first full pass (571,391 um2 of standard cells in
+g14-route, with 381,020 um2 of macros at 53 %). It is 1,920.00 by 948.78 um
+(1,821,658 um2) with a core of 1,910.40 by 941.22 um (249 rows), and the
+group now routes at 52.81 %. The strip's outline, from the four groups,
+the channels and the north band, is 7,821.12 by 1,398.60 um (10,938,618 um2,
+5.59 times as long as it is tall). Later RTL changes need a reason from a
+report, a review or a failing test.
+
+The group is signed off: run g19-signoff gave SIGNOFF PASS with every check.
+The strip is not signed off. Its whole run, s15-signoff, passed every check
+but one (SIGNOFF OPEN): the mutant score is 25 of 30 against the 26
+needed (details under Open). The project's own checks (scan flush,
+four-state reset run, flat timing, clock trees, utilization, hold buffers)
+pass on the same layouts.
+
+The figures below come from commit a9866e9. Run s15-signoff and the
+project's checks ran on the layouts that it rebuilds, whose flow is that of
+commit 6d2375c. Run g19-signoff ran on commit 9f4f4e8, whose group files
+a9866e9 rebuilds with the same checksums. The runs are listed in
+`runs/runs.csv`, with a record of each in `runs/*.rst` (excerpts of both
+sign-off reports are in `runs/g18_g19_group_signoff.rst` and
+`runs/s11_s15_strip_closure.rst`) and the sign-off figures in
+`runs/signoff.csv`.
 
 The following table compares the targets of the requirements with the
-measured figures. Each figure names its run. The commit of each layout run is
-in `runs/runs.csv`, with a record in `runs/*.rst`. The bench, coverage and
-mutant figures come from commit 6917e00 at a window of 48.
+measured figures.
 
-| Target | Required | Measured | Run |
-|---|---|---|---|
-| Group cells at first synthesis | nearest 18,000 by `WINDOW` | 19,960 at 48 (20,229 at 64, 20,747 at 96), so `WINDOW` = 48 | synthesis sweep, specification section 1 |
-| Strip top's own cells | about 12,000 | 13,617 | strip synthesis, commit 6917e00 |
-| Fit interval minus window | at most 9 cycles | 57 - 48 = 9 | bench workload, run b02-bench48 |
-| Four piled-up pulses | at most 4 x (window + 9) = 228 | 228 cycles | bench workload, run b02-bench48 |
-| Bench runs | all pass | 12 of 12 | run b02-bench48 |
-| Coverage | 90 % lines and branches | passed at both levels | c01-ci |
-| Mutants, all modules | 85 % | 25 of 30 (strip), 24 of 30 (group); control draw 13 of 20 at the group | c01-ci |
-| Placed setup slack, slow corner | no worse than -0.43 ns | group +1.07 ns, strip +0.69 ns | g11 and s05 placement reports |
-| Routed setup slack, slow | 0 | group +0.97 ns, strip +0.79 ns (flow's own timing) | g11-route, s05-route |
-| Routed hold slack, fast | 0 | group +0.055 ns, strip +0.073 ns (flow's own timing) | g11-route, s05-route |
-| Sign-off setup, slow, `func` | 0 | group -0.094 ns at 3 endpoints, fixed in the flow since | g10-signoff |
-| Group utilization, routed | 53 % | 50.1 % on the provisional outline | g11-route |
-| Insertion delay `smp_clk` | near 1.5 ns, at most 2.7 ns | 1.45 ns (group tree) | g10-signoff |
-| Clock slew at typical | 150 ps | 102.8 ps | g10-signoff |
-| Static IR drop, group | 1.5 % | 0.19 % on VDD | g10-signoff |
-| DRC, LVS, router violations (group) | none | 0 markers, clean, 0 | g10-signoff |
-| Whole sign-off of the group at a window of 48 | SIGNOFF PASS | 24 checks pass; open: mutants, a crossing entry for the sample inputs in shift, the buffer at `scan_in[0]`, the run record | g13-signoff |
-| Strip global route overflow | none | 247 edges, cleared by the detailed router | s05-route |
+| Target | Required | Group | Strip | Run |
+|---|---|---|---|---|
+| Whole sign-off | SIGNOFF PASS | PASS | OPEN (mutants) | g19-signoff, s15-signoff |
+| Setup slack, slow, both modes | 0 | +0.743 ns | +0.486 ns | g19-signoff, s15-signoff |
+| Hold slack, every corner and mode | 0 | +0.018 ns | +0.042 ns | g19-signoff, s15-signoff |
+| Flat setup and hold across both levels | 0 | | setup +0.762 ns (slow), hold +0.019 ns (fast), both modes | flat timing on s15 |
+| `core_clk`, `rdo_clk`, `cfg_clk` sinks, slow | 4.5 to 5.1 ns | | 4.534 to 4.983 ns, strip and groups | clock trees on s15 |
+| `scan_clk` sinks in `shift`, slow | 4.5 to 5.1 ns | | 4.557 to 5.018 ns, skew 0.461 ns, strip and groups | clock trees on s15 |
+| `smp_clk` insertion, slow | near 1.5, at most 2.7 ns | | 1.186 to 1.431 ns from the strip's ports | clock trees on s15 |
+| Skew within a domain and at `core_clk`/`rdo_clk` crossings | 0.6 ns | | 0.393 ns (`core_clk`), crossings 0.324 ns | clock trees on s15 |
+| Hold buffers | under 10 % of cell area | 1.26 % | 1.42 % | hold buffers on g19 and s15 |
+| Group utilization, routed | 53 % | 52.81 % | | utilization on g19 |
+| Static IR drop | 1.5 % a level | 0.13 % | 0.72 % | g19-signoff, s15-signoff |
+| DRC, LVS, router violations | none | 0, clean, 0 | 0, clean, 0 | g19-signoff, s15-signoff |
+| Cells | 18,000 a group, 12,000 own at the strip | 20,037 synthesized | 13,706 synthesized (90,751 placed over both levels) | g19-signoff, s15-signoff |
+| Fit interval minus window | at most 9 cycles | 57 - 48 = 9 | | bench workload, g19-signoff |
+| Four piled-up pulses | at most 4 x (window + 9) = 228 | 228 cycles | | bench workload, g19-signoff |
+| Coverage, lines and branches | 90 % | 98.7 % and 97.7 % | 98.9 % and 98.1 % | g19-signoff, s15-signoff |
+| Mutants, all modules and control | 26 of 30, 14 of 20 | 27 of 30, 17 of 20 | 25 of 30, 19 of 20 | g19-signoff, s15-signoff |
+| Scan flush through every chain | no wrong bit | 2 chains, 0 of 256 wrong | 10 chains, 0 of 256 wrong | scan flush on g19 and s15 |
+| Four-state run, control outputs after reset | none unknown | PASS | PASS | four-state run on g19 and s15 |
 
 Closed: specification, interface and review table; RTL of both levels at
-full size; reference model and testbench with a named check for each review
-finding; constraints by level and mode; floorplans, power grids, scan chains,
-clock trees and routing of both levels; the group's GDS and views.
+full size, frozen; reference model and testbench; constraints by level and
+mode; floorplans, power grids, scan chains, clock trees and routing of both
+levels; GDS of both levels, the group's abstract and its Liberty views of
+each corner, each written in a session of its own; the project's scan,
+four-state, flat-timing, clock, utilization and hold-buffer checks, each seen
+to fail on a bad input (`make test-checks`, `make test-signoff-checks`).
 
-Open: the mutant scores of both levels; the group's sample inputs in the
-crossing check and the buffer at one scan input (g13-signoff); a whole sign-off
-run of the strip; the outline at RTL freeze, which is derived from the routed
-group area; the project's scripts for flat timing, insertion delay and skew
-across the hierarchy, and the hold-buffer report per crossing. The
-time correction of piled-up pulses keeps a known bias, which the design
-review lists as open.
+Open:
+
+- The strip's mutant score, 25 of 30 in the all-modules draw. Three
+  survivors are lost resets of registers whose input the reset synchronizer
+  of their own domain holds at the reset value for two cycles of a running
+  clock (`rd_gray_q`, `record_valid`, the halt synchronizer's first stage).
+  One holds `reader_down` low, which changes nothing that leaves the group,
+  because the FIFO's write side is already blocked by the horizon valid flag,
+  which falls in the same sample cycle, and the stale pointer is flushed
+  before the next time-clear. One is bit 25 of the `DROPPED[1]` counter,
+  which needs 2^25 dropped records, far beyond the bench's 40 s. The row
+  stands in `signoff/pending`.
+- The time correction of piled-up pulses keeps a known bias, which the design
+  review lists as open.
 
 ## Building and testing
 
@@ -78,19 +105,22 @@ The test command, which continuous integration runs from a clean clone, is:
 
     make ci
 
-It runs the lock comparison, the testbench and the mutants of both levels,
-the group's flow through global placement with its constraint, macro, supply,
-equivalence and floorplan checks, and the early sign-off of both levels, and
-ends with a line `N passed, N failed`.
+It runs the lock comparison, the testbench, coverage and mutants of both
+levels, the group's flow through global placement with its constraint, macro,
+supply, equivalence and floorplan checks, and the early sign-off of both
+levels, and ends with a line `N passed, N failed`.
 
-Other targets build each stage of each level, for example `make place-group`,
-`make route-group`, `make gds-group`, `make abstract-group`, `make route-strip`,
-`make scan-final-group` (the scan flush simulation) and `make pictures`. The
-whole sign-off of a level is `signoff run signoff/group.toml` (or
-`strip.toml`) once its GDS is built; a `make signoff` target that rebuilds
-every level and runs it is not written yet. Each stage is redone only when
-the content of its inputs changes. Build results go to `build/`, which is not
-committed.
+`make handoff` collects each level's GDS, abstract, Liberty views of every
+corner, routed netlist, SPEF and the constraints of both modes in
+`build/handoff`. The strip's views carry the functional arcs only.
+
+`make signoff` rebuilds both levels to GDS and the hand-off folder, runs
+`signoff run` on each level and then the project's checks: `scan-final-group`, `scan-final-strip`,
+`fourstate-group`, `fourstate-strip`, `flat-timing`, `clock-tree`,
+`utilization`, `hold-buffers` and `test-signoff-checks`. Other targets
+build each stage of each level, for example `make place-group`,
+`make route-strip`, `make abstract-group` and `make pictures`. Each stage is redone only when the content of its inputs
+changes. Build results go to `build/`, which is not committed.
 
 ## Repository
 
@@ -103,6 +133,6 @@ committed.
 | `designs/`, `signoff/` | Sign-off configuration, locked limits and the pending list |
 | `scripts/` | Project checks and helpers |
 | `tools/` | Everything that names a specific synthesis, layout, simulation or equivalence tool |
-| `runs/` | Table of runs and a record of each run that decided something |
+| `runs/` | Table of runs, sign-off figures and a record of each run that decided something |
 | `doc/` | Specification, interface, design review, layout pictures |
 | `tests/cases/` | Bad inputs that each project check must reject |
