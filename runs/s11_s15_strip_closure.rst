@@ -138,8 +138,13 @@ lost resets of registers whose input the reset synchronizer of the same
 domain holds at the reset value for two cycles of a running clock. One
 holds ``reader_down`` low in group 1, which changes nothing that leaves the
 group, because the horizon valid flag blocks the FIFO's write side from the
-same sample cycle and the read side flushes the stale pointer before the
-next time-clear. The last needs 2^25 dropped records in ``DROPPED[1]``. No
+same sample cycle. After the core reset the read side takes over the write
+pointer while it waits for the sample side, so the entries kept across the
+reset are neither read nor counted. A bench run of ``resets_alone`` with
+this mutant in every group, and a check of every group's ``TRIGGERS``
+after the core reset added, passed: group 1's write pointer stood at 5
+across the reset and ``TRIGGERS`` read 0. The check was not kept, because
+it did not catch the mutant. The last needs 2^25 dropped records in ``DROPPED[1]``. No
 test within the bench's 40 s reaches any of them, so the row stays in the
 pending list.
 

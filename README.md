@@ -86,8 +86,9 @@ Open:
   clock (`rd_gray_q`, `record_valid`, the halt synchronizer's first stage).
   One holds `reader_down` low, which changes nothing that leaves the group,
   because the FIFO's write side is already blocked by the horizon valid flag,
-  which falls in the same sample cycle, and the stale pointer is flushed
-  before the next time-clear. One is bit 25 of the `DROPPED[1]` counter,
+  which falls in the same sample cycle, and after the core reset the read
+  side takes over the write pointer while it waits for the sample side, so
+  the entries kept across the reset are neither read nor counted. One is bit 25 of the `DROPPED[1]` counter,
   which needs 2^25 dropped records, far beyond the bench's 40 s. The row
   stands in `signoff/pending`.
 - The time correction of piled-up pulses keeps a known bias, which the design
