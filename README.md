@@ -93,6 +93,9 @@ Open:
   stands in `signoff/pending`.
 - The time correction of piled-up pulses keeps a known bias, which the design
   review lists as open.
+- `make signoff` has not yet run as one command from a clean checkout. Its
+  steps ran one at a time on the layouts named above: the layout build, both
+  sign-off runs and each project check.
 
 ## Building and testing
 
