@@ -61,6 +61,7 @@ fresh = [ -f $(3) ] && scripts/stamp check $(1) $(2) 2>/dev/null && echo "$(1): 
         run-equiv-group run-synth-strip run-abstract-group run-floorplan-strip run-pdn-strip \
         run-place-strip abstract-strip run-abstract-strip handoff
 .PHONY: cts-group run-cts-group grt-group run-grt-group route-group run-route-group gds-group run-gds-group \
+        eco-group run-eco-group eco-strip run-eco-strip \
         hold-area-group scan-group scan-final-group scan-case-group cts-strip run-cts-strip grt-strip \
         run-grt-strip route-strip run-route-strip gds-strip run-gds-strip hold-area-strip scan-strip \
         scan-final-strip
@@ -145,7 +146,7 @@ run-grt-group:
 GROUP_ROUTE_IN = $(GROUP)/grt.odb $(GROUP_FLOW) flow/group/route.tcl
 
 route-group: grt-group
-	@$(call fresh,$(GROUP)/route.stamp,$(GROUP_ROUTE_IN),$(GROUP)/final.def) \
+	@$(call fresh,$(GROUP)/route.stamp,$(GROUP_ROUTE_IN),$(GROUP)/routed.def) \
 	  || $(MAKE) --no-print-directory run-route-group
 
 run-route-group:
@@ -153,12 +154,25 @@ run-route-group:
 	@grep -h "^report:\|^clocks:\|DRT-0199\|ANT-000" $(GROUP)/route.log | tail -8
 	@scripts/stamp write $(GROUP)/route.stamp $(GROUP_ROUTE_IN)
 
+# The last repairs, on the routed database in both modes, which write the
+# final database that the GDS, the views and sign-off read
+GROUP_ECO_IN = $(GROUP)/routed.odb $(GROUP)/routed.spef $(GROUP_FLOW) flow/group/eco.tcl $(GROUP_SDC) $(GROUP_SHIFT_SDC) $(COMMON_SDC)
+
+eco-group: route-group
+	@$(call fresh,$(GROUP)/eco.stamp,$(GROUP_ECO_IN),$(GROUP)/final.def) \
+	  || $(MAKE) --no-print-directory run-eco-group
+
+run-eco-group:
+	$(call layout,$(group_env),flow/group/eco.tcl,$(GROUP)/eco.log)
+	@grep -h "^eco:\|^report:\|DRT-0199\|ANT-000" $(GROUP)/eco.log | tail -40
+	@scripts/stamp write $(GROUP)/eco.stamp $(GROUP_ECO_IN)
+
 # The layout with the cells' and macros' own drawings in place of their
 # abstracts. The merge reads the DEF from its own folder, because the
 # technology file finds its LEF files relative to the DEF.
 GROUP_GDS_IN = $(GROUP)/final.def scripts/gds_merge.py
 
-gds-group: route-group
+gds-group: eco-group
 	@$(call fresh,$(GROUP)/gds.stamp,$(GROUP_GDS_IN),$(GROUP)/final.gds) \
 	  || $(MAKE) --no-print-directory run-gds-group
 
@@ -180,7 +194,7 @@ run-equiv-group:
 	@scripts/stamp write $(GROUP)/equiv.stamp $(GROUP_EQ_IN)
 
 # Hold buffer area of the routed group by crossing, against its budget
-hold-area-group: route-group
+hold-area-group: eco-group
 	$(call layout,$(group_env),flow/group/hold_area.tcl,$(GROUP)/hold_area.log)
 	@cat $(GROUP)/reports/hold_area.rpt
 
@@ -202,7 +216,7 @@ endef
 scan-group: place-group
 	$(call flush,$(GROUP)/scan,$(GROUP)/placed.v,brambling_group,$(GROUP)/reports/scan_chains.txt,$(GROUP_SCAN_HIGH))
 
-scan-final-group: route-group
+scan-final-group: eco-group
 	$(call flush,$(GROUP)/scan_final,$(GROUP)/final.v,brambling_group,$(GROUP)/reports/scan_chains.txt,$(GROUP_SCAN_HIGH))
 
 # The flush of a netlist with one chain cut
@@ -325,7 +339,7 @@ run-grt-strip:
 STRIP_ROUTE_IN = $(STRIP)/grt.odb $(STRIP_FLOW) flow/strip/route.tcl
 
 route-strip: grt-strip
-	@$(call fresh,$(STRIP)/route.stamp,$(STRIP_ROUTE_IN),$(STRIP)/final.def) \
+	@$(call fresh,$(STRIP)/route.stamp,$(STRIP_ROUTE_IN),$(STRIP)/routed.def) \
 	  || $(MAKE) --no-print-directory run-route-strip
 
 run-route-strip:
@@ -333,9 +347,22 @@ run-route-strip:
 	@grep -h "^report:\|^clocks:\|DRT-0199\|ANT-000" $(STRIP)/route.log | tail -8
 	@scripts/stamp write $(STRIP)/route.stamp $(STRIP_ROUTE_IN)
 
+# The last repairs, on the routed database in both modes, which write the
+# final database that the GDS, the views and sign-off read
+STRIP_ECO_IN = $(STRIP)/routed.odb $(STRIP)/routed.spef $(STRIP_FLOW) flow/strip/eco.tcl $(STRIP_SDC) $(STRIP_SHIFT_SDC) $(COMMON_SDC)
+
+eco-strip: route-strip
+	@$(call fresh,$(STRIP)/eco.stamp,$(STRIP_ECO_IN),$(STRIP)/final.def) \
+	  || $(MAKE) --no-print-directory run-eco-strip
+
+run-eco-strip:
+	$(call layout,$(strip_env),flow/strip/eco.tcl,$(STRIP)/eco.log)
+	@grep -h "^eco:\|^report:\|DRT-0199\|ANT-000" $(STRIP)/eco.log | tail -40
+	@scripts/stamp write $(STRIP)/eco.stamp $(STRIP_ECO_IN)
+
 STRIP_GDS_IN = $(STRIP)/final.def $(GROUP)/views/brambling_group.gds scripts/gds_merge.py
 
-gds-strip: route-strip
+gds-strip: eco-strip
 	@$(call fresh,$(STRIP)/gds.stamp,$(STRIP_GDS_IN),$(STRIP)/final.gds) \
 	  || $(MAKE) --no-print-directory run-gds-strip
 
@@ -382,13 +409,13 @@ STRIP_SCAN_HIGH = test_mode scan_en smp_rst_n0 smp_rst_n1 smp_rst_n2 smp_rst_n3 
 
 # The strip's chains run through the groups, so the flush takes the group's
 # routed netlist as well
-scan-strip: place-strip route-group
+scan-strip: place-strip eco-group
 	$(call flush,$(STRIP)/scan,$(GROUP)/final.v $(STRIP)/placed.v,brambling_strip,$(STRIP)/reports/scan_chains.txt,$(STRIP_SCAN_HIGH))
 
-scan-final-strip: route-strip route-group
+scan-final-strip: eco-strip eco-group
 	$(call flush,$(STRIP)/scan_final,$(GROUP)/final.v $(STRIP)/final.v,brambling_strip,$(STRIP)/reports/scan_chains.txt,$(STRIP_SCAN_HIGH))
 
-hold-area-strip: route-strip
+hold-area-strip: eco-strip
 	$(call layout,$(strip_env),flow/strip/hold_area.tcl,$(STRIP)/hold_area.log)
 	@cat $(STRIP)/reports/hold_area.rpt
 
@@ -458,14 +485,14 @@ define fourstate
 	@grep -q "^fourstate: PASS" $(1)/fourstate.log
 endef
 
-fourstate-group: route-group
+fourstate-group: eco-group
 	mkdir -p $(FOURSTATE)/group
 	cp $(GROUP)/final.v $(FOURSTATE)/group/brambling_group.v
 	$(call fourstate,$(FOURSTATE)/group,$(FOURSTATE)/group/brambling_group.v,)
 
 # The strip instantiates the group as a block, so the group's routed
 # netlist stands in for it
-fourstate-strip: route-strip route-group
+fourstate-strip: eco-strip eco-group
 	mkdir -p $(FOURSTATE)/strip
 	cp $(GROUP)/final.v $(FOURSTATE)/strip/brambling_group.v
 	cp $(STRIP)/final.v $(FOURSTATE)/strip/brambling_strip.v
@@ -487,7 +514,7 @@ picture = QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(1) PICTURE_PNG=$(2) PICTURE_WI
           $(OPENROAD) scripts/picture.tcl > build/$(notdir $(2:.png=.log)) 2>&1 \
           && magick $(2) -colors 32 $(2)
 
-pictures: place-group place-strip route-group route-strip
+pictures: place-group place-strip eco-group eco-strip
 	$(call picture,$(GROUP)/placed.def,doc/group_placed.png,900,,false)
 	$(call picture,$(GROUP)/final.def,doc/group_routed.png,900,,false,true)
 	$(call picture,$(STRIP)/placed.def,doc/strip_placed.png,1200,$(GROUP)/views/brambling_group.lef,true)
@@ -522,7 +549,7 @@ GROUP_FILES = $(call level_files,$(GROUP_RUN),$(GROUP))
 STRIP_FILES = $(call level_files,$(STRIP_RUN),$(STRIP))
 GROUP_DEF   = $(word 2,$(GROUP_FILES))
 STRIP_DEF   = $(word 2,$(STRIP_FILES))
-ROUTED      = $(if $(and $(GROUP_RUN),$(STRIP_RUN)),,route-group route-strip)
+ROUTED      = $(if $(and $(GROUP_RUN),$(STRIP_RUN)),,eco-group eco-strip)
 LEVEL_IN    = $(GROUP_FILES) $(STRIP_FILES) $(COMMON_SDC) flow/common/kit.tcl \
               flow/common/constraints.tcl scripts/level_files.tcl
 

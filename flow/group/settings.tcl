@@ -164,3 +164,23 @@ set block(antenna_diodes) inputs
 
 # Antenna ratios are repaired to this many percent below the limit
 set block(antenna_margin) 30
+
+# =============================================================================
+# ECO
+# =============================================================================
+
+# The routed layout is checked in both modes on the extracted wires, scaled
+# as sign-off scales them, and only what misses a limit is repaired. The
+# group met every limit at its first routed pass with margins of zero, so
+# none is added here.
+set block(eco_modes) {
+  func  constraints/group_func.sdc
+  shift constraints/group_shift.sdc
+}
+set block(eco_cap_margin)   0
+set block(eco_slew_margin)  0
+set block(eco_setup_margin) 0.0
+set block(eco_hold_margin)  0.0
+
+# Hold uncertainty of every clock in both modes, as the constraints set it
+set block(hold_uncertainty) 0.050

@@ -233,17 +233,22 @@ set block(antenna_margin) 30
 # Hold is repaired once more on the extracted wires, in both modes, so the
 # global routes pad only the ends that miss
 set block(grt_hold_margin) -0.001
-set block(route_hold_modes) {
+
+# =============================================================================
+# ECO
+# =============================================================================
+
+# The routed layout is repaired in both modes at once, on the extracted
+# wires scaled as sign-off scales them. Slew and load are repaired to this
+# many percent below their limits, setup and hold to these margins in ns.
+set block(eco_modes) {
   func  constraints/strip_func.sdc
   shift constraints/strip_shift.sdc
 }
-
-# Slew and load on the extracted wires, scaled as sign-off scales them,
-# are repaired to this many percent below their limits, and setup to this
-# margin in ns
-set block(route_cap_margin)   20
-set block(route_slew_margin)  20
-set block(route_setup_margin) 0.15
+set block(eco_cap_margin)   20
+set block(eco_slew_margin)  20
+set block(eco_setup_margin) 0.15
+set block(eco_hold_margin)  0.1
 
 # Hold uncertainty of every clock in both modes, as the constraints set it
 set block(hold_uncertainty) 0.050

@@ -1,0 +1,225 @@
+# -----------------------------------------------------------------------------
+# eco.tcl : last repairs on the routed database
+# -----------------------------------------------------------------------------
+
+source $flow_dir/common/report.tcl
+
+set design [ord::get_db_block]
+
+# =============================================================================
+# Sign-off corners' parasitics
+# =============================================================================
+
+# Sign-off times the slow corner with 1.12 times the extracted capacitance
+# and the fast corner with 0.88 times. Read at its nominal value, the link
+# from group 0 to the merger, on long wires behind small inverters, looked
+# 0.67 ns better than sign-off found it (s11). The stage therefore reads
+# the extraction scaled alike.
+proc read_scaled_spef { spef } {
+  global build_dir flow_dir corners
+  foreach corner $corners {
+    set scaled $build_dir/eco_$corner.spef
+    exec python3 $flow_dir/../scripts/scale_spef.py $spef $scaled \
+      [dict get {slow 1.12 fast 0.88} $corner]
+    read_spef -corner $corner $scaled
+    read_spef -name routed_$corner $scaled
+  }
+}
+read_scaled_spef $build_dir/routed.spef
+
+# =============================================================================
+# Modes
+# =============================================================================
+
+# The first mode takes over the stage's constraints and its corners' scenes.
+# Each other mode gets its scenes before its constraints are read, so that
+# its port budgets find the clock arrivals.
+lassign $block(eco_modes) first_mode first_sdc
+read_sdc -mode $first_mode $first_sdc
+set scenes($first_mode) $corners
+foreach {mode sdc} [lrange $block(eco_modes) 2 end] {
+  set_mode $mode
+  set scenes($mode) {}
+  foreach corner $corners {
+    set libs $kit(lib,$corner)
+    if { [info exists ::env(FLOW_LIB_[string toupper $corner])] } {
+      lappend libs {*}$::env(FLOW_LIB_[string toupper $corner])
+    }
+    define_scene ${mode}_$corner -mode $mode -liberty $libs -spef routed_$corner
+    lappend scenes($mode) ${mode}_$corner
+  }
+  read_sdc $sdc
+}
+set_mode $first_mode
+
+# =============================================================================
+# Misses
+# =============================================================================
+
+# Worst setup and hold slack of each mode and corner, and the slew,
+# capacitance and fanout limits that are broken, against no margin
+proc eco_figures { label } {
+  global block scenes build_dir
+  global limit_misses
+  set report [open $build_dir/reports/eco_$label.rpt w]
+  set misses 0
+  set limit_misses 0
+  foreach {mode sdc} $block(eco_modes) {
+    set_mode $mode
+    foreach scene $scenes($mode) {
+      foreach {kind delay} {setup max hold min} {
+        set worst 1e9
+        foreach path_end [find_timing_paths -path_delay $delay -scenes $scene -group_path_count 1 -sort_by_slack] {
+          set worst [expr { min($worst, [$path_end slack] * 1e9) }]
+        }
+        if { $worst < 0 } { incr misses }
+        set line [format "eco: %-7s %-5s %-12s %-6s slack %8.3f ns" $label $mode $scene $kind $worst]
+        puts $line
+        puts $report $line
+      }
+    }
+    set limits [list slew [sta::max_slew_violation_count] capacitance [sta::max_capacitance_violation_count] \
+                  fanout [sta::max_fanout_violation_count]]
+    dict for {limit count} $limits {
+      incr misses $count
+      incr limit_misses $count
+      set line [format "eco: %-7s %-5s %-12s %-11s violations %d" $label $mode all $limit $count]
+      puts $line
+      puts $report $line
+    }
+  }
+  set_mode [lindex $block(eco_modes) 0]
+  close $report
+  return $misses
+}
+set misses_before [eco_figures before]
+
+# =============================================================================
+# Repair
+# =============================================================================
+
+foreach inst [$design getInsts] {
+  set master_before([$inst getName]) [[$inst getMaster] getName]
+}
+
+# At the strip the wires of the sample ports are kept as they are, because
+# the group pads the capture bits and the only row near their pins is taken
+# by the port buffers. Hold buffers put on them landed in the north band,
+# and their wires overfilled the channels between the groups.
+set sample_nets {}
+if { [info exists block(sample_ports)] } {
+  set sample_nets [get_nets -of_objects [get_ports $block(sample_ports)]]
+  set sample_buffers [get_cells -of_objects [get_pins -of_objects $sample_nets -filter "direction == input"]]
+  lappend sample_nets {*}[get_nets -of_objects [get_pins -of_objects $sample_buffers -filter "direction == output"]]
+  set_dont_touch $sample_nets
+}
+
+remove_fillers
+global_route -start_incremental
+# Without a margin the design repair runs only on a broken limit, since it
+# also buffers long wires that break none, which took 0.15 ns of setup
+# from the group
+if { $limit_misses > 0 || $block(eco_cap_margin) > 0 || $block(eco_slew_margin) > 0 } {
+  repair_design -cap_margin $block(eco_cap_margin) -slew_margin $block(eco_slew_margin)
+}
+
+repair_timing -setup -setup_margin $block(eco_setup_margin)
+
+# With a hold margin of zero or more, repair also pads many ends that meet
+# hold narrowly, which took 440 buffers and more new wires than the strip's
+# band could route. The margin is therefore carried by the clocks' hold
+# uncertainty for the repair, which pads only the ends that miss it.
+foreach {mode sdc} $block(eco_modes) {
+  set_mode $mode
+  set_clock_uncertainty -hold [expr { $block(hold_uncertainty) + $block(eco_hold_margin) }] [all_clocks]
+}
+set_mode $first_mode
+repair_timing -hold -hold_margin -0.001 -max_buffer_percent $block(hold_buffer_percent)
+foreach {mode sdc} $block(eco_modes) {
+  set_mode $mode
+  set_clock_uncertainty -hold $block(hold_uncertainty) [all_clocks]
+}
+set_mode $first_mode
+if { [llength $sample_nets] > 0 } {
+  unset_dont_touch $sample_nets
+}
+
+# =============================================================================
+# Changed cells
+# =============================================================================
+
+set changed [dict create]
+set touched [dict create]
+set report [open $build_dir/reports/eco_changes.rpt w]
+puts $report [format "%-60s %-24s %s" instance before after]
+foreach inst [$design getInsts] {
+  set name [$inst getName]
+  set master [[$inst getMaster] getName]
+  if { [info exists master_before($name)] } {
+    if { $master_before($name) eq $master } { continue }
+    set before $master_before($name)
+  } else {
+    set before new
+  }
+  dict set changed $name 1
+  puts $report [format "%-60s %-24s %s" $name $before $master]
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if { $net ne "NULL" && [$net getSigType] ni {POWER GROUND} } { dict set touched [$net getName] $net }
+  }
+}
+close $report
+puts "eco: changed [dict size $changed] cells on [dict size $touched] nets, $misses_before misses before"
+
+# =============================================================================
+# Placement and routing of the changes
+# =============================================================================
+
+# Only the changed cells move, and only their nets lose their wires. With
+# nothing changed, the routed database is the final one as it stands.
+if { [dict size $changed] == 0 } {
+  puts "eco: nothing to change, the routed database is final"
+  report_stage eco
+  foreach suffix {odb def v spef} {
+    file copy -force $build_dir/routed.$suffix $build_dir/final.$suffix
+  }
+  exit
+}
+
+set held {}
+foreach inst [$design getInsts] {
+  if { [$inst getPlacementStatus] eq "PLACED" && ![dict exists $changed [$inst getName]] } {
+    $inst setPlacementStatus LOCKED
+    lappend held $inst
+  }
+}
+detailed_placement
+foreach inst $held {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+dict for {name net} $touched {
+  if { [$net getWire] ne "NULL" } { odb::dbWire_destroy [$net getWire] }
+}
+global_route -end_incremental
+
+filler_placement $kit(fill_cells)
+global_connect
+detailed_route -output_drc $build_dir/reports/eco_drc.rpt -verbose 1
+check_antennas -report_file $build_dir/reports/eco_antenna.rpt
+
+extract_parasitics -ext_model_file $kit(rcx_rules)
+write_spef $build_dir/final.spef
+read_scaled_spef $build_dir/final.spef
+set misses_after [eco_figures after]
+puts "eco: $misses_after misses after"
+
+# =============================================================================
+# Results
+# =============================================================================
+
+report_stage eco
+
+write_db      $build_dir/final.odb
+write_def     $build_dir/final.def
+write_verilog -remove_cells $kit(fill_cells) $build_dir/final.v
