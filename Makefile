@@ -581,6 +581,38 @@ run-flat-timing:
 	done; done; \
 	[ $$failed = 0 ] && scripts/stamp write $(CHECKS)/flat_timing.stamp $(FLAT_TIMING_IN)
 
+# =============================================================================
+# Pile-up bias
+# =============================================================================
+
+.PHONY: pileup-bias pileup-bias-case
+
+# The group's RTL, fitted times checked bit for bit against the reference
+# model, and the error tables of the reference and the re-corrected fitter
+PILEUP     ?= build/pileup
+PILEUP_RTL ?= $(RTL)
+PILEUP_TB   = tb/brambling_model_pkg.sv tb/pileup_correction_pkg.sv tb/pileup_bias_tb.sv
+
+pileup-bias: THREADS = 2
+pileup-bias:
+	mkdir -p $(PILEUP)
+	@printf '%s\n' $(CELL_MODELS) $(PILEUP_RTL) $(PILEUP_TB) > $(PILEUP)/files.f
+	$(call simulate,$(PILEUP)/files.f,pileup_bias_tb,$(PILEUP)/pileup_bias.log)
+	@sed -n '/^pileup-bias:/p; /^BIAS/,/^$$/p' $(PILEUP)/pileup_bias.log
+	@grep -q "^pileup-bias: PASS" $(PILEUP)/pileup_bias.log
+
+# The bench on a fitter whose slope sum loses its carry must fail
+pileup-bias-case:
+	mkdir -p $(PILEUP)/case
+	sed -f tests/cases/fitter_carry_dropped.sed rtl/fitter.sv > $(PILEUP)/case/fitter.sv
+	@! cmp -s rtl/fitter.sv $(PILEUP)/case/fitter.sv || { echo "pileup-bias-case: the edit changed nothing"; exit 1; }
+	@if $(MAKE) --no-print-directory pileup-bias PILEUP=$(PILEUP)/case \
+	    PILEUP_RTL="$(filter-out rtl/fitter.sv,$(RTL)) $(PILEUP)/case/fitter.sv" > $(PILEUP)/case/make.log 2>&1; then \
+	  echo "pileup-bias-case: FAIL, the bench passed a wrong fitter"; exit 1; fi
+	@grep -q "hardware and reference model differ" $(PILEUP)/case/pileup_bias.log \
+	  || { echo "pileup-bias-case: FAIL, the bench stopped for another reason"; exit 1; }
+	@echo "pileup-bias-case: PASS, the bench rejects the wrong fitter"
+
 CLOCK_TREE_IN = $(FLAT_IN) scripts/clock_tree.tcl
 
 clock-tree: $(ROUTED)

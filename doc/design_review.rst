@@ -197,12 +197,17 @@ listed in the following table.
        still holds the later pulses. Two Gaussian pulses of sigma 3 samples,
        10 samples apart, give the first an error of 0.62 sample.
      - medium
-     - Open. No correction fits one template read per cycle within the
-       iteration of ``WINDOW + 9`` cycles. The limitation is stated (4.6) and
-       kept as a known weakness.
-     - ``pileup`` compares the hardware with the model, which carries the same
-       bias, so no run measures the error itself
-     - open
+     - Open. Re-correcting each pulse from the residual of the next
+       subtraction keeps one template read per cycle and the iteration of
+       ``WINDOW + 9`` cycles, because the pulse's slope is held for one
+       iteration in a store of ``WINDOW`` 16-bit words. In the model it cuts
+       the first of two equal pulses 6 samples apart from 0.64 to 0.20 sample,
+       but it does not help four pulses, and its 1,000 registers and second
+       multiplier (about 70,000 um2) would take the frozen group from 52.8 %
+       to about 56.7 %. The measured error is stated (4.6).
+     - ``make pileup-bias`` measures the error against the true times, with
+       the hardware checked bit for bit against the model
+     - open, measured in p01-bias
    * - 3 Pulse reported twice
      - Successive windows of one channel overlap, so a pulse near the end of
        one window is found again at the start of the next and reported twice.
@@ -242,3 +247,58 @@ listed in the following table.
        sides (5.4), and the minimum reset length includes it (2.3).
      - ``resets_alone``, ``resets_min``
      - passed, b02-bench48 (``reset_min_core_rst_n_transfer_cycle*``, ``reset_min_rdo_rst_n_delivery_cycle*``)
+
+3 Findings after RTL freeze
+===========================
+
+The measurement of the pile-up error (run p01-bias) found three further
+cases in the fitter, listed in the following table. Each needs an RTL change,
+which after the freeze reruns the whole flow and sign-off, so they are open
+for the next release and stated here with the run that shows them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 36 7 27 10 6
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+     - Status
+   * - 1 Pulse neither queued nor fitted
+     - Four equal pulses 12 samples apart: between the third and the fourth
+       the level stays above ``THRESH``, so the CFD does not arm again and no
+       trigger is queued, and the fourth peak lies past the window's last
+       peak candidate. The fourth pulse is reported by no record at any
+       phase, against the rule of section 4.3 that every pulse is either
+       queued or fitted. The 4:1:4:1 set at 12 samples loses its fourth pulse
+       too.
+     - medium
+     - Open. A likely fix queues a crossing whose peak lies past the last
+       candidate even while the CFD has not re-armed, and needs a review of
+       the queuing rule with the fitter.
+     - ``make pileup-bias``
+     - open, seen in p01-bias
+   * - 2 Phase of a pile-up pulse
+     - A pulse found as pile-up takes phase 0, whose template stands 7/16
+       sample before its peak sample. A true peak more than 1/16 sample after
+       that sample needs a correction beyond the clamp of half a sample, so
+       every second pulse 10 to 30 samples behind the first is off by up to
+       0.38 sample, and some leave a spurious record.
+     - medium
+     - Open. Phase 4 for pile-up pulses centres the template on the peak
+       sample. A trial in a copy of the model, not kept, brought those cells
+       to 0.00 / 0.01 sample. The change is one constant in the RTL, the
+       model and section 4.6.
+     - ``make pileup-bias``
+     - open, seen in p01-bias
+   * - 3 Peak midway between two samples
+     - A pulse whose true peak lies exactly midway between two samples gives
+       two equal samples, and the CFD's peak search then places the pulse
+       0.44 sample early and leaves a spurious record.
+     - low
+     - Open. The bench places its peaks between the template phases, so the
+       table of section 4.6 leaves this case out.
+     - a trial of ``make pileup-bias`` with peaks at k/8 sample
+     - open
