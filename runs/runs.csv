@@ -43,3 +43,6 @@ s14-route,2026-12-24,9f4f4e8-dirty,strip,route,+0.417,,,153,0,,73.7
 s14-signoff,2026-12-24,9f4f4e8-dirty,strip,signoff (slack electrical clocks exceptions; all four pass),+0.500,0.000,+0.038,,,,
 s15-route,2026-12-24,6d2375c,strip,route,+0.394,,,135,0,421198,73.7
 s15-signoff,2026-12-24,6d2375c,strip,signoff (SIGNOFF OPEN: all checks pass but mutants 25 of 30),+0.486,0.000,+0.042,135,0,421198,73.7
+e01-eco,2026-12-24,5a095b5,group,eco (5 cells changed),+0.656,0.000,+0.021,,0,,52.8
+e01-eco,2026-12-24,5a095b5,strip,eco (136 cells changed),+0.247,0.000,+0.107,,0,,73.7
+p01-bias,2026-12-24,fae5493,group,bench (pile-up error; RTL equal to the model on 1451 records),,,,,,,
