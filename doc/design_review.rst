@@ -252,9 +252,11 @@ listed in the following table.
 ===========================
 
 The measurement of the pile-up error (run p01-bias) found three further
-cases in the fitter, listed in the following table. Each needs an RTL change,
-which after the freeze reruns the whole flow and sign-off, so they are open
-for the next release and stated here with the run that shows them.
+cases in the fitter, and the strip's surviving mutants one case of redundant
+logic (run m01-attempts). They are listed in the following table. Each needs
+an RTL change, which after the freeze reruns the whole flow and sign-off, so
+they are open for the next release and stated here with the run that shows
+them.
 
 .. list-table::
    :header-rows: 1
@@ -302,3 +304,16 @@ for the next release and stated here with the run that shows them.
        table of section 4.6 leaves this case out.
      - a trial of ``make pileup-bias`` with peaks at k/8 sample
      - open
+   * - 4 Redundant ``reader_down``
+     - The trigger FIFO's write side blocks writes while ``reader_down`` is
+       high. It and the sample side's horizon valid flag come from two core
+       registers that the core reset clears together, so every write that
+       ``reader_down`` would block is already blocked. With ``reader_down``
+       held low in group 1, every run of the strip's testbench passes.
+     - low
+     - Open. No case of the specification makes ``reader_down`` decide
+       anything, so the logic can go at the next RTL change. Until then its
+       mutant survives in the strip's draw (4 of 30 missed with the others
+       listed in the sign-off pending list).
+     - the strip testbench with the mutant applied, all twelve runs
+     - open, seen in m01-attempts

@@ -46,3 +46,5 @@ s15-signoff,2026-12-24,6d2375c,strip,signoff (SIGNOFF OPEN: all checks pass but 
 e01-eco,2026-12-24,5a095b5,group,eco (5 cells changed),+0.656,0.000,+0.021,,0,,52.8
 e01-eco,2026-12-24,5a095b5,strip,eco (136 cells changed),+0.247,0.000,+0.107,,0,,73.7
 p01-bias,2026-12-24,fae5493,group,bench (pile-up error; RTL equal to the model on 1451 records),,,,,,,
+m01-base,2026-12-24,a674af4,strip,mutants (25 of 30 all; 19 of 20 control),,,,,,,
+m01-attempts,2026-12-24,a674af4-dirty,strip,mutants (25 of 30 all; 19 of 20 control; the new reset tests catch none),,,,,,,
