@@ -370,10 +370,13 @@ run-gds-strip:
 	$(call merge_gds,$(STRIP)/final.def,$(STRIP)/final.gds,brambling_strip,$(abspath $(GROUP)/views/brambling_group.lef),$(abspath $(GROUP)/views/brambling_group.gds))
 	@scripts/stamp write $(STRIP)/gds.stamp $(STRIP_GDS_IN)
 
-# The strip's hand-off views carry the functional arcs, one corner per
+# The strip's timing views carry the arcs of both modes, one corner per
 # session, as the group's do.
-STRIP_VIEW_IN = $(STRIP)/final.odb $(STRIP)/final.gds $(STRIP_SDC) $(COMMON_SDC) $(STRIP_FLOW) \
-                $(GROUP_VIEWS) flow/strip/abstract.tcl
+STRIP_VIEW_SDC = constraints/strip_views.sdc
+STRIP_VIEWS    = $(STRIP)/views/brambling_strip.lef $(STRIP)/views/brambling_strip_slow.lib \
+                 $(STRIP)/views/brambling_strip_typical.lib $(STRIP)/views/brambling_strip_fast.lib
+STRIP_VIEW_IN  = $(STRIP)/final.odb $(STRIP)/final.gds $(STRIP_VIEW_SDC) $(COMMON_SDC) $(STRIP_FLOW) \
+                 $(GROUP_VIEWS) flow/strip/abstract.tcl
 
 abstract-strip: gds-strip abstract-group
 	@$(call fresh,$(STRIP)/views.stamp,$(STRIP_VIEW_IN),$(STRIP)/views/brambling_strip_fast.lib) \
@@ -381,29 +384,102 @@ abstract-strip: gds-strip abstract-group
 
 run-abstract-strip:
 	mkdir -p $(STRIP)/views
-	$(call layout,$(strip_env) FLOW_CORNER=slow,flow/strip/abstract.tcl,$(STRIP)/views/slow.log)
-	$(call layout,$(strip_env) FLOW_CORNER=typical FLOW_LIB_TYPICAL=$(GROUP)/views/brambling_group_typical.lib,flow/strip/abstract.tcl,$(STRIP)/views/typical.log)
-	$(call layout,$(strip_env) FLOW_CORNER=fast,flow/strip/abstract.tcl,$(STRIP)/views/fast.log)
+	$(call layout,$(strip_env) FLOW_SDC=$(STRIP_VIEW_SDC) FLOW_CORNER=slow,flow/strip/abstract.tcl,$(STRIP)/views/slow.log)
+	$(call layout,$(strip_env) FLOW_SDC=$(STRIP_VIEW_SDC) FLOW_CORNER=typical FLOW_LIB_TYPICAL=$(GROUP)/views/brambling_group_typical.lib,flow/strip/abstract.tcl,$(STRIP)/views/typical.log)
+	$(call layout,$(strip_env) FLOW_SDC=$(STRIP_VIEW_SDC) FLOW_CORNER=fast,flow/strip/abstract.tcl,$(STRIP)/views/fast.log)
 	@scripts/stamp write $(STRIP)/views.stamp $(STRIP_VIEW_IN)
 
-# Hand-off: for each level its GDS, abstract, timing views of every corner,
-# routed netlist, parasitics and the constraints of both modes
-HANDOFF = build/handoff
+# =============================================================================
+# Hand-off
+# =============================================================================
+
+.PHONY: run-handoff handoff-check run-handoff-check test-handoff-check
+
+# For each level its GDS, abstract, timing views of every corner, routed
+# netlist, parasitics of every corner and the constraints of both modes,
+# which stand alone, with a manifest of the files and their sources.
+HANDOFF       ?= build/handoff
+HANDOFF_STAMP  = $(HANDOFF).stamp
+HANDOFF_LOGS   = $(HANDOFF)-logs
+HANDOFF_SDCS   = $(GROUP_SDC) $(GROUP_SHIFT_SDC) $(STRIP_SDC) $(STRIP_SHIFT_SDC) $(COMMON_SDC)
+HANDOFF_IN     = $(GROUP_VIEWS) $(GROUP)/final.v $(GROUP)/final.def $(GROUP)/final.odb \
+                 $(STRIP_VIEWS) $(STRIP)/final.gds $(STRIP)/final.v $(STRIP)/final.def $(STRIP)/final.odb \
+                 $(HANDOFF_SDCS) flow/common/kit.tcl flow/common/constraints.tcl \
+                 scripts/handoff_spef.tcl scripts/handoff_sdc.tcl scripts/handoff_manifest.py
 
 handoff: abstract-group abstract-strip
-	rm -rf $(HANDOFF)
-	mkdir -p $(HANDOFF)/group $(HANDOFF)/strip
+	@$(call fresh,$(HANDOFF_STAMP),$(HANDOFF_IN),$(HANDOFF)/manifest.tsv) \
+	  || $(MAKE) --no-print-directory run-handoff
+
+# The parasitics are extracted again in OpenROAD, which sign-off uses, and
+# each level's constraints are written on its own hand-off files.
+run-handoff:
+	@rm -rf $(HANDOFF) $(HANDOFF_STAMP) $(HANDOFF_LOGS)
+	mkdir -p $(HANDOFF)/group $(HANDOFF)/strip $(HANDOFF_LOGS)
 	cp $(GROUP)/views/brambling_group.gds $(GROUP)/views/brambling_group.lef $(GROUP)/views/brambling_group_*.lib \
 	  $(HANDOFF)/group/
 	cp $(GROUP)/final.v $(HANDOFF)/group/brambling_group.v
-	cp $(GROUP)/final.spef $(HANDOFF)/group/brambling_group.spef
-	cp $(GROUP_SDC) $(GROUP_SHIFT_SDC) $(COMMON_SDC) $(HANDOFF)/group/
 	cp $(STRIP)/final.gds $(HANDOFF)/strip/brambling_strip.gds
 	cp $(STRIP)/views/brambling_strip.lef $(STRIP)/views/brambling_strip_*.lib $(HANDOFF)/strip/
 	cp $(STRIP)/final.v $(HANDOFF)/strip/brambling_strip.v
-	cp $(STRIP)/final.spef $(HANDOFF)/strip/brambling_strip.spef
-	cp $(STRIP_SDC) $(STRIP_SHIFT_SDC) $(COMMON_SDC) $(HANDOFF)/strip/
-	@ls $(HANDOFF)/group $(HANDOFF)/strip
+	@for level in group:$(GROUP) strip:$(STRIP); do \
+	  folder=$${level#*:}; level=$${level%%:*}; \
+	  log=$(HANDOFF_LOGS)/extraction_$$level.log; \
+	  HANDOFF_LEVEL=$$level HANDOFF_DEF=$$folder/final.def HANDOFF_FOLDER=$(HANDOFF) \
+	    $(OPENROAD) -threads $(THREADS) scripts/handoff_spef.tcl > $$log 2>&1 \
+	    || { grep -h "^Error\|ERROR" $$log; exit 1; }; \
+	  grep -h "^handoff_spef:" $$log; \
+	  for mode in $(MODES); do \
+	    log=$(HANDOFF_LOGS)/constraints_$${level}_$$mode.log; \
+	    HANDOFF_LEVEL=$$level HANDOFF_MODE=$$mode HANDOFF_FOLDER=$(HANDOFF) \
+	      $(OPENROAD) -threads $(THREADS) scripts/handoff_sdc.tcl > $$log 2>&1 \
+	      || { grep -h "^Error\|ERROR" $$log; exit 1; }; \
+	    grep -h "^handoff_sdc:" $$log; \
+	  done; \
+	done
+	python3 scripts/handoff_manifest.py $(HANDOFF) --tech-lef $(TECH_LEF) \
+	  $(foreach level,group strip,$(call handoff_entries,$(level)))
+	@scripts/stamp write $(HANDOFF_STAMP) $(HANDOFF_IN)
+
+# $(call handoff_entries,LEVEL): FILE:CORNER:MODE:SOURCE for each file
+level_build     = $(if $(filter group,$(1)),$(GROUP),$(STRIP))
+handoff_entries = $(1)/brambling_$(1).gds:-:-:$(call level_build,$(1))/final.gds \
+                  $(1)/brambling_$(1).lef:-:-:$(call level_build,$(1))/final.odb \
+                  $(foreach corner,$(CORNERS),$(1)/brambling_$(1)_$(corner).lib:$(corner):-:$(call level_build,$(1))/final.odb) \
+                  $(1)/brambling_$(1).v:-:-:$(call level_build,$(1))/final.v \
+                  $(foreach corner,$(CORNERS),$(1)/brambling_$(1)_$(corner).spef:$(corner):-:$(call level_build,$(1))/final.def) \
+                  $(foreach mode,$(MODES),$(1)/brambling_$(1)_$(mode).sdc:-:$(mode):constraints/$(1)_$(mode).sdc)
+
+# Each level and mode timed from the hand-off folder alone, at the slow and
+# fast corners, against the figures of that level's sign-off run
+HANDOFF_SIGNOFF ?= $(SIGNOFF_OUT)
+HANDOFF_CHECK_IN = $(HANDOFF)/manifest.tsv $(HANDOFF_SIGNOFF)/group/report.json \
+                   $(HANDOFF_SIGNOFF)/strip/report.json flow/common/kit.tcl scripts/level_files.tcl \
+                   scripts/handoff_timing.tcl
+handoff_env = HANDOFF_FOLDER=$(HANDOFF) HANDOFF_REPORTS=$(CHECKS)/handoff
+
+handoff-check: handoff
+	@$(call fresh,$(CHECKS)/handoff_check.stamp,$(HANDOFF_CHECK_IN),$(CHECKS)/handoff_check.stamp) \
+	  || $(MAKE) --no-print-directory run-handoff-check
+
+run-handoff-check:
+	@mkdir -p $(CHECKS)/handoff
+	@rm -f $(CHECKS)/handoff_check.stamp
+	@failed=0; \
+	for level in group strip; do for mode in $(MODES); do for corner in slow fast; do \
+	  log=$(CHECKS)/handoff/timing_$${level}_$${mode}_$$corner.log; \
+	  $(handoff_env) HANDOFF_LEVEL=$$level HANDOFF_MODE=$$mode HANDOFF_CORNER=$$corner \
+	    HANDOFF_SIGNOFF=$(HANDOFF_SIGNOFF)/$$level/report.json $(STA) scripts/handoff_timing.tcl > $$log 2>&1; \
+	  grep -h "^handoff_timing:\|^Error" $$log; \
+	  grep -q "^handoff_timing: PASS" $$log || failed=1; \
+	done; done; done; \
+	[ $$failed = 0 ] && scripts/stamp write $(CHECKS)/handoff_check.stamp $(HANDOFF_CHECK_IN)
+
+# The comparison on hand-off constraints with one budget removed
+test-handoff-check: handoff
+	@CASE_LOGS=$(CHECKS)/cases \
+	  HANDOFF_TIMING="env $(handoff_env) HANDOFF_REPORTS=$(CHECKS)/cases $(STA)" HANDOFF=$(HANDOFF) \
+	  HANDOFF_SIGNOFF=$(HANDOFF_SIGNOFF) scripts/run_cases tests/cases/handoff_cases.txt
 
 STRIP_SCAN_HIGH = test_mode scan_en smp_rst_n0 smp_rst_n1 smp_rst_n2 smp_rst_n3 core_rst_n rdo_rst_n cfg_rst_n
 
@@ -506,6 +582,38 @@ fourstate-case-group:
 	$(call fourstate,$(FOURSTATE)/case,$(FOURSTATE)/case/brambling_group.v,)
 
 # =============================================================================
+# Pile-up bias
+# =============================================================================
+
+.PHONY: pileup-bias pileup-bias-case
+
+# The group's RTL, fitted times checked bit for bit against the reference
+# model, and the error tables of the reference and the re-corrected fitter
+PILEUP     ?= build/pileup
+PILEUP_RTL ?= $(RTL)
+PILEUP_TB   = tb/brambling_model_pkg.sv tb/pileup_correction_pkg.sv tb/pileup_bias_tb.sv
+
+pileup-bias: THREADS = 2
+pileup-bias:
+	mkdir -p $(PILEUP)
+	@printf '%s\n' $(CELL_MODELS) $(PILEUP_RTL) $(PILEUP_TB) > $(PILEUP)/files.f
+	$(call simulate,$(PILEUP)/files.f,pileup_bias_tb,$(PILEUP)/pileup_bias.log)
+	@sed -n '/^pileup-bias:/p; /^BIAS/,/^$$/p' $(PILEUP)/pileup_bias.log
+	@grep -q "^pileup-bias: PASS" $(PILEUP)/pileup_bias.log
+
+# The bench on a fitter whose slope sum loses its carry must fail
+pileup-bias-case:
+	mkdir -p $(PILEUP)/case
+	sed -f tests/cases/fitter_carry_dropped.sed rtl/fitter.sv > $(PILEUP)/case/fitter.sv
+	@! cmp -s rtl/fitter.sv $(PILEUP)/case/fitter.sv || { echo "pileup-bias-case: the edit changed nothing"; exit 1; }
+	@if $(MAKE) --no-print-directory pileup-bias PILEUP=$(PILEUP)/case \
+	    PILEUP_RTL="$(filter-out rtl/fitter.sv,$(RTL)) $(PILEUP)/case/fitter.sv" > $(PILEUP)/case/make.log 2>&1; then \
+	  echo "pileup-bias-case: FAIL, the bench passed a wrong fitter"; exit 1; fi
+	@grep -q "hardware and reference model differ" $(PILEUP)/case/pileup_bias.log \
+	  || { echo "pileup-bias-case: FAIL, the bench stopped for another reason"; exit 1; }
+	@echo "pileup-bias-case: PASS, the bench rejects the wrong fitter"
+
+# =============================================================================
 # Pictures
 # =============================================================================
 
@@ -580,38 +688,6 @@ run-flat-timing:
 	  grep -q "^flat_timing: PASS" $$log || failed=1; \
 	done; done; \
 	[ $$failed = 0 ] && scripts/stamp write $(CHECKS)/flat_timing.stamp $(FLAT_TIMING_IN)
-
-# =============================================================================
-# Pile-up bias
-# =============================================================================
-
-.PHONY: pileup-bias pileup-bias-case
-
-# The group's RTL, fitted times checked bit for bit against the reference
-# model, and the error tables of the reference and the re-corrected fitter
-PILEUP     ?= build/pileup
-PILEUP_RTL ?= $(RTL)
-PILEUP_TB   = tb/brambling_model_pkg.sv tb/pileup_correction_pkg.sv tb/pileup_bias_tb.sv
-
-pileup-bias: THREADS = 2
-pileup-bias:
-	mkdir -p $(PILEUP)
-	@printf '%s\n' $(CELL_MODELS) $(PILEUP_RTL) $(PILEUP_TB) > $(PILEUP)/files.f
-	$(call simulate,$(PILEUP)/files.f,pileup_bias_tb,$(PILEUP)/pileup_bias.log)
-	@sed -n '/^pileup-bias:/p; /^BIAS/,/^$$/p' $(PILEUP)/pileup_bias.log
-	@grep -q "^pileup-bias: PASS" $(PILEUP)/pileup_bias.log
-
-# The bench on a fitter whose slope sum loses its carry must fail
-pileup-bias-case:
-	mkdir -p $(PILEUP)/case
-	sed -f tests/cases/fitter_carry_dropped.sed rtl/fitter.sv > $(PILEUP)/case/fitter.sv
-	@! cmp -s rtl/fitter.sv $(PILEUP)/case/fitter.sv || { echo "pileup-bias-case: the edit changed nothing"; exit 1; }
-	@if $(MAKE) --no-print-directory pileup-bias PILEUP=$(PILEUP)/case \
-	    PILEUP_RTL="$(filter-out rtl/fitter.sv,$(RTL)) $(PILEUP)/case/fitter.sv" > $(PILEUP)/case/make.log 2>&1; then \
-	  echo "pileup-bias-case: FAIL, the bench passed a wrong fitter"; exit 1; fi
-	@grep -q "hardware and reference model differ" $(PILEUP)/case/pileup_bias.log \
-	  || { echo "pileup-bias-case: FAIL, the bench stopped for another reason"; exit 1; }
-	@echo "pileup-bias-case: PASS, the bench rejects the wrong fitter"
 
 CLOCK_TREE_IN = $(FLAT_IN) scripts/clock_tree.tcl
 
@@ -720,7 +796,7 @@ signoff-strip: gds-strip abstract-group
 
 # Every level rebuilt to GDS, then every judgement, each run even where an
 # earlier one failed. The project's checks read the sign-off runs' files.
-SIGNOFF_STEPS = signoff-group signoff-strip scan-final-group scan-final-strip fourstate-group \
+SIGNOFF_STEPS = signoff-group signoff-strip handoff-check test-handoff-check scan-final-group scan-final-strip fourstate-group \
                 fourstate-strip flat-timing clock-tree utilization hold-buffers test-signoff-checks
 
 signoff:

@@ -115,11 +115,16 @@ supply, equivalence and floorplan checks, and the early sign-off of both
 levels, and ends with a line `N passed, N failed`.
 
 `make handoff` collects each level's GDS, abstract, Liberty views of every
-corner, routed netlist, SPEF and the constraints of both modes in
-`build/handoff`. The strip's views carry the functional arcs only.
+corner with the arcs of both modes, routed netlist, parasitics of every
+corner and constraints of both modes in `build/handoff`, with a manifest of
+each file's source and commit. The constraints there stand alone, without
+the sign-off command's helper. `make handoff-check` times each level from
+that folder alone and holds its worst setup and hold slack in each mode at
+the slow and fast corners to the sign-off run's figures.
 
 `make signoff` rebuilds both levels to GDS and the hand-off folder, runs
-`signoff run` on each level and then the project's checks: `scan-final-group`, `scan-final-strip`,
+`signoff run` on each level and then the project's checks: `handoff-check`,
+`test-handoff-check`, `scan-final-group`, `scan-final-strip`,
 `fourstate-group`, `fourstate-strip`, `flat-timing`, `clock-tree`,
 `utilization`, `hold-buffers` and `test-signoff-checks`. Other targets
 build each stage of each level, for example `make place-group`,
