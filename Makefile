@@ -726,8 +726,8 @@ utilization: $(ROUTED)
 # Each level on its own, one session for each corner. The strip reads the
 # group's abstract and its timing view of that corner.
 hold_env = HOLD_REPORTS=$(CHECKS)/hold
-HOLD_IN  = $(LEVEL_IN) constraints/group_func.sdc constraints/strip_func.sdc $(GROUP_VIEWS) \
-           scripts/hold_buffers.tcl
+HOLD_IN  = $(LEVEL_IN) constraints/group_func.sdc constraints/strip_func.sdc constraints/group_shift.sdc \
+           constraints/strip_shift.sdc $(GROUP_VIEWS) scripts/hold_buffers.tcl scripts/hold_table.py
 
 hold-buffers: $(ROUTED) $(if $(GROUP_RUN),,abstract-group)
 	@$(call fresh,$(CHECKS)/hold_buffers.stamp,$(HOLD_IN),$(CHECKS)/hold_buffers.stamp) \
@@ -737,19 +737,20 @@ run-hold-buffers:
 	@mkdir -p $(CHECKS)/hold
 	@rm -f $(CHECKS)/hold_buffers.stamp
 	@failed=0; \
-	for corner in $(CORNERS); do \
-	  log=$(CHECKS)/hold/group_$$corner.log; \
-	  $(hold_env) HOLD_LEVEL=group HOLD_CORNER=$$corner HOLD_FOLDER=$(or $(GROUP_RUN),$(GROUP)) \
-	    $(OPENROAD) scripts/hold_buffers.tcl > $$log 2>&1; \
+	for mode in $(MODES); do for corner in $(CORNERS); do \
+	  log=$(CHECKS)/hold/group_$${mode}_$$corner.log; \
+	  $(hold_env) HOLD_LEVEL=group HOLD_MODE=$$mode HOLD_CORNER=$$corner HOLD_FOLDER=$(or $(GROUP_RUN),$(GROUP)) \
+	    $(OPENROAD) -threads $(THREADS) scripts/hold_buffers.tcl > $$log 2>&1; \
 	  grep -h "^hold_buffers:\|^Error" $$log; \
 	  grep -q "^hold_buffers: PASS" $$log || failed=1; \
-	  log=$(CHECKS)/hold/strip_$$corner.log; \
-	  $(hold_env) HOLD_LEVEL=strip HOLD_CORNER=$$corner HOLD_FOLDER=$(or $(STRIP_RUN),$(STRIP)) \
+	  log=$(CHECKS)/hold/strip_$${mode}_$$corner.log; \
+	  $(hold_env) HOLD_LEVEL=strip HOLD_MODE=$$mode HOLD_CORNER=$$corner HOLD_FOLDER=$(or $(STRIP_RUN),$(STRIP)) \
 	    HOLD_LEF=$(GROUP)/views/brambling_group.lef HOLD_LIB=$(GROUP)/views/brambling_group_$$corner.lib \
-	    $(OPENROAD) scripts/hold_buffers.tcl > $$log 2>&1; \
+	    $(OPENROAD) -threads $(THREADS) scripts/hold_buffers.tcl > $$log 2>&1; \
 	  grep -h "^hold_buffers:\|^Error" $$log; \
 	  grep -q "^hold_buffers: PASS" $$log || failed=1; \
-	done; \
+	done; done; \
+	python3 scripts/hold_table.py $(CHECKS)/hold > $(CHECKS)/hold/hold_table.rst || failed=1; \
 	[ $$failed = 0 ] && scripts/stamp write $(CHECKS)/hold_buffers.stamp $(HOLD_IN)
 
 # =============================================================================
