@@ -48,3 +48,8 @@ e01-eco,2026-12-24,5a095b5,strip,eco (136 cells changed),+0.247,0.000,+0.107,,0,
 p01-bias,2026-12-24,fae5493,group,bench (pile-up error; RTL equal to the model on 1451 records),,,,,,,
 m01-base,2026-12-24,a674af4,strip,mutants (25 of 30 all; 19 of 20 control),,,,,,,
 m01-attempts,2026-12-24,a674af4-dirty,strip,mutants (25 of 30 all; 19 of 20 control; the new reset tests catch none),,,,,,,
+h01-hold,2026-12-24,5a095b5,group,hold buffers (PASS both modes every corner: 567 buffers 7171 um2 1.26 %),,,+0.055,,,568582,
+h01-hold,2026-12-24,5a095b5,strip,hold buffers (PASS both modes every corner: 491 buffers 6675 um2 1.58 %),,,+0.107,,,422648,
+c02-clocks,2026-12-24,5a095b5,strip,clock trees (PASS both modes three corners; core_clk 4.573 to 4.899 ns slow; scan_clk 4.566 to 4.993 ns),,,,,,,
+b03-gatesim,2026-12-24,8cd500f,group,sign-off design bench gatesim (PASS; bench of 544dc99 on the netlists of 5a095b5),,,,,,,
+b03-gatesim,2026-12-24,8cd500f,strip,sign-off design bench gatesim (PASS; bench of 544dc99 on the netlists of 5a095b5),,,,,,,
