@@ -53,3 +53,5 @@ h01-hold,2026-12-24,5a095b5,strip,hold buffers (PASS both modes every corner: 49
 c02-clocks,2026-12-24,5a095b5,strip,clock trees (PASS both modes three corners; core_clk 4.573 to 4.899 ns slow; scan_clk 4.566 to 4.993 ns),,,,,,,
 b03-gatesim,2026-12-24,8cd500f,group,sign-off design bench gatesim (PASS; bench of 544dc99 on the netlists of 5a095b5),,,,,,,
 b03-gatesim,2026-12-24,8cd500f,strip,sign-off design bench gatesim (PASS; bench of 544dc99 on the netlists of 5a095b5),,,,,,,
+r01-signoff,2026-12-24,5a095b5,group,make signoff (SIGNOFF PASS; 29 checks),+0.743,0.000,+0.018,,0,568582,52.8
+r01-signoff,2026-12-24,5a095b5,strip,make signoff (SIGNOFF FAIL: record; mutants open 25 of 30; clock-tree check fails at slow),+0.287,0.000,+0.065,163,0,422648,73.7
