@@ -100,4 +100,7 @@ are matched at the tree stage against estimated wires, and in s15 the same
 matching happened to land inside the window (4.534 to 4.983 ns). The fix is
 to match the groups' clock pins again after routing, on the extraction scaled
 to the sign-off corners, and to centre the targets in the window, which
-reruns the strip's layout and sign-off. The miss stands in the pending list.
+reruns the strip's layout and sign-off. In ``shift`` the groups' port
+registers have means of 5.019, 4.967, 5.114 and 5.181 ns (groups 0 to 3),
+so the ``scan_clk`` trunk to the east groups must also be faster, or the
+other groups delayed to them, to bring the skew under 0.6 ns. The miss stands in the pending list.
