@@ -32,33 +32,32 @@ record check compares the run's main figures with ``runs/signoff.csv``,
 which still held those of s15-signoff. The ECO stage changed five cells of
 the group, the group's views moved the strip's placement, and the strip's
 setup slack came out at +0.287 ns against +0.486 ns in s15. The figures were
-not recorded again after that change, so the check failed. Run r02 repeats
-the strip's sign-off on the same databases with ``--record``. Neither level
+not recorded again after that change, so the check failed. Run r02 repeated
+the strip's sign-off on the same databases with ``--record`` at commit
+041702f and ended with SIGNOFF OPEN (28 passed, mutants open), with DRC
+again clean after 79 minutes. Neither level
 could compare its limits with the locked copies, because the clone has no
 locked folder beside it (``lock`` not applicable). ``signoff lock`` in the
 project's own checkout passed, and the landing checks run it.
 
 The sign-off figures of both levels are given in the following table.
 
-=======================================  ==============  ==============
-Figure                                   Group           Strip
-=======================================  ==============  ==============
-verdict                                  PASS            FAIL (record),
-                                                         mutants open
-setup slack, slow (func / shift), ns     +0.743 / +3.209 +0.287 / +10.227
-hold slack, worst corner and mode, ns    +0.018          +0.065
-static IR drop                           0.13 %          0.63 %
-DRC, LVS, router violations              0, clean, 0     0, clean, 0
-synthesized cells                        20,037          13,706 (90,751
-                                                         at both levels)
-placed cells, cell area                  25,931,         20,851,
-                                         568,582 um2     422,648 um2
-utilization                              52.81 %         73.72 %
-coverage, lines / branches               98.7 / 97.7 %   98.9 / 98.1 %
-mutants, all / control                   27 of 30,       25 of 30,
-                                         17 of 20        19 of 20
-power, workload                          31.9 mW         142.8 mW
-=======================================  ==============  ==============
+=================================  ==================  ==============================
+Figure                             Group               Strip
+=================================  ==================  ==============================
+verdict                            PASS                FAIL (record), mutants open
+setup slack, slow (func / shift)   +0.743 / +3.209 ns  +0.287 / +10.227 ns
+hold slack, worst corner and mode  +0.018 ns           +0.065 ns
+static IR drop                     0.13 %              0.63 %
+DRC, LVS, router violations        0, clean, 0         0, clean, 0
+synthesized cells                  20,037              13,706 (90,751 at both levels)
+placed cells                       25,931              20,851
+cell area                          568,582 um2         422,648 um2
+utilization                        52.81 %             73.72 %
+coverage, lines / branches         98.7 / 97.7 %       98.9 / 98.1 %
+mutants, all / control             27 of 30, 17 of 20  25 of 30, 19 of 20
+power, workload                    31.9 mW             142.8 mW
+=================================  ==================  ==============================
 
 2 Project checks
 ================

@@ -55,3 +55,5 @@ b03-gatesim,2026-12-24,8cd500f,group,sign-off design bench gatesim (PASS; bench 
 b03-gatesim,2026-12-24,8cd500f,strip,sign-off design bench gatesim (PASS; bench of 544dc99 on the netlists of 5a095b5),,,,,,,
 r01-signoff,2026-12-24,5a095b5,group,make signoff (SIGNOFF PASS; 29 checks),+0.743,0.000,+0.018,,0,568582,52.8
 r01-signoff,2026-12-24,5a095b5,strip,make signoff (SIGNOFF FAIL: record; mutants open 25 of 30; clock-tree check fails at slow),+0.287,0.000,+0.065,163,0,422648,73.7
+r01-handoff,2026-12-24,041702f,strip,hand-off timing (PASS: 8 of 8 mode and corner pairs of both levels within 5 ps of r01-signoff; budget-removed case caught),,,,,,,
+r02-signoff,2026-12-25,041702f,strip,signoff --record on the databases of r01 (SIGNOFF OPEN: 28 passed; mutants 25 of 30 open),+0.287,0.000,+0.065,163,0,422648,73.7

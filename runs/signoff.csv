@@ -20,18 +20,18 @@ group,wire_length_um,2.23011e+06
 strip,bench_fit_interval_cycles,57
 strip,bench_pileup4_cycles,228
 strip,bench_window_samples,48
-strip,cell_area_um2,421198
+strip,cell_area_um2,422648
 strip,core_area_um2,1.08661e+07
 strip,die_area_um2,1.09386e+07
-strip,excepted_endpoints,4418
+strip,excepted_endpoints,4416
 strip,exceptions,32
 strip,fit_interval_over_window,9
-strip,hold_slack_ns,0.041883
+strip,hold_slack_ns,0.064671
 strip,max_delays_ns,106.087
 strip,period_ns,8.69565
 strip,pileup4_over_bound,0
-strip,power_mw,142.921
-strip,setup_slack_ns,0.486091
+strip,power_mw,142.833
+strip,setup_slack_ns,0.287246
 strip,synth_cells,13706
-strip,timed_endpoints,18920
-strip,wire_length_um,3.4856e+06
+strip,timed_endpoints,18919
+strip,wire_length_um,3.50053e+06
