@@ -117,5 +117,5 @@ m01-attempts        strip mutants with the new reset tests                      
 h01-hold            hold-buffer check in both modes at three corners            PASS, 1.26 % and 1.58 %
 r01-handoff         hand-off timing against sign-off, and its bad input         PASS, 8 of 8, case caught
 r02-signoff         strip sign-off with renewed record figures                  SIGNOFF OPEN (mutants)
-landing checks      ``make ci`` from a clean clone                              7 of 7, 13 min (90acb03)
+landing checks      ``make ci`` from a clean clone                              7 of 7, 11 min (7181ef8)
 ==================  ==========================================================  =============================
