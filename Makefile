@@ -155,7 +155,8 @@ run-route-group:
 	@scripts/stamp write $(GROUP)/route.stamp $(GROUP_ROUTE_IN)
 
 # The last repairs, on the routed database in both modes, which write the
-# final database that the GDS, the views and sign-off read
+# final database that the GDS, the views and sign-off read. The strip's
+# stage times its layout on the extraction that sign-off uses.
 GROUP_ECO_IN = $(GROUP)/routed.odb $(GROUP)/routed.spef $(GROUP_FLOW) flow/group/eco.tcl $(GROUP_SDC) $(GROUP_SHIFT_SDC) $(COMMON_SDC)
 
 eco-group: route-group
@@ -348,14 +349,21 @@ run-route-strip:
 	@scripts/stamp write $(STRIP)/route.stamp $(STRIP_ROUTE_IN)
 
 # The last repairs, on the routed database in both modes, which write the
-# final database that the GDS, the views and sign-off read
-STRIP_ECO_IN = $(STRIP)/routed.odb $(STRIP)/routed.spef $(STRIP_FLOW) flow/strip/eco.tcl $(STRIP_SDC) $(STRIP_SHIFT_SDC) $(COMMON_SDC)
+# final database that the GDS, the views and sign-off read. The strip's
+# stage times its layout on the extraction that sign-off uses.
+STRIP_ECO_IN = $(STRIP)/routed.odb $(STRIP)/routed.def $(STRIP_FLOW) flow/strip/eco.tcl flow/strip/clock_match.tcl $(STRIP_SDC) $(STRIP_SHIFT_SDC) $(COMMON_SDC)
 
 eco-strip: route-strip
 	@$(call fresh,$(STRIP)/eco.stamp,$(STRIP_ECO_IN),$(STRIP)/final.def) \
 	  || $(MAKE) --no-print-directory run-eco-strip
 
 run-eco-strip:
+	$(strip_env) $(OPENROAD) -threads $(THREADS) flow/common/extract.tcl > $(STRIP)/extract.log 2>&1 \
+	  || { grep -h "^Error\|ERROR" $(STRIP)/extract.log; exit 1; }
+	@grep -h "^extract:" $(STRIP)/extract.log
+	$(call layout,$(strip_env) FLOW_MODE=func,flow/strip/clock_match.tcl,$(STRIP)/clock_match_func.log)
+	$(call layout,$(strip_env) FLOW_MODE=shift FLOW_SDC=$(STRIP_SHIFT_SDC),flow/strip/clock_match.tcl,$(STRIP)/clock_match_shift.log)
+	@grep -h "^clocks:" $(STRIP)/clock_match_func.log $(STRIP)/clock_match_shift.log
 	$(call layout,$(strip_env),flow/strip/eco.tcl,$(STRIP)/eco.log)
 	@grep -h "^eco:\|^report:\|DRT-0199\|ANT-000" $(STRIP)/eco.log | tail -40
 	@scripts/stamp write $(STRIP)/eco.stamp $(STRIP_ECO_IN)

@@ -215,3 +215,111 @@ proc match_shift_trees { trees blocks cell margin floor } {
   }
   error "clocks: shift trees still gain delay cells after four passes"
 }
+
+# =============================================================================
+# Matching on the routed layout
+# =============================================================================
+
+# The delay cells that delay_pin put ahead of an instance pin, nearest the
+# pin first
+proc delay_chain { inst pin } {
+  set design [ord::get_db_block]
+  set prefix "[string map {. _ / _} ${inst}_$pin]_delay"
+  set iterm [[$design findInst $inst] findITerm $pin]
+  set chain {}
+  while { 1 } {
+    set driver ""
+    foreach other [[$iterm getNet] getITerms] {
+      if { [$other isOutputSignal] } { set driver $other }
+    }
+    if { $driver eq "" || ![string match ${prefix}* [[$driver getInst] getName]] } { break }
+    lappend chain [$driver getInst]
+    set iterm [[$driver getInst] findITerm A]
+  }
+  return $chain
+}
+
+# A cell of a kept chain takes another master, with the mark lifted for it
+proc swap_master { inst master } {
+  set kept [$inst isDoNotTouch]
+  $inst setDoNotTouch 0
+  replace_cell [$inst getName] $master
+  $inst setDoNotTouch $kept
+}
+
+# Mean arrival of the registers behind a clock mux, or of a block's
+# registers, at the midpoint of their early and late arrival at the slow
+# corner. The late arrival carries the 5 % derate, so the midpoint is the
+# late arrival over 1.05. A block's registers follow its clock pin by the
+# block's latency, which its timing view does not hold. That latency grows
+# with the slew at the pin, and so does the view's arc from the pin to one
+# of its outputs, so the change of that arc is added to it.
+proc routed_sink_mean { entry } {
+  upvar #0 $entry state
+  if { $state(output) eq "" } {
+    set sum 0.0
+    foreach sink $state(sinks) {
+      set sum [expr { $sum + [get_property $sink arrival_max_rise] }]
+    }
+    return [expr { $sum / [llength $state(sinks)] / 1.05 }]
+  }
+  set clock_pin [get_property $state(pin) arrival_max_rise]
+  set arc [expr { [get_property $state(output) arrival_max_rise] - $clock_pin }]
+  if { ![info exists state(arc)] } { set state(arc) $arc }
+  return [expr { ($clock_pin + $arc - $state(arc)) / 1.05 + $state(latency) }]
+}
+
+# The cells of a pin's delay chain take other masters of the list, one
+# change at a time, the change that brings the mean of the sinks behind the
+# pin nearest its target first, until it is within margin. Each master of
+# the list has the same pins, so the wires stay as they are.
+proc match_routed_pin { mode inst pin reference target cells margin } {
+  set chain [delay_chain $inst $pin]
+  if { [llength $chain] == 0 } {
+    error "clocks: $inst/$pin has no delay chain to match"
+  }
+  set entry ::routed_[string map {. _ / _} ${inst}_$pin]
+  upvar #0 $entry state
+  set state(pin) [get_pins $inst/$pin]
+  set state(output) ""
+  if { [llength $reference] == 0 } {
+    set state(sinks) {}
+    foreach sink [get_fanout -from [get_pins $inst/X] -endpoints_only] {
+      set arrival [get_property $sink arrival_max_rise]
+      if { [string is double -strict $arrival] && abs($arrival) < 1e6 } { lappend state(sinks) $sink }
+    }
+    if { [llength $state(sinks)] == 0 } { error "clocks: no register behind $inst in $mode" }
+  } else {
+    lassign $reference output latency
+    set state(output) [get_pins $inst/$output]
+    set state(latency) $latency
+  }
+
+  set error [expr { [routed_sink_mean $entry] - $target }]
+  set start $error
+  set changes 0
+  while { abs($error) > $margin && $changes < 8 } {
+    set best {}
+    set best_error $error
+    foreach cell $chain {
+      set was [[$cell getMaster] getName]
+      foreach master $cells {
+        if { $master eq $was } { continue }
+        swap_master $cell $master
+        set trial [expr { [routed_sink_mean $entry] - $target }]
+        swap_master $cell $was
+        if { abs($trial) < abs($best_error) - 0.005 } {
+          set best [list $cell $master]
+          set best_error $trial
+        }
+      }
+    }
+    if { [llength $best] == 0 } { break }
+    swap_master {*}$best
+    set error $best_error
+    incr changes
+  }
+  puts [format "clocks: %-5s %s/%s mean %.3f ns, %+.3f from %.2f before, %+.3f after %d changes of %d cells" \
+    $mode $inst $pin [expr { $target + $error }] $start $target $error $changes [llength $chain]]
+  return $changes
+}

@@ -3,6 +3,7 @@
 # -----------------------------------------------------------------------------
 
 source $flow_dir/common/report.tcl
+source $flow_dir/common/clocks.tcl
 
 set design [ord::get_db_block]
 
@@ -10,22 +11,13 @@ set design [ord::get_db_block]
 # Sign-off corners' parasitics
 # =============================================================================
 
-# Sign-off times the slow corner with 1.12 times the extracted capacitance
-# and the fast corner with 0.88 times. Read at its nominal value, the link
-# from group 0 to the merger, on long wires behind small inverters, looked
-# 0.67 ns better than sign-off found it (s11). The stage therefore reads
-# the extraction scaled alike.
-proc read_scaled_spef { spef } {
-  global build_dir flow_dir corners
-  foreach corner $corners {
-    set scaled $build_dir/eco_$corner.spef
-    exec python3 $flow_dir/../scripts/scale_spef.py $spef $scaled \
-      [dict get {slow 1.12 fast 0.88} $corner]
-    read_spef -corner $corner $scaled
-    read_spef -name routed_$corner $scaled
-  }
+# A level may time its routed layout on sign-off's extraction instead of
+# the stage's own
+set eco_spef routed.spef
+if { [info exists block(eco_spef)] } {
+  set eco_spef $block(eco_spef)
 }
-read_scaled_spef $build_dir/routed.spef
+read_scaled_spef $build_dir/$eco_spef eco
 
 # =============================================================================
 # Modes
@@ -94,13 +86,26 @@ proc eco_figures { label } {
 }
 set misses_before [eco_figures before]
 
-# =============================================================================
-# Repair
-# =============================================================================
-
 foreach inst [$design getInsts] {
   set master_before([$inst getName]) [[$inst getMaster] getName]
 }
+
+# =============================================================================
+# Clock pins
+# =============================================================================
+
+# The delay chains ahead of the clock muxes and the blocks' clock pins
+# were matched again on the routed layout, one mode to a session
+# (clock_match.tcl), and their cells take the masters found there
+if { [info exists block(eco_clock_pins)] } {
+  foreach mode [lsort -unique [lmap {mode inst pin reference target} $block(eco_clock_pins) { set mode }]] {
+    source $build_dir/clock_swaps_$mode.tcl
+  }
+}
+
+# =============================================================================
+# Repair
+# =============================================================================
 
 # At the strip the wires of the sample ports are kept as they are, because
 # the group pads the capture bits and the only row near their pins is taken
@@ -210,7 +215,7 @@ check_antennas -report_file $build_dir/reports/eco_antenna.rpt
 
 extract_parasitics -ext_model_file $kit(rcx_rules)
 write_spef $build_dir/final.spef
-read_scaled_spef $build_dir/final.spef
+read_scaled_spef $build_dir/final.spef eco
 set misses_after [eco_figures after]
 puts "eco: $misses_after misses after"
 

@@ -63,3 +63,23 @@ source $kit(rc)
 if { $stage_input ne "" } {
   set_routing_layers -signal $block(signal_layers) -clock $block(clock_layers)
 }
+
+# =============================================================================
+# Sign-off corners' parasitics
+# =============================================================================
+
+# Sign-off times the slow corner with 1.12 times the extracted capacitance
+# and the fast corner with 0.88 times. Read at its nominal value, the link
+# from group 0 to the merger, on long wires behind small inverters, looked
+# 0.67 ns better than sign-off found it (s11). The routed stages therefore
+# read the extraction scaled alike, each into its own files.
+proc read_scaled_spef { spef label } {
+  global build_dir flow_dir corners
+  foreach corner $corners {
+    set scaled $build_dir/${label}_$corner.spef
+    exec python3 $flow_dir/../scripts/scale_spef.py $spef $scaled \
+      [dict get {slow 1.12 fast 0.88} $corner]
+    read_spef -corner $corner $scaled
+    read_spef -name routed_$corner $scaled
+  }
+}

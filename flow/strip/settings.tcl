@@ -252,3 +252,41 @@ set block(eco_hold_margin)  0.1
 
 # Hold uncertainty of every clock in both modes, as the constraints set it
 set block(hold_uncertainty) 0.050
+
+# The stage times the routed strip on sign-off's extraction (flow step
+# extract.tcl), because the clock windows leave less room than the two
+# extractions differ by at the clock pins
+set block(eco_spef) routed_rcx.spef
+
+# Every core_clk and scan_clk sink must land 4.5 to 5.1 ns after its port,
+# judged at the midpoint of early and late arrival at the slow corner. On
+# the sign-off extraction of r01, the strip's own core_clk sinks spread
+# from 0.20 ns before their mean to 0.22 ns after it, and a group's from
+# 0.08 ns before to 0.10 ns after, so every mean of func is set to 4.80 ns.
+# In shift the strip's sinks spread 0.20 ns before to 0.22 ns after their
+# mean, and a group's 0.13 ns before to 0.26 ns after, so a group's mean
+# may lie from 4.63 to 4.85 ns and the strip's from 4.70 to 4.88 ns. Their
+# targets are the middles, 4.74 and 4.79 ns, and the skew is then 0.42 ns.
+# In the first trial (c04-clocks) sign-off found the means up to 0.054 ns
+# later than this stage predicted, and the margin of 0.03 ns with that
+# error stays inside those ranges. A group's registers follow its clock
+# pin by 1.389 ns in func and 1.956 ns in shift, at the midpoint (r01, the
+# same within 3 ps for all four groups), and its arc from the pin to
+# link_valid follows the pin's slew.
+set block(eco_clock_pins) {
+  func  u_core_clock_mux.u_mux A0       {}                 4.80
+  func  u_group0               core_clk {link_valid 1.389} 4.80
+  func  u_group1               core_clk {link_valid 1.389} 4.80
+  func  u_group2               core_clk {link_valid 1.389} 4.80
+  func  u_group3               core_clk {link_valid 1.389} 4.80
+  shift u_core_clock_mux.u_mux A1       {}                 4.79
+  shift u_rdo_clock_mux.u_mux  A1       {}                 4.79
+  shift u_cfg_clock_mux.u_mux  A1       {}                 4.79
+  shift u_group0               scan_clk {link_valid 1.956} 4.74
+  shift u_group1               scan_clk {link_valid 1.956} 4.74
+  shift u_group2               scan_clk {link_valid 1.956} 4.74
+  shift u_group3               scan_clk {link_valid 1.956} 4.74
+}
+set block(eco_clock_cells)  {sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd1_1
+                             sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
+set block(eco_clock_margin) 0.03
