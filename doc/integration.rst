@@ -17,9 +17,11 @@ The chip places the strip as one block. The group's views are delivered as
 well, because the strip is timed and checked from its parts.
 
 Unless a table names another run, the figures below were read from the routed
-layouts of commit 5a095b5, which runs e01-eco and r01-signoff built alike, or
-measured on them by the runs r01-signoff, c02-clocks and h01-hold. The ports, registers and their behavior are
-described in the interface document, and the design in the specification.
+layouts of commit 4875782, which run r03-signoff built from a clean checkout,
+or measured on them by that run's checks. The group's layout is that of
+commit 5a095b5 (run r01-signoff), rebuilt with an equal checksum. The ports,
+registers and their behavior are described in the interface document, and
+the design in the specification.
 
 2 Outline and pins
 ==================
@@ -149,13 +151,13 @@ drops add. The shares and the measured drops are given in the following
 table, at the typical corner of the power analysis in ``func``.
 
 =======  =====  ==============================  ==============  ======================================
-Level    Share  Fed from                        Drop, 5a095b5   Earlier layouts
+Level    Share  Fed from                        Drop, 4875782   Earlier layouts
 =======  =====  ==============================  ==============  ======================================
 strip    1.5 %  west and east strap ends        0.63 %          0.72 % (s15-signoff, commit 6d2375c)
 group    1.5 %  its TopMetal1 supply pins       0.13 %          0.13 % (g19-signoff, commit 9f4f4e8)
 =======  =====  ==============================  ==============  ======================================
 
-The figures of commit 5a095b5 come from its whole sign-off run, r01-signoff.
+The figures of commit 4875782 come from its whole sign-off run, r03-signoff.
 Together the levels drop 0.76 %, against the 3 % limit.
 
 4 Clocks
@@ -182,9 +184,9 @@ Clock           Period      Requirement at the strip's pin
 
 The strip times ``core_clk`` and ``rdo_clk`` together both ways with their
 edges aligned at the pins, so an offset between them at the pins comes
-straight off the slack of the paths between the two trees. In run h01-hold
-the least hold slack of these paths is 0.186 ns from ``core_clk`` to
-``rdo_clk`` and 0.311 ns from ``rdo_clk`` to ``core_clk``, both at the fast
+straight off the slack of the paths between the two trees. In run r03-signoff
+the least hold slack of these paths is 0.127 ns from ``core_clk`` to
+``rdo_clk`` and 0.309 ns from ``rdo_clk`` to ``core_clk``, both at the fast
 corner in ``func`` (section 8). An ``rdo_clk`` edge later than its
 ``core_clk`` edge by more than the first, or earlier by more than the second,
 therefore fails hold. Each ``smp_clk<g>`` must arrive with its own samples,
@@ -195,38 +197,40 @@ since the sample budget counts from that clock's edge at the pin.
 
 The arrivals at every register and SRAM clock pin of both levels, measured
 from each clock's port of the strip on the sign-off extractions of run
-r01-signoff, are given in the following table. Each arrival is the midpoint
+r03-signoff, are given in the following table. Each arrival is the midpoint
 of the early and late arrival, and each entry gives the earliest to latest
 sink, the mean in parentheses, and the skew.
 
 =====================  ======  ==============================  ==============================  ==============================
 Clock                  Sinks   Slow (ns)                       Typical (ns)                    Fast (ns)
 =====================  ======  ==============================  ==============================  ==============================
-``core_clk``           14,941  4.685 to 5.149 (4.935), 0.464   2.939 to 3.308 (3.120), 0.369   1.961 to 2.272 (2.103), 0.312
-``rdo_clk``            245     4.635 to 4.729 (4.680), 0.094   2.912 to 2.961 (2.941), 0.049   1.976 to 2.010 (1.997), 0.033
-``cfg_clk``            94      4.592 to 4.609 (4.597), 0.017   2.885 to 2.896 (2.888), 0.012   1.963 to 1.971 (1.965), 0.008
-``core_clk`` and       128     4.668 to 5.086, 0.418           2.927 to 3.201, 0.275           1.985 to 2.139, 0.154
+``core_clk``           14,941  4.580 to 4.999 (4.799), 0.419   2.875 to 3.158 (3.041), 0.282   1.920 to 2.173 (2.055), 0.253
+``rdo_clk``            245     4.636 to 4.730 (4.681), 0.094   2.912 to 2.962 (2.941), 0.049   1.977 to 2.009 (1.997), 0.033
+``cfg_clk``            94      4.593 to 4.611 (4.599), 0.018   2.885 to 2.897 (2.888), 0.012   1.963 to 1.971 (1.965), 0.008
+``core_clk`` and       128     4.669 to 4.978, 0.310           2.927 to 3.136, 0.209           1.974 to 2.097, 0.122
 ``rdo_clk`` crossing
 registers
 ``smp_clk0`` to        2,606   1.258 to 1.546 (1.342 to        0.798 to 0.987 (0.857 to        0.535 to 0.663 (0.577),
-``smp_clk3``           each    1.346), 0.284                   0.858), 0.187                   0.128
-``scan_clk`` in        25,704  4.816 to 5.435 (5.062), 0.619   3.000 to 3.437 (3.175), 0.437   1.985 to 2.319 (2.130), 0.334
+``smp_clk3``           each    1.346), 0.284                   0.859), 0.187                   0.128
+``scan_clk`` in        25,704  4.593 to 5.058 (4.763), 0.465   2.833 to 3.228 (3.001), 0.395   1.860 to 2.203 (2.021), 0.343
 ``shift``
 =====================  ======  ==============================  ==============================  ==============================
 
-At the slow corner the latest ``core_clk`` sinks, in the groups, reach
-5.149 ns, over the window of 4.5 to 5.1 ns, and in ``shift`` the
-``scan_clk`` sinks reach 5.435 ns with a skew of 0.619 ns, over the 0.6 ns
-limit. The project's clock-tree check therefore fails at the slow corner in
-both modes, and this miss is open (section 10). The groups' ``core_clk``
-port registers have mean arrivals of 5.027, 5.048, 4.898 and 4.828 ns
-(groups 0 to 3). Every sample clock sink is reached by 2.7 ns, the skew at
-the ``core_clk`` and ``rdo_clk`` crossing registers is 0.418 ns, and the
-registers at each level's ports lie within 0.147 ns of their clock's mean
-arrival in both modes at every corner (the bar is 0.25 ns). Timed with the
-layout tool's extraction (run c02-clocks), the same layouts read 0.19 ns
-earlier at the ``core_clk`` mean and pass, which shows that the trees were
-matched against an extraction that is too optimistic at the slow corner.
+Every ``core_clk``, ``rdo_clk`` and ``cfg_clk`` sink, and every ``scan_clk``
+sink in ``shift``, lands inside the window of 4.5 to 5.1 ns at the slow
+corner, the latest ``scan_clk`` sink 0.042 ns short of its end, and no skew
+exceeds 0.6 ns. The groups' ``core_clk`` registers have mean arrivals of
+4.735, 4.756, 4.898 and 4.829 ns (groups 0 to 3), and in ``shift`` 4.725,
+4.753, 4.737 and 4.803 ns against the strip's 4.811 ns. Every sample clock
+sink is reached by 2.7 ns, the skew at the ``core_clk`` and ``rdo_clk``
+crossing registers is 0.310 ns, and the registers at each level's ports lie
+within 0.152 ns of their clock's mean arrival in both modes at every corner
+(the bar is 0.25 ns).
+
+The strip's delay chains ahead of its clock muxes and the groups' clock pins
+were matched once more on the routed layout (specification, section 8.6).
+In run r01, whose chains were matched only at the tree stage, the
+``core_clk`` sinks reached 5.149 ns and the ``scan_clk`` sinks 5.435 ns.
 
 5 Resets
 ========
@@ -346,7 +350,7 @@ block them in ``shift`` whatever they do. The ADCs may keep driving the sample
 pins, whose hold is not timed in ``shift``. In ``func``, ``test_mode`` and ``scan_en`` must be 0, and the
 constraints hold ``scan_clk`` at 0.
 
-The scan flush of run r01-signoff shifted 256 bits through each of the
+The scan flush of run r03-signoff shifted 256 bits through each of the
 group's two chains and the strip's ten chains of these layouts with no
 wrong bit.
 
@@ -370,24 +374,19 @@ group's chain input. The strip is timed with the group's abstract and its
 timing view of each corner.
 
 The share of each level and the crossings of each level and mode, measured in
-run h01-hold, are given in the following tables. The run read the flow's
-final extraction of each level at every corner, without the scaling of
-capacitance by corner that the ECO stage applies, so its slacks are estimates
-until they are measured on the sign-off run's own extractions. On its scaled
-extraction the ECO stage reported the group's worst hold at the fast corner
-as +0.031 ns in ``func`` and +0.021 ns in ``shift`` (run e01-eco), against
-+0.055 ns here.
+run r03-signoff on the sign-off command's own extraction of each level at
+each corner, are given in the following tables.
 
 .. hold-table-begin
 
-.. Generated by scripts/hold_table.py from the reports of run h01-hold.
+.. Generated by scripts/hold_table.py from the reports of run r03-signoff.
    Rerun the script rather than editing these tables.
 
 =====  =======  ==========  ====================  =========  =========  ===============
 Level  Buffers  Area (um2)  Standard cells (um2)  Share (%)  Limit (%)  Worst hold (ns)
 =====  =======  ==========  ====================  =========  =========  ===============
-group  567      7,171       568,582               1.26       10.0       0.055
-strip  491      6,675       422,648               1.58       10.0       0.107
+group  567      7,171       568,582               1.26       10.0       0.018
+strip  477      6,595       422,512               1.56       10.0       0.106
 =====  =======  ==========  ====================  =========  =========  ===============
 
 **Group in func**
@@ -395,20 +394,20 @@ strip  491      6,675       422,648               1.58       10.0       0.107
 ===============================  =======  ==========  =========  ============  =========
 Crossing                         Buffers  Area (um2)  Slow (ns)  Typical (ns)  Fast (ns)
 ===============================  =======  ==========  =========  ============  =========
-sample capture inputs            21       152         0.089      0.392         0.565
+sample capture inputs            21       152         0.018      0.340         0.523
 smp_clk to core_clk              0        0           not timed  not timed     not timed
 core_clk to smp_clk              73       815         not timed  not timed     not timed
-ring SRAMs, smp_clk port         133      2,005       0.164      0.111         0.064
-ring SRAMs, core_clk port        19       241         0.272      0.159         0.096
-link, bus and time-clear ports   224      3,050       0.239      0.145         0.087
+ring SRAMs, smp_clk port         133      2,005       0.173      0.108         0.041
+ring SRAMs, core_clk port        19       241         0.283      0.151         0.084
+link, bus and time-clear ports   224      3,050       0.281      0.171         0.099
 scan chain, smp_clk to core_clk  0        0           no path    no path       no path
 scan chain, core_clk to smp_clk  0        0           no path    no path       no path
 reset ports                      0        0           not timed  not timed     not timed
-scan chain ends                  1        7           0.407      0.238         0.141
-scan chain within one tree       43       390         0.316      0.188         0.113
-template SRAM, core_clk port     39       386         0.133      0.095         0.055
-within core_clk                  4        62          0.338      0.203         0.125
-within smp_clk                   20       191         0.420      0.244         0.142
+scan chain ends                  1        7           0.421      0.235         0.128
+scan chain within one tree       43       390         0.344      0.213         0.115
+template SRAM, core_clk port     39       386         0.221      0.128         0.058
+within core_clk                  4        62          0.368      0.223         0.122
+within smp_clk                   20       191         0.401      0.231         0.136
 ===============================  =======  ==========  =========  ============  =========
 
 **Group in shift**
@@ -417,19 +416,19 @@ within smp_clk                   20       191         0.420      0.244         0
 Crossing                         Buffers  Area (um2)  Slow (ns)  Typical (ns)  Fast (ns)
 ===============================  =======  ==========  =========  ============  =========
 sample capture inputs            21       152         not timed  not timed     not timed
-smp_clk to core_clk              0        0           0.536      0.330         0.210
-core_clk to smp_clk              78       853         0.658      0.367         0.207
-ring SRAMs, smp_clk port         133      2,005       0.164      0.111         0.064
-ring SRAMs, core_clk port        19       241         0.272      0.159         0.096
-link, bus and time-clear ports   224      3,050       0.223      0.142         0.092
+smp_clk to core_clk              0        0           0.561      0.342         0.213
+core_clk to smp_clk              78       853         0.633      0.350         0.188
+ring SRAMs, smp_clk port         133      2,005       0.173      0.108         0.041
+ring SRAMs, core_clk port        19       241         0.283      0.151         0.084
+link, bus and time-clear ports   224      3,050       0.275      0.178         0.082
 scan chain, smp_clk to core_clk  0        0           no path    no path       no path
 scan chain, core_clk to smp_clk  0        0           no path    no path       no path
 reset ports                      0        0           not timed  not timed     not timed
-scan chain ends                  1        7           0.391      0.236         0.145
-scan chain within one tree       43       390         0.316      0.188         0.113
-template SRAM, core_clk port     39       386         0.133      0.095         0.055
-within core_clk                  4        62          0.338      0.202         0.125
-within smp_clk                   20       191         0.420      0.244         0.142
+scan chain ends                  1        7           0.414      0.242         0.140
+scan chain within one tree       43       390         0.344      0.213         0.115
+template SRAM, core_clk port     39       386         0.221      0.128         0.058
+within core_clk                  4        62          0.368      0.223         0.122
+within smp_clk                   20       191         0.401      0.231         0.136
 ===============================  =======  ==========  =========  ============  =========
 
 **Strip in func**
@@ -438,27 +437,27 @@ within smp_clk                   20       191         0.420      0.244         0
 Crossing                          Buffers  Area (um2)  Slow (ns)  Typical (ns)  Fast (ns)
 ================================  =======  ==========  =========  ============  =========
 sample capture inputs             0        0           0.116      0.405         0.574
-core_clk to rdo_clk               18       167         0.530      0.348         0.186
-rdo_clk to core_clk               23       370         0.837      0.460         0.311
+core_clk to rdo_clk               9        73          0.500      0.289         0.127
+rdo_clk to core_clk               23       370         0.757      0.440         0.309
 cfg_clk to core_clk               4        36          not timed  not timed     not timed
 core_clk to cfg_clk               2        29          not timed  not timed     not timed
 cfg_clk to rdo_clk                0        0           no path    no path       no path
 rdo_clk to cfg_clk                0        0           no path    no path       no path
-event SRAMs, core_clk port        78       967         0.268      0.177         0.126
-event SRAMs, rdo_clk port         10       132         0.404      0.243         0.156
-event port                        264      4,271       1.392      0.847         0.299
-register port                     20       145         2.032      2.003         1.975
-links and bus, core_clk to group  0        0           0.927      0.524         0.288
-links and bus, group to core_clk  0        0           0.914      0.565         0.365
-scan chain, core_clk to group     0        0           4.706      4.536         4.419
+event SRAMs, core_clk port        78       967         0.288      0.180         0.115
+event SRAMs, rdo_clk port         10       132         0.422      0.239         0.142
+event port                        264      4,271       1.420      0.845         0.282
+register port                     19       138         2.034      2.001         1.971
+links and bus, core_clk to group  0        0           0.910      0.504         0.289
+links and bus, group to core_clk  0        0           0.656      0.452         0.336
+scan chain, core_clk to group     0        0           4.630      4.493         4.407
 scan chain, group to core_clk     0        0           no path    no path       no path
 scan chain, rdo_clk to cfg_clk    0        0           not timed  not timed     not timed
 reset ports                       0        0           not timed  not timed     not timed
-scan chain ends                   2        24          not timed  not timed     not timed
-scan chain within one tree        40       299         0.313      0.184         0.107
-within cfg_clk                    20       145         0.499      0.292         0.177
-within core_clk                   33       263         0.377      0.218         0.125
-within rdo_clk                    0        0           0.466      0.270         0.160
+scan chain ends                   1        16          not timed  not timed     not timed
+scan chain within one tree        37       328         0.315      0.186         0.106
+within cfg_clk                    19       138         0.498      0.291         0.176
+within core_clk                   33       270         0.366      0.212         0.122
+within rdo_clk                    0        0           0.468      0.267         0.156
 ================================  =======  ==========  =========  ============  =========
 
 **Strip in shift**
@@ -467,27 +466,27 @@ within rdo_clk                    0        0           0.466      0.270         
 Crossing                          Buffers  Area (um2)  Slow (ns)  Typical (ns)  Fast (ns)
 ================================  =======  ==========  =========  ============  =========
 sample capture inputs             0        0           not timed  not timed     not timed
-core_clk to rdo_clk               18       167         0.564      0.357         0.209
-rdo_clk to core_clk               23       370         1.067      0.618         0.402
-cfg_clk to core_clk               35       278         0.498      0.257         0.157
-core_clk to cfg_clk               22       174         0.407      0.256         0.147
+core_clk to rdo_clk               9        73          0.547      0.329         0.176
+rdo_clk to core_clk               23       370         1.002      0.583         0.382
+cfg_clk to core_clk               35       278         0.558      0.306         0.191
+core_clk to cfg_clk               21       167         0.374      0.223         0.117
 cfg_clk to rdo_clk                0        0           no path    no path       no path
 rdo_clk to cfg_clk                0        0           no path    no path       no path
-event SRAMs, core_clk port        78       967         0.268      0.177         0.126
-event SRAMs, rdo_clk port         10       132         0.404      0.243         0.156
-event port                        264      4,271       1.335      0.848         0.297
-register port                     20       145         2.034      2.033         1.994
-links and bus, core_clk to group  0        0           1.041      0.621         0.394
-links and bus, group to core_clk  0        0           0.753      0.411         0.220
-scan chain, core_clk to group     0        0           20.758     20.504        20.319
-scan chain, group to core_clk     0        0           20.367     20.167        20.046
-scan chain, rdo_clk to cfg_clk    0        0           20.428     20.264        20.120
+event SRAMs, core_clk port        78       967         0.288      0.180         0.115
+event SRAMs, rdo_clk port         10       132         0.422      0.239         0.142
+event port                        264      4,271       1.407      0.827         0.272
+register port                     19       138         2.009      2.005         1.969
+links and bus, core_clk to group  0        0           1.218      0.680         0.405
+links and bus, group to core_clk  0        0           0.574      0.309         0.124
+scan chain, core_clk to group     0        0           20.978     20.606        20.353
+scan chain, group to core_clk     0        0           20.218     20.044        19.931
+scan chain, rdo_clk to cfg_clk    0        0           20.305     20.188        20.068
 reset ports                       0        0           not timed  not timed     not timed
-scan chain ends                   4        45          0.460      0.250         0.125
-scan chain within one tree        38       278         0.313      0.184         0.107
-within cfg_clk                    20       145         0.499      0.292         0.177
-within core_clk                   31       241         0.377      0.217         0.125
-within rdo_clk                    0        0           0.466      0.270         0.160
+scan chain ends                   3        45          0.499      0.256         0.117
+scan chain within one tree        35       299         0.315      0.186         0.106
+within cfg_clk                    19       138         0.498      0.291         0.176
+within core_clk                   31       241         0.366      0.212         0.122
+within rdo_clk                    0        0           0.468      0.267         0.156
 ================================  =======  ==========  =========  ============  =========
 
 .. hold-table-end
@@ -549,41 +548,35 @@ are pessimistic for setup.
 10 Sign-off status
 ==================
 
-The status of both levels on the layouts of commit 5a095b5 is given in the
-following table. Run r01-signoff is the ``make signoff`` of that commit from a
-clean checkout. Run r02-signoff repeated the strip's sign-off on the same
-databases after the figures of the record check were renewed.
+The status of both levels on the layouts of commit 4875782 is given in the
+following table. Run r03-signoff is the ``make signoff`` of that commit from
+a clean checkout.
 
 ===================================  ==================  ==================  ========================
 Check                                Strip               Group               Run
 ===================================  ==================  ==================  ========================
-whole sign-off                       OPEN (mutants)      PASS                r01-signoff, r02-signoff
-setup slack, slow (func, shift)      +0.287, +10.227 ns  +0.743, +3.209 ns   r01-signoff
-hold slack, every corner and mode    +0.065 ns           +0.018 ns           r01-signoff
-static IR drop                       0.63 %              0.13 %              r01-signoff
-DRC, LVS                             0, clean            0, clean            r01-signoff
-mutants, all and control             25 of 30, 19 of 20  27 of 30, 17 of 20  r01-signoff
-flat timing across both levels       PASS                                    r01-signoff
-scan flush, four-state reset run     PASS, PASS          PASS, PASS          r01-signoff
-clock trees, both levels             FAIL at slow                            r01-signoff
-utilization                          PASS                52.81 %             r01-signoff
-hold buffers, both modes, 3 corners  1.58 %              1.26 %              h01-hold
-timing from the hand-off folder      PASS                PASS                r01-handoff
+whole sign-off                       OPEN (mutants)      PASS                r03-signoff
+setup slack, slow (func, shift)      +0.305, +10.141 ns  +0.743, +3.209 ns   r03-signoff
+hold slack, every corner and mode    +0.106 ns           +0.018 ns           r03-signoff
+static IR drop                       0.63 %              0.13 %              r03-signoff
+DRC, LVS                             0, clean            0, clean            r03-signoff
+mutants, all and control             25 of 30, 19 of 20  27 of 30, 17 of 20  r03-signoff
+flat timing across both levels       PASS                                    r03-signoff
+scan flush, four-state reset run     PASS, PASS          PASS, PASS          r03-signoff
+clock trees, both levels             PASS                                    r03-signoff
+utilization                          PASS                52.81 %             r03-signoff
+hold buffers, both modes, 3 corners  1.56 %              1.26 %              r03-signoff
+timing from the hand-off folder      PASS                PASS                r03-signoff
 ===================================  ==================  ==================  ========================
 
 The open items are these:
 
 * The strip's mutant score is 25 of 30 in the all-modules draw, against the
-  26 needed (runs r01-signoff and m01-attempts). Three survivors are lost
+  26 needed (runs r03-signoff and m01-attempts). Three survivors are lost
   resets of registers whose input their own reset synchronizer holds at the
   reset value while the clock runs, one (``reader_down``) is redundant logic,
   and one is a counter bit beyond the testbench's reach. The strip is
   therefore not signed off.
-* The clock trees miss their window at the slow corner on the sign-off
-  extractions (section 4.2). The groups' ``core_clk`` sinks reach 5.149 ns
-  and the ``scan_clk`` sinks in ``shift`` 5.435 ns with 0.619 ns of skew.
-  Setup and hold pass in both modes at every corner with these arrivals,
-  flat and at each level.
 * The time correction of piled-up pulses keeps a known error, and the design
   review lists three further fitter cases that its measurement found. The
   specification, section 4.6, gives the error's size.

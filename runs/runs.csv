@@ -59,3 +59,6 @@ r01-handoff,2026-12-24,041702f,strip,hand-off timing (PASS: 8 of 8 mode and corn
 r02-signoff,2026-12-25,041702f,strip,signoff --record on the databases of r01 (SIGNOFF OPEN: 28 passed; mutants 25 of 30 open),+0.287,0.000,+0.065,163,0,422648,73.7
 c03-ci,2026-12-25,7181ef8,both,make ci from a clean clone (7 of 7 passed in 11 min 26 s),,,,,,,
 c04-clocks,2026-12-25,5de060c-dirty,strip,eco and signoff --only parasitics slack clocks electrical (PASS; clock-tree script PASS at slow both modes: core_clk 4.580 to 4.999 ns; scan_clk 4.593 to 5.058 ns),+0.305,,+0.106,,,,
+c04-ci,2026-12-25,40e92e5,both,make ci from a clean clone (7 of 7 passed in 11 min),,,,,,,
+r03-signoff,2026-12-25,4875782,group,make signoff (SIGNOFF PASS; 30 checks),+0.743,0.000,+0.018,,0,568582,52.8
+r03-signoff,2026-12-25,4875782,strip,make signoff (SIGNOFF OPEN: mutants 25 of 30; every project check PASS; clock-tree core_clk 4.580 to 4.999 ns and scan_clk 4.593 to 5.058 ns slow),+0.305,0.000,+0.106,,0,422512,73.7

@@ -22,59 +22,59 @@ review of the plan with the test that covers each finding is in
 
 Release 1.0 is described in [doc/release.rst](doc/release.rst) and the
 integration notes for the chip are in [doc/integration.rst](doc/integration.rst).
-The design is not signed off. The group passes sign-off. The strip misses
-its mutant score (25 of 30 against 26), and the project's clock-tree check
-misses the insertion window at the slow corner.
+The design is not signed off. The group passes sign-off, and every project
+check passes. The strip passes every check of the sign-off command but its
+mutant score (25 of 30 against 26), which stays open.
 
 The RTL is frozen, and the outlines were fixed at RTL freeze: the group is
 1,920.00 by 948.78 um (1,821,658 um2) and routes at 52.81 %, and the strip is
 7,821.12 by 1,398.60 um (10,938,618 um2, 5.59 times as long as it is tall).
 
-The figures below come from run r01-signoff, one `make signoff` from a clean
-checkout of commit 5a095b5 (2 h 8 min), unless the row names another run.
-Run r02-signoff repeated the strip's sign-off on the same databases at commit
-041702f after the figures of the record check were renewed. Runs h01-hold
-and c02-clocks measured the same layouts, which the flow of 5a095b5 rebuilds
-with equal checksums. The runs are listed in `runs/runs.csv`, with a record
-of each in `runs/*.rst` (this run's in `runs/r01_make_signoff.rst`) and the
-sign-off figures in `runs/signoff.csv`.
+The figures below come from run r03-signoff, one `make signoff` from a clean
+checkout of commit 4875782 (2 h 6 min), unless the row names another run.
+The commits after 4875782 change only documents and run records. The runs
+are listed in `runs/runs.csv`, with a record of each in `runs/*.rst` (this
+run's in `runs/r03_make_signoff.rst`) and the sign-off figures of the record
+check in `runs/signoff.csv`.
 
 The following table compares the targets of the requirements with the
 measured figures.
 
 | Target | Required | Group | Strip | Run |
 |---|---|---|---|---|
-| Whole sign-off | SIGNOFF PASS | PASS | OPEN (mutants) | r01-signoff, r02-signoff |
-| Setup slack, slow, both modes | 0 | +0.743 ns | +0.287 ns | r01-signoff |
-| Hold slack, every corner and mode | 0 | +0.018 ns | +0.065 ns | r01-signoff |
-| Flat setup and hold across both levels | 0 | | setup +0.287 ns (slow), hold +0.041 ns (fast), both modes | r01-signoff |
-| `core_clk`, `rdo_clk`, `cfg_clk` sinks, slow | 4.5 to 5.1 ns | | 4.592 to 5.149 ns, strip and groups (miss) | r01-signoff |
-| `scan_clk` sinks in `shift`, slow | 4.5 to 5.1 ns | | 4.816 to 5.435 ns, skew 0.619 ns (miss) | r01-signoff |
-| `smp_clk` insertion, slow | near 1.5, at most 2.7 ns | | 1.258 to 1.546 ns from the strip's ports | r01-signoff |
-| Skew within a domain and at `core_clk`/`rdo_clk` crossings | 0.6 ns | | 0.464 ns (`core_clk`), crossings 0.418 ns | r01-signoff |
-| Port registers from their clock's mean | 0.25 ns | | 0.147 ns, both levels, every mode and corner | r01-signoff |
-| Hold buffers, both modes, every corner | under 10 % of cell area | 1.26 % | 1.58 % | h01-hold |
-| Group utilization, routed | 53 % | 52.81 % | | r01-signoff |
-| Static IR drop | 1.5 % a level | 0.13 % | 0.63 % | r01-signoff |
-| DRC, LVS, router violations | none | 0, clean, 0 | 0, clean, 0 | r01-signoff |
-| Cells | 18,000 a group, 12,000 own at the strip | 20,037 synthesized | 13,706 synthesized (90,751 over both levels) | r01-signoff |
-| Fit interval minus window | at most 9 cycles | 57 - 48 = 9 | | bench workload, r01-signoff |
-| Four piled-up pulses | at most 4 x (window + 9) = 228 | 228 cycles | | bench workload, r01-signoff |
-| Coverage, lines and branches | 90 % | 98.7 % and 97.7 % | 98.9 % and 98.1 % | r01-signoff |
-| Mutants, all modules and control | 26 of 30, 14 of 20 | 27 of 30, 17 of 20 | 25 of 30, 19 of 20 (miss) | r01-signoff |
-| Scan flush through every chain | no wrong bit | 2 chains, 0 of 256 wrong | 10 chains, 0 of 256 wrong | r01-signoff |
-| Four-state run, control outputs after reset | none unknown | PASS | PASS | r01-signoff |
-| Hand-off timing against sign-off | within 5 ps | PASS, 4 of 4 within 1 ps | PASS, 4 of 4 within 1 ps | r01-handoff |
+| Whole sign-off | SIGNOFF PASS | PASS | OPEN (mutants) | r03-signoff |
+| Setup slack, slow, both modes | 0 | +0.743 ns | +0.305 ns | r03-signoff |
+| Hold slack, every corner and mode | 0 | +0.018 ns | +0.106 ns | r03-signoff |
+| Flat setup and hold across both levels | 0 | | setup +0.305 ns (slow), hold +0.041 ns (fast), both modes | r03-signoff |
+| `core_clk`, `rdo_clk`, `cfg_clk` sinks, slow | 4.5 to 5.1 ns | | 4.580 to 4.999 ns, strip and groups | r03-signoff |
+| `scan_clk` sinks in `shift`, slow | 4.5 to 5.1 ns | | 4.593 to 5.058 ns, skew 0.465 ns | r03-signoff |
+| `smp_clk` insertion, slow | near 1.5, at most 2.7 ns | | 1.258 to 1.546 ns from the strip's ports | r03-signoff |
+| Skew within a domain and at `core_clk`/`rdo_clk` crossings | 0.6 ns | | 0.419 ns (`core_clk`), crossings 0.310 ns | r03-signoff |
+| Port registers from their clock's mean | 0.25 ns | | 0.152 ns, both levels, every mode and corner | r03-signoff |
+| Hold buffers, both modes, every corner | under 10 % of cell area | 1.26 % | 1.56 % | r03-signoff |
+| Group utilization, routed | 53 % | 52.81 % | | r03-signoff |
+| Static IR drop | 1.5 % a level | 0.13 % | 0.63 % | r03-signoff |
+| DRC, LVS, router violations | none | 0, clean, 0 | 0, clean, 0 | r03-signoff |
+| Cells | 18,000 a group, 12,000 own at the strip | 20,037 synthesized | 13,706 synthesized (90,751 logic cells over both levels) | r03-signoff |
+| Fit interval minus window | at most 9 cycles | 57 - 48 = 9 | | bench workload, r03-signoff |
+| Four piled-up pulses | at most 4 x (window + 9) = 228 | 228 cycles | | bench workload, r03-signoff |
+| Coverage, lines and branches | 90 % | 98.7 % and 97.7 % | 98.9 % and 98.1 % | r03-signoff |
+| Mutants, all modules and control | 26 of 30, 14 of 20 | 27 of 30, 17 of 20 | 25 of 30, 19 of 20 (miss) | r03-signoff |
+| Scan flush through every chain | no wrong bit | 2 chains, 0 of 256 wrong | 10 chains, 0 of 256 wrong | r03-signoff |
+| Four-state run, control outputs after reset | none unknown | PASS | PASS | r03-signoff |
+| Hand-off timing against sign-off | within 5 ps | PASS, 4 of 4 within 1 ps | PASS, 4 of 4 within 1 ps | r03-signoff |
 
 Closed: specification, interface and review table; RTL of both levels at
 full size, frozen; reference model and testbench; constraints by level and
 mode; floorplans, power grids, scan chains, clock trees, routing and the ECO
-stage of both levels; GDS, abstracts and Liberty views of both levels with
-the arcs of both modes, each corner written in a session of its own;
-stand-alone hand-off constraints with a manifest; the project's scan,
-four-state, flat-timing, clock, utilization, hold-buffer and hand-off checks,
-each seen to fail on a bad input (`make test-checks`,
-`make test-signoff-checks`, `make test-handoff-check`); the group's sign-off.
+stage of both levels, with the strip's clock delay chains matched again on
+the routed layout; GDS, abstracts and Liberty views of both levels with the
+arcs of both modes, each corner written in a session of its own; stand-alone
+hand-off constraints with a manifest; the project's scan, four-state,
+flat-timing, clock, utilization, hold-buffer and hand-off checks, each seen
+to fail on a bad input (`make test-checks`, `make test-signoff-checks`,
+`make test-handoff-check`), all passing in r03-signoff; the group's
+sign-off.
 
 Open:
 
@@ -84,20 +84,10 @@ Open:
   redundant logic (listed in the review table), and one is bit 25 of the
   `DROPPED[1]` counter, which needs 0.29 s of simulated time. Three attempts
   with new reset tests caught none (run m01-attempts). The row stands in
-  `signoff/pending`.
-- The clock trees at the slow corner on the sign-off extractions: the
-  groups' `core_clk` sinks reach 5.149 ns and the `scan_clk` sinks in
-  `shift` 5.435 ns with 0.619 ns of skew. The trees were matched on the
-  layout tool's extraction, which reads them about 0.2 ns earlier. The row
-  stands in `signoff/pending` with its cause and fix.
+  `signoff/pending`, and the design is therefore not signed off.
 - The pile-up error of the time correction, measured in run p01-bias, and
   three further fitter cases that the measurement found, all listed open in
   the design review.
-- The commits after 5a095b5 changed the testbench, the hand-off scripts, the
-  hold-buffer check and the documents, not the RTL or the layout flow. Their
-  checks ran on the layouts of 5a095b5 (runs b03-gatesim, h01-hold,
-  r01-handoff, r02-signoff and the landing checks), but no whole
-  `make signoff` ran at the release commit.
 
 ## Building and testing
 
