@@ -5,7 +5,7 @@ Brambling-CFD release 1.0
 1 Release
 =========
 
-Release 1.0 of Brambling-CFD is the commit that adds these notes to the
+Release 1.0 of Brambling-CFD is the last commit that changes these notes in the
 repository. It hands the strip (``brambling_strip``) and the group partition
 (``brambling_group``) to chip integration with the files of section 4 and the
 integration notes. The RTL was frozen before the layout closure, and the
