@@ -72,9 +72,9 @@ endef
 # Simulation
 # =============================================================================
 
-# $(call simulate,FILE_LIST,TOP,LOG): four-state, cells without timing
+# $(call simulate,FILE_LIST,TOP,LOG,PLUSARGS): four-state, cells without timing
 define simulate
-	$(POPPY) sim -f $(1) --top $(2) -nospecify --threads $(THREADS) --seed 1 > $(3) 2>&1 \
+	$(POPPY) sim -f $(1) --top $(2) -nospecify --threads $(THREADS) --seed 1 $(4) > $(3) 2>&1 \
 	  || { grep -i "error" $(3) | head -20; exit 1; }
 endef
 
@@ -86,4 +86,39 @@ define simulate_annotated
 	  --threads $(THREADS) --seed 1 +sdf=$(4) > $(3) 2>&1 \
 	  || { grep -i "error\|fatal" $(3) | head -20; exit 1; }
 	@if grep -i "warning.*sdf" $(3); then echo "simulation: delays of $(4) not applied"; exit 1; fi
+endef
+
+# =============================================================================
+# Functional ECO
+# =============================================================================
+
+# $(call find_cones,DIR,OLD_SYNTH,NEW_SYNTH,ROUTED,TOP,CLOCKS): the changed
+# cones of the patched netlist, found by their signatures and completed by
+# the equivalence checker, which compares the released netlist with the
+# changes applied against the patched one, register by register, and names
+# the pins that still differ. The changes stand in DIR/changes.tcl.
+ECO_ROUNDS = 12
+define find_cones
+	rm -rf $(1)/proof
+	mkdir -p $(1)/proof/in
+	: > $(1)/also.txt
+	: > $(1)/copy.txt
+	: > $(1)/patterns.txt
+	cp $(3) $(1)/proof/in/patched.v
+	@for round in $$(seq 1 $(ECO_ROUNDS)); do \
+	  python3 scripts/eco_cones.py --also $(1)/also.txt --copy $(1)/copy.txt --patterns $(1)/patterns.txt \
+	    --netlist $(1)/proof/in/applied.v \
+	    $(2) $(dir $(2))registers.tsv $(3) $(dir $(3))registers.tsv $(4) $(1)/changes.tcl \
+	    $(STDCELL_SLOW_LIB) $(MACRO_SLOW_LIBS) || exit 1; \
+	  ( cd $$(readlink -f $(1)/proof) && $(EQCHECK) in/patched.v in/applied.v --top $(5) \
+	      $(foreach lib,$(STDCELL_SLOW_LIB) $(MACRO_SLOW_LIBS),--lib $(lib)) --paired \
+	      $(foreach clock,$(6),--clock $(clock)) --report report.json --log log.txt \
+	      --threads $(THREADS) --wall 600 > proof.log 2>&1 ); \
+	  status=$$?; \
+	  if [ $$status -eq 0 ]; then echo "cones: the changed netlist is proved equal to the patched one in round $$round"; exit 0; fi; \
+	  if [ $$status -ne 1 ]; then head -8 $(1)/proof/proof.log; echo "cones: no answer in round $$round"; exit 1; fi; \
+	  python3 tools/eco_points.py $(1)/proof/report.json $(dir $(3))registers.tsv $(1)/changes.tcl \
+	    $(1)/also.txt $(1)/copy.txt $(1)/patterns.txt || exit 1; \
+	done; \
+	echo "cones: still not equal after $(ECO_ROUNDS) rounds"; exit 1
 endef
