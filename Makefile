@@ -6,6 +6,7 @@
 # holds a hash of the inputs, and the stage is skipped while that matches.
 
 include tools/tools.mk
+include eco/eco.mk
 
 .DEFAULT_GOAL := all
 
@@ -605,7 +606,7 @@ pileup-bias: THREADS = 2
 pileup-bias:
 	mkdir -p $(PILEUP)
 	@printf '%s\n' $(CELL_MODELS) $(PILEUP_RTL) $(PILEUP_TB) > $(PILEUP)/files.f
-	$(call simulate,$(PILEUP)/files.f,pileup_bias_tb,$(PILEUP)/pileup_bias.log)
+	$(call simulate,$(PILEUP)/files.f,pileup_bias_tb,$(PILEUP)/pileup_bias.log,$(PILEUP_ARGS))
 	@sed -n '/^pileup-bias:/p; /^BIAS/,/^$$/p' $(PILEUP)/pileup_bias.log
 	@grep -q "^pileup-bias: PASS" $(PILEUP)/pileup_bias.log
 
@@ -787,11 +788,13 @@ SIGNOFF_GROUP_IN = $(SIGNOFF_SOURCES) $(GROUP)/synth/synth.v $(GROUP)/final.def 
 SIGNOFF_STRIP_IN = $(SIGNOFF_SOURCES) $(STRIP)/synth/synth.v $(STRIP)/final.def $(STRIP)/final.gds \
                    $(GROUP_VIEWS) $(SIGNOFF_OUT)/group/report.json
 
-# $(call judge,LEVEL,INPUTS)
+# $(call judge,LEVEL,INPUTS), with the configuration signoff/LEVEL.toml, or
+# signoff/LEVEL_eco.toml for the ECO with SIGNOFF_CONFIG=_eco
+SIGNOFF_CONFIG ?=
 define judge
 	@$(call fresh,$(SIGNOFF_OUT)/$(1).stamp,$(2),$(SIGNOFF_OUT)/$(1)/report.json) || { \
 	  mkdir -p $(SIGNOFF_OUT); rm -f $(SIGNOFF_OUT)/$(1).stamp; \
-	  signoff run signoff/$(1).toml --out $(SIGNOFF_OUT)/$(1) -j $(THREADS) > $(SIGNOFF_OUT)/$(1).log 2>&1; \
+	  signoff run signoff/$(1)$(SIGNOFF_CONFIG).toml --out $(SIGNOFF_OUT)/$(1) -j $(THREADS) > $(SIGNOFF_OUT)/$(1).log 2>&1; \
 	  tail -1 $(SIGNOFF_OUT)/$(1).log; \
 	  tail -1 $(SIGNOFF_OUT)/$(1).log | grep -q "SIGNOFF PASS" \
 	    && scripts/stamp write $(SIGNOFF_OUT)/$(1).stamp $(2); }

@@ -253,10 +253,10 @@ listed in the following table.
 
 The measurement of the pile-up error (run p01-bias) found three further
 cases in the fitter, and the strip's surviving mutants one case of redundant
-logic (run m01-attempts). They are listed in the following table. Each needs
-an RTL change, which after the freeze reruns the whole flow and sign-off, so
-they are open for the next release and stated here with the run that shows
-them.
+logic (run m01-attempts). They are listed in the following table. Release 1.1
+takes the first three as a functional ECO of the group (specification,
+section 11), and the table gives each one's status in release 1.1 with the
+run that shows it.
 
 .. list-table::
    :header-rows: 1
@@ -277,11 +277,13 @@ them.
        queued or fitted. The 4:1:4:1 set at 12 samples loses its fourth pulse
        too.
      - medium
-     - Open. A likely fix queues a crossing whose peak lies past the last
-       candidate even while the CFD has not re-armed, and needs a review of
-       the queuing rule with the fitter.
-     - ``make pileup-bias``
-     - open, seen in p01-bias
+     - Release 1.1 arms the CFD again on a positive CFD signal while the
+       level stays at or above ``THRESH`` (section 4.2). The 1:1:1:1 trains
+       at 12 samples lose no pulse at 64 positions (64 lost in 1.0). The
+       4:1:4:1 trains stay open, because the small pulse forms no lobe of the
+       CFD signal at D = 2 and K = 4 (64 of 64 positions lost in both).
+     - test ``train_rearm``, ``make pileup-bias-eco``
+     - fixed for 1:1:1:1, open for 4:1:4:1 (t01-cases, p02-bias)
    * - 2 Phase of a pile-up pulse
      - A pulse found as pile-up takes phase 0, whose template stands 7/16
        sample before its peak sample. A true peak more than 1/16 sample after
@@ -289,21 +291,23 @@ them.
        every second pulse 10 to 30 samples behind the first is off by up to
        0.38 sample, and some leave a spurious record.
      - medium
-     - Open. Phase 4 for pile-up pulses centres the template on the peak
-       sample. A trial in a copy of the model, not kept, brought those cells
-       to 0.00 / 0.01 sample. The change is one constant in the RTL, the
-       model and section 4.6.
-     - ``make pileup-bias``
-     - open, seen in p01-bias
+     - Release 1.1 gives pile-up pulses phase 4, or phase 7 where the
+       residual after the peak sample is equal to it (section 4.6). The
+       second pulse of a pair 10 to 30 samples apart is now within 0.01
+       sample (0.10 / 0.38 in 1.0).
+     - test ``pileup_phase``, ``make pileup-bias-eco``
+     - fixed (t01-cases, p02-bias)
    * - 3 Peak midway between two samples
      - A pulse whose true peak lies exactly midway between two samples gives
        two equal samples, and the CFD's peak search then places the pulse
        0.44 sample early and leaves a spurious record.
      - low
-     - Open. The bench places its peaks between the template phases, so the
-       table of section 4.6 leaves this case out.
-     - a trial of ``make pileup-bias`` with peaks at k/8 sample
-     - open
+     - Release 1.1 flags a tie of the two largest samples and starts the fit
+       on the later one when the fraction is below 128 (sections 4.2 and
+       4.3). Isolated pulses at whole eighths are fitted within 0.005 sample
+       (0.06 / 0.44 in 1.0), with no spurious record.
+     - test ``peak_midway``, ``make pileup-bias-eco PILEUP_ARGS=+eighths``
+     - fixed (t01-cases, p02-bias)
    * - 4 Redundant ``reader_down``
      - The trigger FIFO's write side blocks writes while ``reader_down`` is
        high. It and the sample side's horizon valid flag come from two core
@@ -317,3 +321,135 @@ them.
        listed in the sign-off pending list).
      - the strip testbench with the mutant applied, all twelve runs
      - open, seen in m01-attempts
+
+4 Review of the release 1.1 rules
+=================================
+
+The rules of release 1.1 (sections 4.2, 4.3 and 4.6 of the specification)
+change how the discriminator and the queuing rule work together, so they
+were reviewed like the plan, by a reviewer who read only the requirements and
+the changed sections and worked concrete cases through them on a model of
+his own making. The findings are listed in the following table. Findings 5,
+12 and 13 were fixed in the rules before the ECO was built, and finding 1 in
+part. Findings 3, 6, 7, 9, 10 and 11 hold for release 1.0 as well. A fix that
+needs a new detection path, a second peak search or per-channel state beyond
+the patch's few registers does not fit the group's outline at 53 % (the ECO
+leaves 275 um2 of the budget), so those findings stay open for a release
+that may change the outline.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 36 7 27 10 6
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+     - Status
+   * - 1 Arming during the peak search
+     - Pulses of 2000 codes at 40.06, 70.06 and 79.06 samples: the third
+       pulse's lobe begins and ends while the second record, which the rule
+       suppresses, still searches its peak. The third peaks past L and gets
+       no record. Trains 8 to 10 samples apart lose such pulses.
+     - high
+     - Arming on the level ``s > 0`` (not its rising edge) catches a lobe
+       that lasts past the search. A lobe wholly inside it needs a second
+       peak search per channel, which is not taken.
+     - ``make pileup-bias-eco``
+     - open in part
+   * - 2 Pulses with no lobe
+     - Equal pulses 6 samples apart, and a 600-code pulse 12 samples behind a
+       2400-code one, form no positive CFD signal at D = 2 and K = 4, so a
+       pulse past L gets no record.
+     - high
+     - Stated as a limit in section 4.2. A record for every local maximum
+       past L is a new detection path.
+     - test ``train_rearm`` (figure ``train_4141_missed``)
+     - open
+   * - 3 Pulse 0 from two estimates
+     - The peak sample comes from the peak search and the phase from the
+       fraction. Where they disagree by a sample (a 600-code isolated pulse
+       at a few of 64 positions), the fit is off by up to 0.43 sample and a
+       spurious record can follow.
+     - high
+     - A phase from the three samples around the peak is a new datapath.
+       Release 1.0 behaves alike.
+     - ``make pileup-bias-eco PILEUP_ARGS=+positions=64``
+     - open
+   * - 4 Residual of a phase-4 pile-up pulse
+     - Pulses of 2000 codes at 40.06 and 60.41: the pile-up template stands
+       0.35 sample off, and the residual left is found as a third pulse.
+     - medium
+     - Phase 7 for equal residuals removes the midway cases. A phase from
+       the residual's shape is a new datapath.
+     - ``make pileup-bias-eco PILEUP_ARGS=+positions=64``
+     - open in part
+   * - 5 Tie at the window's end
+     - Pulses of 2000, 300 and 2000 codes at 40.81, 70.0 and 77.5: the tie at
+       samples 77 and 78 moved the peak past L, so the record was queued 29
+       samples after the window before and its pulse reported twice.
+     - medium
+     - The queuing rule takes the earlier tied sample and the fitter the
+       later (section 4.3), so the pulse stays pile-up of the window before.
+     - the reference model's rule (no directed test at L)
+     - fixed
+   * - 6 Gap of 2^31 samples or more
+     - A channel quiet for 21.5 s or more: the signed difference of its next
+       peak against L wraps, and the record is taken for pile-up and dropped
+       without a count.
+     - high
+     - A per-channel flag that expires the last window once the count has
+       passed it. Release 1.0 behaves alike, and a gap of 2^31 samples is
+       out of reach in simulation.
+     - none
+     - open
+   * - 7 Time-clear or reset in a train
+     - A time-clear in the middle of a 12-pulse train: after a long halt the
+       pulses of the open window are counted in LOST although fitted, and
+       after a short one a pulse can be reported from two windows.
+     - medium
+     - Carrying the last window across the clear changes the time-clear
+       sequence. Release 1.0 behaves alike.
+     - none
+     - open
+   * - 8 Ripple on a tail at K near 16
+     - At K = 15 and D = 1 a ripple of 12 % on a long tail gives a positive
+       CFD signal above THRESH, and a pulse that does not exist is queued.
+     - medium
+     - A least rise for the second arming condition needs a register.
+       Settings with K near 16 are outside the measured range.
+     - none
+     - open
+   * - 9 Peak search after the crossing
+     - At K = 15 and D = 1 the crossing falls after the peak, so the search
+       misses it (1500 codes for a 2000-code pulse).
+     - low
+     - Release 1.0 behaves alike. Such settings are outside the measured
+       range.
+     - none
+     - open
+   * - 10 Clipped pulses
+     - A pulse clipped at 4095 leaves residuals that are found as pile-up.
+     - low
+     - Release 1.0 behaves alike. The record carries the overrange flag.
+     - none
+     - open
+   * - 11 Reset released during a pulse
+     - The cleared delay line gives a crossing and a record below THRESH.
+     - low
+     - Release 1.0 behaves alike.
+     - none
+     - open
+   * - 12 Tables of release 1.0
+     - The tables of section 4.6 were those of release 1.0.
+     - low
+     - Section 4.6 gives both releases' tables.
+     - ``make pileup-bias-eco``
+     - fixed
+   * - 13 Pulse width
+     - The text gave sigma squared as 7 / ln 16 while the model uses 7 / ln 4.
+     - low
+     - Corrected in section 4.6.
+     - none
+     - fixed
