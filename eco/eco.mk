@@ -203,3 +203,35 @@ pileup-bias-eco: eco-source
 pileup-bias-release: eco-source
 	@$(MAKE) --no-print-directory pileup-bias PILEUP=$(ECO_PILEUP)_release \
 	  PILEUP_TB="$(filter-out tb/pileup_bias_tb.sv,$(PILEUP_TB)) $(ECO_SRC)/tb/pileup_bias_tb.sv"
+
+# =============================================================================
+# The three cases on both releases
+# =============================================================================
+
+.PHONY: eco-cases eco-cases-release
+
+# The named tests of the three cases in the simulator, on the patched RTL,
+# where they must pass, and on the released RTL, where each must fail
+ECO_CASES      = train_rearm,pileup_phase,peak_midway
+STRIP_RTL_LIST = $(shell python3 -c "import json; print(' '.join(json.load(open('designs/strip.json'))['files']))")
+
+# $(call eco_cases,DIR,RTL)
+define eco_cases
+	mkdir -p $(1)
+	printf '%s\n' $(CELL_MODELS) $(2) +incdir+tests/cases $(ECO_SRC)/tb/brambling_model_pkg.sv \
+	  $(ECO_SRC)/tb/brambling_tb.sv > $(1)/files.f
+	$(call simulate,$(1)/files.f,brambling_tb,$(1)/bench.log,+test=$(ECO_CASES))
+	@grep -h "^CHECK.*FAIL\|^FIGURE\|^BENCH" $(1)/bench.log
+endef
+
+eco-cases: eco-source
+	$(call eco_cases,$(ECO)/cases,$(addprefix $(ECO_SRC)/,$(STRIP_RTL_LIST)))
+	@grep -q "^BENCH PASS" $(ECO)/cases/bench.log
+
+eco-cases-release: eco-source
+	$(call eco_cases,$(ECO)/cases_release,$(STRIP_RTL_LIST))
+	@for test in $(subst $(comma), ,$(ECO_CASES)); do \
+	  grep -q "^CHECK $${test}_.* FAIL" $(ECO)/cases_release/bench.log \
+	    || { echo "eco-cases-release: $$test passes on the released RTL"; exit 1; }; \
+	done
+	@echo "eco-cases-release: each case fails on the released RTL"

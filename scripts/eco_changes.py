@@ -44,10 +44,12 @@ def read_def(path):
                 match = re.match(r"- (\S+) (\S+)(?:.*?\+ (?:PLACED|FIXED|COVER) \( (-?\d+) (-?\d+) \) (\S+))?", stripped)
                 if not match:
                     raise SystemExit(f"eco_changes: {path}: unparsed component '{stripped}'")
-                components[match.group(1)] = (match.group(2), match.group(3), match.group(4), match.group(5))
+                # names as the sign-off command prints them, without the escapes of DEF
+                components[match.group(1).replace("\\", "")] = (match.group(2), match.group(3),
+                                                               match.group(4), match.group(5))
             elif section == "nets":
                 if stripped.startswith("- "):
-                    current = stripped.split()[1]
+                    current = stripped.split()[1].replace("\\", "")
                     text = []
                     nets[current] = text
                 elif current is not None and not stripped.startswith("("):
