@@ -184,13 +184,19 @@
    end
  
    // running best, one compare and select per cycle
-@@ -421,6 +430,7 @@
-   always_ff @(posedge best_clk) begin
-     best_value <= candidate_value;
+@@ -423,6 +432,13 @@
      best_index <= phase - FIRST_PEAK;
-+    best_tied  <= candidate_tied;
    end
  
++  // on the ungated clock, whose leaves have room for it
++  always_ff @(posedge clk) begin
++    if (best_update) begin
++      best_tied <= candidate_tied;
++    end
++  end
++
+   // ---------------------------------------------------------------------------
+   // Slope accumulation
    // ---------------------------------------------------------------------------
 --- rtl/trigger_arbiter.sv
 +++ rtl/trigger_arbiter.sv

@@ -369,8 +369,12 @@ puts "eco: new flops by chain: $chain_added"
 # =============================================================================
 
 # A new flop takes its neighbour's clock leaf unless that leaf already
-# drives the library's fanout limit. It then takes the nearest leaf of the
-# same tree that has room.
+# drives the library's fanout limit. It then takes the leaf of the same tree
+# with room, or a new copy of a leaf whose branch has room, whose clock
+# arrives closest to the neighbour's, counting 0.5 ps a micron of distance,
+# so that the tree's insertion delay and skew stay as built. Taken by
+# distance alone, such leaves brought new flops 0.5 ns early at the strip
+# (run f01-eco).
 proc sinks_of { net } {
   set count 0
   foreach iterm [$net getITerms] {
@@ -380,6 +384,23 @@ proc sinks_of { net } {
 }
 
 set clock_copies {}
+# A copy made here is not timed yet, and takes the arrival of its original
+set copy_arrival [dict create]
+proc driver_arrival { inst } {
+  global copy_arrival
+  if { [dict exists $copy_arrival [$inst getName]] } {
+    return [dict get $copy_arrival [$inst getName]]
+  }
+  foreach iterm [$inst getITerms] {
+    if { [$iterm isOutputSignal] } {
+      return [get_property [get_pins "[$inst getName]/[[$iterm getMTerm] getName]"] arrival_max_rise]
+    }
+  }
+  error "eco: [$inst getName] drives nothing"
+}
+
+estimate_parasitics -placement
+set copy_count 0
 foreach entry $new_registers {
   set inst [lindex $entry 0]
   set clock_pin [$inst findITerm CLK]
@@ -396,7 +417,9 @@ foreach entry $new_registers {
   }]]
   regexp {^clkbuf_leaf_[0-9]+_(.*)$} [$driver getName] -> tree
   lassign [$inst getLocation] x y
+  set aim [driver_arrival $driver]
   set best ""
+  set best_cost 0
   foreach other [$design getInsts] {
     if { [$other getMaster] ne [$driver getMaster] } { continue }
     set other_inputs [lsort [lmap iterm [$other getITerms] {
@@ -406,38 +429,58 @@ foreach entry $new_registers {
       continue
     }
     set net [[lindex [lmap iterm [$other getITerms] { expr { [$iterm isOutputSignal] ? $iterm : [continue] } }] 0] getNet]
-    if { [sinks_of $net] >= $kit(max_fanout) } { continue }
+    set feed [lindex [lmap iterm [$other getITerms] {
+      expr { [$iterm isInputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK" ? [$iterm getNet] : [continue] }
+    }] 0]
+    # a leaf with room, or else a copy of it where its branch has room
+    if { [sinks_of $net] < $kit(max_fanout) } {
+      set copy 0
+    } elseif { $feed ne "" && [sinks_of $feed] < $kit(max_fanout) } {
+      set copy 1
+    } else {
+      continue
+    }
     lassign [$other getLocation] ox oy
-    set distance [expr { abs($ox - $x) + abs($oy - $y) }]
-    if { $best eq "" || $distance < $best_distance } {
+    set distance [expr { (abs($ox - $x) + abs($oy - $y)) / double($dbu) }]
+    # arrival in ps, wire at 0.5 ps a micron, and 5 ps for a new cell
+    set cost [expr { abs([driver_arrival $other] - $aim) * 1000.0 + 0.5 * $distance + 5.0 * $copy }]
+    if { $best eq "" || $cost < $best_cost } {
       set best $net
+      set best_driver $other
+      set best_copy $copy
+      set best_cost $cost
       set best_distance $distance
     }
   }
   unset -nocomplain tree
-  # Where every copy is full, the driver gets one more copy beside the flop
-  if { $best eq "" } {
-    set copy [odb::dbInst_create $design [$driver getMaster] "[$driver getName]_eco"]
-    foreach iterm [$driver getITerms] {
+
+  # The copy stands beside the leaf it copies, so that the branch's other
+  # sinks see no more wire than before
+  if { $best ne "" && $best_copy } {
+    set copy [odb::dbInst_create $design [$best_driver getMaster] "[$best_driver getName]_eco[incr copy_count]"]
+    dict set copy_arrival [$copy getName] [driver_arrival $best_driver]
+    foreach iterm [$best_driver getITerms] {
       set net [$iterm getNet]
       if { $net eq "NULL" || [$net getSigType] in {POWER GROUND} } { continue }
       if { [$iterm isOutputSignal] } {
-        set best [odb::dbNet_create $design "[$net getName]_eco"]
+        set best [odb::dbNet_create $design "[$net getName]_eco$copy_count"]
         [$copy findITerm [[$iterm getMTerm] getName]] connect $best
       } else {
         [$copy findITerm [[$iterm getMTerm] getName]] connect $net
       }
     }
-    $copy setLocation $x $y
+    lassign [$best_driver getLocation] dx dy
+    $copy setLocation $dx $dy
     $copy setPlacementStatus PLACED
     lappend new_cells $copy
     lappend clock_copies $copy
-    set best_distance 0
   }
+  if { $best eq "" } { error "eco: no clock leaf has room for [$inst getName]" }
   $clock_pin disconnect
   $clock_pin connect $best
   lappend old_nets [$leaf getName]
-  puts [format "eco: %s clocked from %s, %.1f um away" [$inst getName] [$best getName] [expr { $best_distance / double($dbu) }]]
+  puts [format "eco: %s clocked from %s, %.1f um away, cost %.0f" [$inst getName] [$best getName] \
+    $best_distance $best_cost]
 }
 
 if { [llength $clock_copies] > 0 } {
@@ -477,6 +520,15 @@ foreach net [$design getNets] {
 }
 global_route -end_incremental
 puts "eco: $rerouted nets to route again"
+
+# The nets that the ECO touched, which alone its repair may buffer
+set touched_nets [open $build_dir/reports/eco_nets.txt w]
+foreach net [$design getNets] {
+  if { [$net getWire] eq "NULL" && [$net getSigType] ni {POWER GROUND} } {
+    puts $touched_nets [$net getName]
+  }
+}
+close $touched_nets
 
 filler_placement $kit(fill_cells)
 global_connect
