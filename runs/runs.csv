@@ -62,3 +62,6 @@ c04-clocks,2026-12-25,5de060c-dirty,strip,eco and signoff --only parasitics slac
 c04-ci,2026-12-25,40e92e5,both,make ci from a clean clone (7 of 7 passed in 11 min),,,,,,,
 r03-signoff,2026-12-25,4875782,group,make signoff (SIGNOFF PASS; 30 checks),+0.743,0.000,+0.018,,0,568582,52.8
 r03-signoff,2026-12-25,4875782,strip,make signoff (SIGNOFF OPEN: mutants 25 of 30; every project check PASS; clock-tree core_clk 4.580 to 4.999 ns and scan_clk 4.593 to 5.058 ns slow),+0.305,0.000,+0.106,,0,422512,73.7
+p02-bias,2026-12-25,0e2bee5-dirty,group,pile-up error of 1.0 and 1.1 at (2k+1)/16 and k/8 and 64 positions (0 mismatches in each run),,,,,,,
+t01-cases,2026-12-25,7aea5d8,strip,three named tests: fail on the 1.0 RTL and pass on the 1.1 RTL; bench of strip_eco 22 of 22,,,,,,,
+f01-eco,2026-12-25,2af69b1-dirty,group,functional ECO trials to sign-off (503 added / 277 removed cells; 1556 nets rerouted),+0.329,0.000,+0.031,,,571580,53.0
