@@ -77,7 +77,7 @@ def main(argv):
                       if name not in start_nets or final_nets[name] != start_nets[name])
     # new registers, and the copies of clock tree cells made to clock them
     sinks = [name for name in added if FLOP.match(final[name][0]) or CLOCK_CELL.match(final[name][0])
-             or name.endswith("_eco")]
+             or re.search(r"_eco\d*$", name)]
 
     with open(report_path, "w") as report:
         report.write(f"cells_added    {len(added)}\n")
