@@ -81,7 +81,7 @@
     "instance": "dut.u_group0",
     "plusargs": [
       "+test=workload",
-      "+test=pileup,train_rearm,pileup_phase,peak_midway",
+      "+test=pileup,train_rearm,pileup_phase,peak_midway,cfd_steps",
       "+test=registers",
       "+test=backpressure",
       "+test=order",

@@ -130,7 +130,7 @@
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload",
-      "+test=pileup,train_rearm,pileup_phase,peak_midway",
+      "+test=pileup,train_rearm,pileup_phase,peak_midway,cfd_steps",
       "+test=registers",
       "+test=backpressure",
       "+test=order",

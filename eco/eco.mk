@@ -212,7 +212,7 @@ pileup-bias-release: eco-source
 
 # The named tests of the three cases in the simulator, on the patched RTL,
 # where they must pass, and on the released RTL, where each must fail
-ECO_CASES      = train_rearm,pileup_phase,peak_midway
+ECO_CASES      = train_rearm,pileup_phase,peak_midway,cfd_steps
 STRIP_RTL_LIST = $(shell python3 -c "import json; print(' '.join(json.load(open('designs/strip.json'))['files']))")
 
 # $(call eco_cases,DIR,RTL)
