@@ -17,6 +17,35 @@ group,setup_slack_ns,0.74342
 group,synth_cells,20037
 group,timed_endpoints,29954
 group,wire_length_um,2.23011e+06
+group_eco,bench_fit_interval_cycles,57
+group_eco,bench_midway_error,0.004
+group_eco,bench_midway_missed,0
+group_eco,bench_midway_spurious,0
+group_eco,bench_pileup4_cycles,228
+group_eco,bench_pileup_first_error,0.074
+group_eco,bench_pileup_missed,0
+group_eco,bench_pileup_second_error,0.008
+group_eco,bench_pileup_spurious,3
+group_eco,bench_train_4141_missed,16
+group_eco,bench_train_error,0.375
+group_eco,bench_train_missed,0
+group_eco,bench_train_spurious,2
+group_eco,bench_window_samples,48
+group_eco,cell_area_um2,571580
+group_eco,core_area_um2,1.79811e+06
+group_eco,die_area_um2,1.82166e+06
+group_eco,excepted_endpoints,7594
+group_eco,exceptions,20
+group_eco,fit_interval_over_window,9
+group_eco,hold_slack_ns,0.019547
+group_eco,max_delays_ns,38.6957
+group_eco,period_ns,8.69565
+group_eco,pileup4_over_bound,0
+group_eco,power_mw,32.1072
+group_eco,setup_slack_ns,0.229306
+group_eco,synth_cells,20211
+group_eco,timed_endpoints,30010
+group_eco,wire_length_um,2.27103e+06
 strip,bench_fit_interval_cycles,57
 strip,bench_pileup4_cycles,228
 strip,bench_window_samples,48
