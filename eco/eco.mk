@@ -187,8 +187,10 @@ eco-signoff: eco-layout eco-handoff
 	echo "eco: PASS"
 
 # Release 1.1 end to end: the release databases, the patched copy, the ECO
-# stage, GDS, views, hand-off, both levels' sign-off and the project's checks
-eco: eco-signoff pileup-bias-eco
+# stage, GDS, views, hand-off, both levels' sign-off and the project's checks.
+# The pile-up measurement comes first, since a level that is not signed off
+# stops the target.
+eco: pileup-bias-eco eco-signoff
 
 # The pile-up measurement on the patched copy
 ECO_PILEUP ?= $(ECO)/pileup
