@@ -65,3 +65,6 @@ r03-signoff,2026-12-25,4875782,strip,make signoff (SIGNOFF OPEN: mutants 25 of 3
 p02-bias,2026-12-25,0e2bee5-dirty,group,pile-up error of 1.0 and 1.1 at (2k+1)/16 and k/8 and 64 positions (0 mismatches in each run),,,,,,,
 t01-cases,2026-12-25,7aea5d8,strip,three named tests: fail on the 1.0 RTL and pass on the 1.1 RTL; bench of strip_eco 22 of 22,,,,,,,
 f01-eco,2026-12-25,2af69b1-dirty,group,functional ECO trials to sign-off (503 added / 277 removed cells; 1556 nets rerouted),+0.329,0.000,+0.031,,,571580,53.0
+m02-group,2026-12-25,9c74a4b,group,mutants of release 1.1 (27 of 30 all; 17 of 20 control; no survivor reachable within the specification),,,,,,,
+m02-strip,2026-12-25,9c74a4b,strip,mutants of release 1.1 (26 of 30 all; 19 of 20 control; send_index survivor not reachable),,,,,,,
+c05-ci,2026-12-25,9c74a4b,both,make ci from a clean clone (9 of 9 passed in 12 min 12 s),,,,,,,
