@@ -237,3 +237,15 @@ eco-cases-release: eco-source
 	    || { echo "eco-cases-release: $$test passes on the released RTL"; exit 1; }; \
 	done
 	@echo "eco-cases-release: each case fails on the released RTL"
+
+# =============================================================================
+# Picture
+# =============================================================================
+
+.PHONY: eco-picture
+
+# The ECO's group with its added cells in red and its removed cells in cyan
+eco-picture: eco-changes-group
+	$(call picture,$(ECO_GROUP)/final.def,$(ECO_GROUP)/routed.png,900,,false)
+	python3 scripts/eco_picture.py $(ECO_GROUP)/routed.png $(ECO_GROUP)/final.def \
+	  $(ECO_GROUP)/reports/eco_changes_release.rpt doc/group_eco.png
