@@ -283,7 +283,7 @@ run that shows it.
        4:1:4:1 trains stay open, because the small pulse forms no lobe of the
        CFD signal at D = 2 and K = 4 (64 of 64 positions lost in both).
      - test ``train_rearm``, ``make pileup-bias-eco``
-     - fixed for 1:1:1:1, open for 4:1:4:1 (t01-cases, p02-bias)
+     - fixed for 1:1:1:1, open for 4:1:4:1 (t01-cases, p02-bias, r04-eco)
    * - 2 Phase of a pile-up pulse
      - A pulse found as pile-up takes phase 0, whose template stands 7/16
        sample before its peak sample. A true peak more than 1/16 sample after
@@ -296,7 +296,7 @@ run that shows it.
        second pulse of a pair 10 to 30 samples apart is now within 0.01
        sample (0.10 / 0.38 in 1.0).
      - test ``pileup_phase``, ``make pileup-bias-eco``
-     - fixed (t01-cases, p02-bias)
+     - fixed (t01-cases, p02-bias, r04-eco)
    * - 3 Peak midway between two samples
      - A pulse whose true peak lies exactly midway between two samples gives
        two equal samples, and the CFD's peak search then places the pulse
@@ -307,7 +307,7 @@ run that shows it.
        4.3). Isolated pulses at whole eighths are fitted within 0.005 sample
        (0.06 / 0.44 in 1.0), with no spurious record.
      - test ``peak_midway``, ``make pileup-bias-eco PILEUP_ARGS=+eighths``
-     - fixed (t01-cases, p02-bias)
+     - fixed (t01-cases, p02-bias, r04-eco)
    * - 4 Redundant ``reader_down``
      - The trigger FIFO's write side blocks writes while ``reader_down`` is
        high. It and the sample side's horizon valid flag come from two core

@@ -1,18 +1,19 @@
-==============================
-Brambling-CFD release 1.0
-==============================
+==================================
+Brambling-CFD releases 1.0 and 1.1
+==================================
 
 1 Release
 =========
 
-Release 1.0 of Brambling-CFD is the last commit that changes these notes in the
-repository. It hands the strip (``brambling_strip``) and the group partition
-(``brambling_group``) to chip integration with the files of section 4 and the
+Release 1.0 of Brambling-CFD is commit a32f0d4, the last commit that changed
+these notes for it, and release 1.1 (section 6) is the last commit that
+changes them. Release 1.0 hands the strip (``brambling_strip``) and the group
+partition (``brambling_group``) to chip integration with the files of section 4 and the
 integration notes. The RTL was frozen before the layout closure, and the
 outlines are those of the specification, section 7.
 
-The closing sign-off run is r03, one ``make signoff`` from a clean checkout
-of commit 4875782 with eight threads (2 h 6 min). It rebuilt both levels from
+The closing sign-off run of release 1.0 is r03, one ``make signoff`` from a
+clean checkout of commit 4875782 with eight threads (2 h 6 min). It rebuilt both levels from
 synthesis to GDS with the ECO stage, wrote the hand-off views, ran the
 sign-off command on both levels and then the project's checks. The group
 passed sign-off and every project check passed. The strip did not pass,
@@ -65,8 +66,8 @@ Item                Figure                                      Cause
 pile-up error       up to 0.64 sample for two equal pulses 6    each pulse corrected from a residual that
                     samples apart (p01-bias)                    still holds the later pulses
 fitter cases        fourth of four pulses 12 samples apart      found by the pile-up measurement, need an RTL
-                    lost, phase of pile-up pulses, midway       change (design review, section 3)
-                    peaks
+                    lost, phase of pile-up pulses, midway       change (design review, section 3), made in
+                    peaks                                       release 1.1 (section 6)
 ==================  ==========================================  ===============================================
 
 The first row stands in the sign-off pending list, and the others in the
@@ -113,3 +114,134 @@ r03-signoff         ``make signoff`` from a clean checkout of 4875782           
 c04-clocks          strip clock matching on the layouts of r01                  clock-tree PASS at slow
 c04-ci              ``make ci`` from a clean clone of 40e92e5                   7 of 7, 11 min
 ==================  ==========================================================  =============================
+
+6 Release 1.1
+=============
+
+Release 1.1 corrects three faults of the group's discriminator and fitter
+that the pile-up measurement found after the RTL freeze (design review,
+section 3): the fourth of four pulses 12 samples apart that was neither
+queued nor fitted, the phase 0 given to pulses found as pile-up, and a peak
+midway between two samples. The rules that 1.1 follows are in the
+specification, sections 4.2, 4.3 and 4.6, each with the place where 1.0
+differs. The fix is a functional ECO of the routed group of release 1.0
+(specification, section 11). The RTL and testbench changes are patches in
+``eco/`` that the build applies to a copy, so ``rtl/``, ``tb/`` and the
+release flow stay as released and ``make signoff`` still builds release 1.0.
+The strip's own database is unchanged, and it takes the new group's GDS and
+timing views.
+
+6.1 ECO
+-------
+
+``make eco`` builds release 1.1 end to end from a clean checkout. It was run
+once so, as run r04-eco, from a clone of commit 9c74a4b with eight threads,
+in 2 h 11 min. The release databases it rebuilt equal those of run r03. The
+ECO's figures are given in the following table with the bounds that its
+sign-off holds as goals.
+
+=======================================  ============  ======
+Figure                                   Run r04-eco   Bound
+=======================================  ============  ======
+changed sinks of the patch               149           -
+new registers, on chain 0 / chain 1      8 / 2         -
+cells added                              503           600
+cells removed                            277           350
+cells resized / moved                    0 / 0         - / 20
+nets rerouted (sign-off's count)         1,830         2,000
+standard-cell area of the group          571,580 um2   -
+=======================================  ============  ======
+
+The picture below shows the ECO's group, with its added cells in red and
+the released cells that it removed in cyan (``make eco-picture``). The
+changes lie in the four channels' discriminators, in a few cells of the
+sample-domain logic between them and in the fitter under the template SRAM.
+
+.. image:: group_eco.png
+   :width: 900
+   :alt: Routed group of release 1.1 with the cells of the ECO marked
+
+The three cases are named tests of the strip testbench, which fail on the
+1.0 RTL (run t01-cases) and pass on 1.1. Their figures in run r04-eco are
+given in the following table.
+
+=================================  ========  ========  =====
+Figure                             1.0       1.1       Bound
+=================================  ========  ========  =====
+1:1:1:1 train pulses missed        16        0         0
+second pulse of a pair, worst      0.379     0.008     0.1
+midway peak, worst error           0.441     0.004     0.1
+midway peak, spurious records      28        0         0
+=================================  ========  ========  =====
+
+6.2 Sign-off results
+--------------------
+
+Each level's ECO has its own sign-off configuration (``group_eco`` and
+``strip_eco``), with the locked limits of the release, a frozen table whose
+start is the release's layout, and the goals above. The results of run
+r04-eco are given in the following table with those of release 1.0.
+
+=========================================  ======================  ======================
+Figure                                     Group, 1.0 / 1.1        Strip, 1.0 / 1.1
+=========================================  ======================  ======================
+sign-off verdict, 1.1                      SIGNOFF PASS            SIGNOFF OPEN (frozen)
+setup slack, slow, ``func``                +0.743 / +0.229 ns      +0.305 / +0.305 ns
+hold slack, worst corner and mode          +0.018 / +0.020 ns      +0.106 / +0.106 ns
+static IR drop (1.5 % a level)             0.13 / 0.13 %           0.63 / 0.63 %
+DRC, LVS, router violations                0, clean, 0             0, clean, 0
+utilization                                52.81 / 52.98 %         73.72 / 73.72 %
+hold buffers, share of cell area           1.26 / 1.25 %           1.56 / 1.56 %
+mutants, all modules                       27 / 27 of 30           25 / 26 of 30
+power in the workload                      31.9 / 32.1 mW          142.8 / 143.5 mW
+=========================================  ======================  ======================
+
+The group's setup slack fell to +0.229 ns, on the sample-domain path from
+the trigger arbiter to the trigger FIFO's write pointer, through the queuing
+rule that the patch extends. Every project check passed on the ECO's
+databases: the scan flush through the group's two chains and the strip's
+ten, the four-state run, flat timing in both modes at every corner (setup
++0.229 ns at slow, hold +0.036 ns at fast), the clock trees (``core_clk``
+4.580 to 4.999 ns and ``scan_clk`` in ``shift`` 4.594 to 5.066 ns at slow),
+the group's utilization of 52.98 %, the hold buffers by crossing and
+corner, and the hand-off check. Run r04-eco's record
+(``runs/r04_make_eco.rst``) gives the before-and-after figures in full.
+
+Both levels' mutant scores meet their bars. The seven survivors of the two
+ECO configurations were each read against the specification (run m02), and
+no test within it can tell any of them from the design, since each changes
+only a timing that the specification leaves open, redundant logic or power.
+
+6.3 Open items
+--------------
+
+The items that stay open at release 1.1 are given in the following table.
+The first two stand in the sign-off pending list, and the others in the
+design review.
+
+====================  ==========================================  ===============================================
+Item                  Figure                                      Cause
+====================  ==========================================  ===============================================
+``strip_eco:frozen``  not judged                                  a fault of the sign-off command, which refuses
+                                                                  a start equal to the final layout, while 1.1
+                                                                  leaves the strip's database as released
+``strip:mutants``     25 of 30 in release 1.0's draw, 26 needed   as in section 3, unchanged by release 1.1
+4:1:4:1 trains        8 of 32 pulses missed at 12 samples, over   the small pulse forms no lobe of the CFD
+                      eight positions (p02-bias, r04-eco)         signal at D = 2 and K = 4 (specification 4.2)
+pile-up error         0.64 mean and 1.37 worst sample for the     each pulse corrected from a residual that
+                      first of two equal pulses 6 samples apart   still holds the later pulses
+                      (p02-bias), as in 1.0
+====================  ==========================================  ===============================================
+
+6.4 Hand-off contents
+---------------------
+
+``make eco-handoff`` writes the hand-off folder of release 1.1 in
+``build/eco/handoff``, with the same files as release 1.0 (section 4): the
+group's new GDS, abstract, timing views of three corners with both modes'
+arcs, routed netlist, parasitics and constraints, and the strip's, whose
+GDS holds the new group. Its manifest names run r04-eco's databases and
+commit 9c74a4b. ``make handoff-check`` on that folder timed both levels in
+both modes at the slow and fast corners, and all eight pairs equal the ECO's
+sign-off within 1 ps. The group's pins, abstract outline and port budgets are
+those of release 1.0, so the integration notes hold for release 1.1 as well.

@@ -64,3 +64,32 @@ strip,setup_slack_ns,0.287246
 strip,synth_cells,13706
 strip,timed_endpoints,18919
 strip,wire_length_um,3.50053e+06
+strip_eco,bench_fit_interval_cycles,57
+strip_eco,bench_midway_error,0.004
+strip_eco,bench_midway_missed,0
+strip_eco,bench_midway_spurious,0
+strip_eco,bench_pileup4_cycles,228
+strip_eco,bench_pileup_first_error,0.074
+strip_eco,bench_pileup_missed,0
+strip_eco,bench_pileup_second_error,0.008
+strip_eco,bench_pileup_spurious,3
+strip_eco,bench_train_4141_missed,16
+strip_eco,bench_train_error,0.375
+strip_eco,bench_train_missed,0
+strip_eco,bench_train_spurious,2
+strip_eco,bench_window_samples,48
+strip_eco,cell_area_um2,422512
+strip_eco,core_area_um2,1.08661e+07
+strip_eco,die_area_um2,1.09386e+07
+strip_eco,excepted_endpoints,4416
+strip_eco,exceptions,32
+strip_eco,fit_interval_over_window,9
+strip_eco,hold_slack_ns,0.10615
+strip_eco,max_delays_ns,106.087
+strip_eco,period_ns,8.69565
+strip_eco,pileup4_over_bound,0
+strip_eco,power_mw,143.533
+strip_eco,setup_slack_ns,0.304835
+strip_eco,synth_cells,13706
+strip_eco,timed_endpoints,18919
+strip_eco,wire_length_um,3.5007e+06

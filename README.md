@@ -20,22 +20,66 @@ review of the plan with the test that covers each finding is in
 
 ## Status
 
-Release 1.0 is described in [doc/release.rst](doc/release.rst) and the
-integration notes for the chip are in [doc/integration.rst](doc/integration.rst).
-The design is not signed off. The group passes sign-off, and every project
-check passes. The strip passes every check of the sign-off command but its
-mutant score (25 of 30 against 26), which stays open.
+Releases 1.0 and 1.1 are described in [doc/release.rst](doc/release.rst),
+and the integration notes for the chip are in
+[doc/integration.rst](doc/integration.rst). Release 1.1 is a functional ECO
+of the routed group of release 1.0 that fixes three fitter cases found after
+the RTL freeze (design review, section 3). Its RTL and testbench changes are
+patches in `eco/`, applied to a copy under `build/`, so `rtl/`, `tb/` and
+`make signoff` still give release 1.0.
+
+The design is not signed off. In release 1.1 the group passes sign-off, every
+project check passes, and the strip passes every check of the sign-off
+command but `frozen`, which the command refuses to run because the ECO leaves
+the strip's database exactly as released (a `tool:` row in
+`signoff/pending`). In release 1.0 the group passes and the strip misses its
+mutant bar (25 of 30 against 26).
 
 The RTL is frozen, and the outlines were fixed at RTL freeze: the group is
-1,920.00 by 948.78 um (1,821,658 um2) and routes at 52.81 %, and the strip is
-7,821.12 by 1,398.60 um (10,938,618 um2, 5.59 times as long as it is tall).
+1,920.00 by 948.78 um (1,821,658 um2) and routes at 52.98 % in release 1.1
+(52.81 % in 1.0), and the strip is 7,821.12 by 1,398.60 um (10,938,618 um2,
+5.59 times as long as it is tall).
+
+The runs are listed in `runs/runs.csv`, with a record of each in
+`runs/*.rst` and the sign-off figures of the record check in
+`runs/signoff.csv`.
+
+### Release 1.1
+
+The figures below come from run r04-eco, one `make eco` from a clean
+checkout of commit 9c74a4b (2 h 11 min, record in `runs/r04_make_eco.rst`),
+unless the row names another run. The commits after 9c74a4b change documents,
+run records, the recorded sign-off figures and the order of the `eco`
+target's steps.
+
+| Target | Required | Group | Strip | Run |
+|---|---|---|---|---|
+| Whole sign-off | SIGNOFF PASS | PASS | OPEN (`frozen`, tool) | r04-eco, r04-record |
+| Setup slack, slow, both modes | 0 | +0.229 ns | +0.305 ns | r04-eco |
+| Hold slack, every corner and mode | 0 | +0.020 ns | +0.106 ns | r04-eco |
+| Flat setup and hold across both levels | 0 | | setup +0.229 ns (slow), hold +0.036 ns (fast), both modes | r04-eco |
+| `core_clk`, `rdo_clk`, `cfg_clk` sinks, slow | 4.5 to 5.1 ns | | 4.580 to 4.999 ns, strip and groups | r04-eco |
+| `scan_clk` sinks in `shift`, slow | 4.5 to 5.1 ns | | 4.594 to 5.066 ns, skew 0.473 ns | r04-eco |
+| Hold buffers, both modes, every corner | under 10 % of cell area | 1.25 % | 1.56 % | r04-eco |
+| Group utilization, routed | 53 % | 52.98 % | | r04-eco |
+| Static IR drop | 1.5 % a level | 0.13 % | 0.63 % | r04-eco |
+| DRC, LVS, router violations | none | 0, clean, 0 | 0, clean, 0 | r04-eco |
+| ECO cells added, removed, moved | at most 600, 350, 20 | 503, 277, 0 | database as released | r04-eco |
+| ECO nets rerouted | at most 2,000 | 1,830 | none | r04-eco |
+| 1:1:1:1 train pulses missed, 12 samples apart | 0 | | 0 (16 in 1.0) | r04-eco |
+| Second pulse of a pair, worst error | 0.1 sample | | 0.008 (0.379 in 1.0) | r04-eco |
+| Peak midway between samples, worst error and spurious records | 0.1 sample, none | | 0.004, 0 (0.441, 28 in 1.0) | r04-eco |
+| Mutants, all modules and control | 26 of 30, 14 of 20 | 27 of 30, 17 of 20 | 26 of 30, 19 of 20 | r04-eco, m02 |
+| Scan flush through every chain | no wrong bit | 2 chains, 0 of 256 wrong | 10 chains, 0 of 256 wrong | r04-eco |
+| Four-state run, control outputs after reset | none unknown | PASS | PASS | r04-eco |
+| Hand-off timing against sign-off | within 5 ps | PASS, 4 of 4 within 1 ps | PASS, 4 of 4 within 1 ps | r04-eco |
+
+### Release 1.0
 
 The figures below come from run r03-signoff, one `make signoff` from a clean
 checkout of commit 4875782 (2 h 6 min), unless the row names another run.
-The commits after 4875782 change only documents and run records. The runs
-are listed in `runs/runs.csv`, with a record of each in `runs/*.rst` (this
-run's in `runs/r03_make_signoff.rst`) and the sign-off figures of the record
-check in `runs/signoff.csv`.
+Run r04-eco rebuilt the same layouts from commit 9c74a4b (equal checksums of
+both levels' `final.def`).
 
 The following table compares the targets of the requirements with the
 measured figures.
@@ -64,6 +108,8 @@ measured figures.
 | Four-state run, control outputs after reset | none unknown | PASS | PASS | r03-signoff |
 | Hand-off timing against sign-off | within 5 ps | PASS, 4 of 4 within 1 ps | PASS, 4 of 4 within 1 ps | r03-signoff |
 
+### Closed and open
+
 Closed: specification, interface and review table; RTL of both levels at
 full size, frozen; reference model and testbench; constraints by level and
 mode; floorplans, power grids, scan chains, clock trees, routing and the ECO
@@ -73,21 +119,32 @@ arcs of both modes, each corner written in a session of its own; stand-alone
 hand-off constraints with a manifest; the project's scan, four-state,
 flat-timing, clock, utilization, hold-buffer and hand-off checks, each seen
 to fail on a bad input (`make test-checks`, `make test-signoff-checks`,
-`make test-handoff-check`), all passing in r03-signoff; the group's
-sign-off.
+`make test-handoff-check`), all passing in r03-signoff and r04-eco; the
+group's sign-off in both releases; release 1.1's functional ECO of the group
+(specification, section 11) with its own sign-off configurations, the three
+fitter cases of the design review's section 3 as named tests that fail on
+the 1.0 RTL (run t01-cases), the ECO's sign-off and project checks (run
+r04-eco) and its hand-off folder (`make eco-handoff`).
 
 Open:
 
-- The strip's mutant score, 25 of 30 in the all-modules draw (26 needed).
-  Three survivors are lost resets of registers whose input their own reset
-  clears while the clock runs, one holds `reader_down` low, which is
-  redundant logic (listed in the review table), and one is bit 25 of the
+- Release 1.1, strip: the `frozen` check, which the sign-off command refuses
+  because its start equals the final layout. Release 1.1 leaves the strip's
+  database as released, which its `final.def` checksum, `equiv` and
+  `placement` show. The row stands in `signoff/pending` with a reason that
+  starts with `tool:`.
+- Release 1.0, strip: the mutant score, 25 of 30 in the all-modules draw (26
+  needed). Three survivors are lost resets of registers whose input their
+  own reset clears while the clock runs, one holds `reader_down` low, which
+  is redundant logic (listed in the review table), and one is bit 25 of the
   `DROPPED[1]` counter, which needs 0.29 s of simulated time. Three attempts
-  with new reset tests caught none (run m01-attempts). The row stands in
-  `signoff/pending`, and the design is therefore not signed off.
-- The pile-up error of the time correction, measured in run p01-bias, and
-  three further fitter cases that the measurement found, all listed open in
-  the design review.
+  with new reset tests caught none (run m01-attempts). Release 1.1's draw
+  reaches 26 of 30, and its seven survivors over both levels reach nothing
+  that the specification fixes (run m02).
+- The 4:1:4:1 trains at 12 samples, whose small pulses form no lobe of the
+  CFD signal, and the pile-up error of the time correction (specification,
+  section 4.6, runs p01-bias and p02-bias), both listed open in the design
+  review.
 
 ## Building and testing
 
@@ -122,6 +179,15 @@ the slow and fast corners to the sign-off run's figures.
 build each stage of each level, for example `make place-group`,
 `make route-strip`, `make abstract-group` and `make pictures`. Each stage is redone only when the content of its inputs
 changes. Build results go to `build/`, which is not committed.
+
+`make eco` builds release 1.1 from a clean checkout: the release databases,
+the patched copy of the RTL and testbench in `build/eco/src`, the ECO stage on
+the routed group, GDS and views of both levels, the hand-off folder in
+`build/eco/handoff`, the pile-up measurement, the sign-off command on the
+ECO configurations (`signoff/group_eco.toml`, `signoff/strip_eco.toml`) and
+the same project checks on the ECO's databases, in `build/eco`.
+`make eco-cases` and `make eco-cases-release` run the named tests of the
+three cases on the patched and the released RTL.
 
 ## Repository
 
