@@ -49,8 +49,8 @@ The runs are listed in `runs/runs.csv`, with a record of each in
 The figures below come from run r04-eco, one `make eco` from a clean
 checkout of commit 9c74a4b (2 h 11 min, record in `runs/r04_make_eco.rst`),
 unless the row names another run. The commits after 9c74a4b change documents,
-run records, the recorded sign-off figures and the order of the `eco`
-target's steps.
+run records, the recorded sign-off figures and the pending list, the order
+of the `eco` target's steps, and add the ECO's picture (`make eco-picture`).
 
 | Target | Required | Group | Strip | Run |
 |---|---|---|---|---|
