@@ -71,3 +71,4 @@ c05-ci,2026-12-25,9c74a4b,both,make ci from a clean clone (9 of 9 passed in 12 m
 r04-eco,2026-12-25,9c74a4b,group,make eco from a clean clone (group_eco SIGNOFF PASS; 31 checks; 503 added / 277 removed / 0 moved cells; 1830 nets rerouted; every project check PASS),+0.229,0.000,+0.020,,0,571580,53.0
 r04-eco,2026-12-25,9c74a4b,strip,make eco from a clean clone (strip_eco SIGNOFF OPEN: frozen (tool) and record (first run); mutants 26 of 30; database as released),+0.305,0.000,+0.106,,0,422512,73.7
 r04-record,2026-12-25,9c74a4b,strip,signoff run strip_eco --record on the layout of r04-eco (30 passed; frozen open (tool); record wrote 29 figures; stale pending row then removed),+0.305,0.000,+0.106,,0,422512,73.7
+c06-ci,2026-12-25,5dd5c8b,both,make ci from a clean clone (9 of 9 passed in 12 min 47 s),,,,,,,
