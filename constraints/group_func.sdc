@@ -6,13 +6,16 @@
 # Clocks
 # =============================================================================
 
+# Periods and budgets of the speed grade
+source [file join [file dirname [info script]] grade.tcl]
+
 # core_clk has the strip's value, exactly half of its rdo_clk period.
 create_clock -name smp_clk  -period 10.0    [get_ports smp_clk]
-create_clock -name core_clk -period 8.69565 [get_ports core_clk]
+create_clock -name core_clk -period $core_period [get_ports core_clk]
 
 # Uncertainty
 set_clock_uncertainty -setup 0.300 [get_clocks smp_clk]
-set_clock_uncertainty -setup 0.261 [get_clocks core_clk]
+set_clock_uncertainty -setup $core_setup_uncertainty [get_clocks core_clk]
 set_clock_uncertainty -hold  0.050 [all_clocks]
 
 # =============================================================================
@@ -48,10 +51,11 @@ set_input_delay -clock smp_clk -max 4.5 $sample_inputs
 # =============================================================================
 
 # Budgets count from the mean core_clk arrival at the registers. The strip
-# gives the top 5.0 ns to drive a bus input and 5.5 ns to take an output,
-# which leaves the group 3.4 ns from an input pin to its register and 2.9 ns
-# from its output register to the pin. For hold, the group's pins change no
-# earlier than its mean arrival and hold its outputs 0.3 ns past it.
+# takes the grade's input delay to drive a bus input and its output delay to
+# take an output (5.0 and 5.5 ns at 115 MHz, which leave the group 3.4 ns
+# from an input pin to its register and 2.9 ns from its output register to
+# the pin). For hold, the group's pins change no earlier than its mean
+# arrival and hold its outputs 0.3 ns past it.
 set core_inputs [get_ports {link_ready cbus_req cbus_write cbus_addr* cbus_wdata*
                             tclr_halt tclr_req}]
 set core_outputs [get_ports {link_data* link_trigger* link_last link_valid
@@ -62,9 +66,9 @@ set core_edge [at_mean_arrival core_clk]
 
 # Link, bus and time-clear
 set_input_delay  {*}$core_edge -min  0.0 $core_inputs
-set_input_delay  {*}$core_edge -max  5.0 $core_inputs
+set_input_delay  {*}$core_edge -max $group_input_delay $core_inputs
 set_output_delay {*}$core_edge -min -0.3 $core_outputs
-set_output_delay {*}$core_edge -max  5.5 $core_outputs
+set_output_delay {*}$core_edge -max $group_output_delay $core_outputs
 
 # =============================================================================
 # Scan ports
@@ -74,7 +78,7 @@ set_output_delay {*}$core_edge -max  5.5 $core_outputs
 # against core_clk, and the first flop of the smp_clk chain falls under the
 # crossing bounds below.
 set_input_delay {*}$core_edge -min 0.0 [get_ports scan_in*]
-set_input_delay {*}$core_edge -max 5.0 [get_ports scan_in*]
+set_input_delay {*}$core_edge -max $group_input_delay [get_ports scan_in*]
 
 # Each chain ends in a lockup latch that launches on the falling edge, so
 # its output gets the bound of the strip's scan ports, not the link budget.
@@ -89,12 +93,12 @@ set_false_path -hold -to [get_ports scan_out*]
 # The two clocks are unrelated. Every path between them is a Gray pointer, a
 # toggle into a synchronizer or a held value behind one, so the data path is
 # bounded at one core period, the shorter of the two, and hold is not timed.
-set_max_delay 8.69565 -ignore_clock_latency -from [get_clocks smp_clk] -to [get_clocks core_clk]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks smp_clk] -to [get_clocks core_clk]
 # Hold is meaningless between unrelated clocks.
 set_false_path -hold -from [get_clocks smp_clk] -to [get_clocks core_clk]
 
 # The core side returns read pointers, settings and the time-clear toggle.
-set_max_delay 8.69565 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks smp_clk]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks smp_clk]
 # Hold is meaningless between unrelated clocks.
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks smp_clk]
 
@@ -110,6 +114,6 @@ set_max_delay 10.0 -ignore_clock_latency -from [get_ports smp_rst_n]
 set_false_path -hold -from [get_ports smp_rst_n]
 
 # Same as smp_rst_n, at the core period.
-set_max_delay 8.69565 -ignore_clock_latency -from [get_ports core_rst_n]
+set_max_delay $core_period -ignore_clock_latency -from [get_ports core_rst_n]
 # No hold check on an asynchronous assertion.
 set_false_path -hold -from [get_ports core_rst_n]

@@ -6,6 +6,9 @@
 # Clocks
 # =============================================================================
 
+# Periods and budgets of the speed grade
+source [file join [file dirname [info script]] grade.tcl]
+
 create_clock -name scan_clk -period 40.0 [get_ports scan_clk]
 
 # Uncertainty
@@ -60,9 +63,9 @@ set core_outputs [get_ports {link_data* link_trigger* link_last link_valid
 
 # Link, bus and time-clear
 set_input_delay  {*}$scan_edge -min  0.0 $core_inputs
-set_input_delay  {*}$scan_edge -max  5.0 $core_inputs
+set_input_delay  {*}$scan_edge -max $group_input_delay $core_inputs
 set_output_delay {*}$scan_edge -min -0.3 $core_outputs
-set_output_delay {*}$scan_edge -max  5.5 $core_outputs
+set_output_delay {*}$scan_edge -max $group_output_delay $core_outputs
 
 # =============================================================================
 # Samples

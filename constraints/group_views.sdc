@@ -11,13 +11,16 @@
 # Clocks
 # =============================================================================
 
+# Periods and budgets of the speed grade
+source [file join [file dirname [info script]] grade.tcl]
+
 create_clock -name smp_clk  -period 10.0    [get_ports smp_clk]
-create_clock -name core_clk -period 8.69565 [get_ports core_clk]
+create_clock -name core_clk -period $core_period [get_ports core_clk]
 create_clock -name scan_clk -period 40.0    [get_ports scan_clk]
 
 # Uncertainty
 set_clock_uncertainty -setup 0.300 [get_clocks smp_clk]
-set_clock_uncertainty -setup 0.261 [get_clocks core_clk]
+set_clock_uncertainty -setup $core_setup_uncertainty [get_clocks core_clk]
 set_clock_uncertainty -setup 1.200 [get_clocks scan_clk]
 set_clock_uncertainty -hold  0.050 [all_clocks]
 
@@ -53,9 +56,9 @@ set core_outputs [get_ports {link_data* link_trigger* link_last link_valid
 foreach clock {core_clk scan_clk} {
   set edge [at_mean_arrival $clock]
   set_input_delay  {*}$edge -add_delay -min  0.0 $core_inputs
-  set_input_delay  {*}$edge -add_delay -max  5.0 $core_inputs
+  set_input_delay  {*}$edge -add_delay -max $group_input_delay $core_inputs
   set_output_delay {*}$edge -add_delay -min -0.3 $core_outputs
-  set_output_delay {*}$edge -add_delay -max  5.5 $core_outputs
+  set_output_delay {*}$edge -add_delay -max $group_output_delay $core_outputs
 }
 
 # =============================================================================
@@ -74,11 +77,11 @@ set_output_delay {*}$scan_edge -max 15.0 [get_ports scan_out*]
 
 # Between the two functional clocks every path is a synchronizer, a Gray
 # pointer or a held value, bounded at one core period without hold.
-set_max_delay 8.69565 -ignore_clock_latency -from [get_clocks smp_clk] -to [get_clocks core_clk]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks smp_clk] -to [get_clocks core_clk]
 # Hold is meaningless between unrelated clocks.
 set_false_path -hold -from [get_clocks smp_clk] -to [get_clocks core_clk]
 # The return direction, bounded alike.
-set_max_delay 8.69565 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks smp_clk]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks smp_clk]
 # Hold is meaningless between unrelated clocks.
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks smp_clk]
 

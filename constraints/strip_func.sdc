@@ -6,11 +6,14 @@
 # Clocks
 # =============================================================================
 
+# Periods and budgets of the speed grade
+source [file join [file dirname [info script]] grade.tcl]
+
 # rdo_clk is core_clk divided by two outside the strip. Both are created at
 # the same waveform origin with an exact 2:1 ratio, so every path between them
 # is timed both ways like a path within one clock.
-create_clock -name core_clk -period 8.69565 [get_ports core_clk]
-create_clock -name rdo_clk  -period 17.3913 -waveform {0.0 8.69565} [get_ports rdo_clk]
+create_clock -name core_clk -period $core_period [get_ports core_clk]
+create_clock -name rdo_clk  -period $rdo_period -waveform [list 0.0 $core_period] [get_ports rdo_clk]
 create_clock -name cfg_clk  -period 50.0    [get_ports cfg_clk]
 
 # Each group's sample clock is forwarded by its own ADC.
@@ -20,8 +23,8 @@ foreach group {0 1 2 3} {
 
 # Uncertainty
 set_clock_uncertainty -setup 0.300 [get_clocks smp_clk*]
-set_clock_uncertainty -setup 0.261 [get_clocks core_clk]
-set_clock_uncertainty -setup 0.522 [get_clocks rdo_clk]
+set_clock_uncertainty -setup $core_setup_uncertainty [get_clocks core_clk]
+set_clock_uncertainty -setup $rdo_setup_uncertainty [get_clocks rdo_clk]
 set_clock_uncertainty -setup 1.500 [get_clocks cfg_clk]
 set_clock_uncertainty -hold  0.050 [all_clocks]
 
@@ -87,12 +90,12 @@ set_output_delay {*}$cfg_edge -max 20.0 [get_ports {reg_ack reg_rdata*}]
 # The register port passes its request and acknowledge toggles through
 # synchronizers, with the payload held behind them. The data path is bounded
 # at one core period, the shorter of the two, and hold is not timed.
-set_max_delay 8.69565 -ignore_clock_latency -from [get_clocks cfg_clk] -to [get_clocks core_clk]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks cfg_clk] -to [get_clocks core_clk]
 # Hold is meaningless between unrelated clocks.
 set_false_path -hold -from [get_clocks cfg_clk] -to [get_clocks core_clk]
 
 # Acknowledge toggle and read data back to the front end.
-set_max_delay 8.69565 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks cfg_clk]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks cfg_clk]
 # Hold is meaningless between unrelated clocks.
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks cfg_clk]
 
@@ -103,7 +106,7 @@ set_false_path -hold -from [get_clocks core_clk] -to [get_clocks cfg_clk]
 # Only the scan chain of the two clocks passes from one to the other, through
 # a lockup latch of rdo_clk. It is idle in functional mode, so it gets the
 # crossing bound of one period of the shorter clock.
-set_max_delay 17.3913 -ignore_clock_latency -from [get_clocks rdo_clk] -to [get_clocks cfg_clk]
+set_max_delay $rdo_period -ignore_clock_latency -from [get_clocks rdo_clk] -to [get_clocks cfg_clk]
 # Hold is meaningless between unrelated clocks.
 set_false_path -hold -from [get_clocks rdo_clk] -to [get_clocks cfg_clk]
 
@@ -117,7 +120,7 @@ set_false_path -hold -from [get_clocks rdo_clk] -to [get_clocks cfg_clk]
 # to the strip's core_clk, since the group's sample domain reaches its
 # ports only through its own synchronizers.
 foreach group {0 1 2 3} {
-  set_max_delay 8.69565 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks smp_clk$group]
+  set_max_delay $core_period -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks smp_clk$group]
   # Hold is meaningless between unrelated clocks.
   set_false_path -hold -from [get_clocks core_clk] -to [get_clocks smp_clk$group]
 }
@@ -134,12 +137,12 @@ set_max_delay 10.0 -ignore_clock_latency -from [get_ports smp_rst_n*]
 set_false_path -hold -from [get_ports smp_rst_n*]
 
 # Same rule at the core period.
-set_max_delay 8.69565 -ignore_clock_latency -from [get_ports core_rst_n]
+set_max_delay $core_period -ignore_clock_latency -from [get_ports core_rst_n]
 # No hold check on an asynchronous assertion.
 set_false_path -hold -from [get_ports core_rst_n]
 
 # Same rule at the readout period.
-set_max_delay 17.3913 -ignore_clock_latency -from [get_ports rdo_rst_n]
+set_max_delay $rdo_period -ignore_clock_latency -from [get_ports rdo_rst_n]
 # No hold check on an asynchronous assertion.
 set_false_path -hold -from [get_ports rdo_rst_n]
 

@@ -11,8 +11,11 @@
 # Clocks
 # =============================================================================
 
-create_clock -name core_clk -period 8.69565 [get_ports core_clk]
-create_clock -name rdo_clk  -period 17.3913 -waveform {0.0 8.69565} [get_ports rdo_clk]
+# Periods and budgets of the speed grade
+source [file join [file dirname [info script]] grade.tcl]
+
+create_clock -name core_clk -period $core_period [get_ports core_clk]
+create_clock -name rdo_clk  -period $rdo_period -waveform [list 0.0 $core_period] [get_ports rdo_clk]
 create_clock -name cfg_clk  -period 50.0    [get_ports cfg_clk]
 create_clock -name scan_clk -period 40.0    [get_ports scan_clk]
 
@@ -22,8 +25,8 @@ foreach group {0 1 2 3} {
 
 # Uncertainty
 set_clock_uncertainty -setup 0.300 [get_clocks smp_clk*]
-set_clock_uncertainty -setup 0.261 [get_clocks core_clk]
-set_clock_uncertainty -setup 0.522 [get_clocks rdo_clk]
+set_clock_uncertainty -setup $core_setup_uncertainty [get_clocks core_clk]
+set_clock_uncertainty -setup $rdo_setup_uncertainty [get_clocks rdo_clk]
 set_clock_uncertainty -setup 1.500 [get_clocks cfg_clk]
 set_clock_uncertainty -setup 1.200 [get_clocks scan_clk]
 set_clock_uncertainty -hold  0.050 [all_clocks]
@@ -91,23 +94,23 @@ set_output_delay {*}$scan_edge -max 10.0 [get_ports scan_out*]
 
 # The register port's toggles pass through synchronizers with the payload
 # held behind them, bounded at one core period without hold.
-set_max_delay 8.69565 -ignore_clock_latency -from [get_clocks cfg_clk] -to [get_clocks core_clk]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks cfg_clk] -to [get_clocks core_clk]
 # Hold is meaningless between unrelated clocks.
 set_false_path -hold -from [get_clocks cfg_clk] -to [get_clocks core_clk]
 # The acknowledge toggle and read data, bounded alike.
-set_max_delay 8.69565 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks cfg_clk]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks cfg_clk]
 # Hold is meaningless between unrelated clocks.
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks cfg_clk]
 
 # Only the idle scan chain passes from rdo_clk to cfg_clk, through a lockup
 # latch, bounded at one readout period.
-set_max_delay 17.3913 -ignore_clock_latency -from [get_clocks rdo_clk] -to [get_clocks cfg_clk]
+set_max_delay $rdo_period -ignore_clock_latency -from [get_clocks rdo_clk] -to [get_clocks cfg_clk]
 # Hold is meaningless between unrelated clocks.
 set_false_path -hold -from [get_clocks rdo_clk] -to [get_clocks cfg_clk]
 
 # The time-clear toggles end in each group's own synchronizers.
 foreach group {0 1 2 3} {
-  set_max_delay 8.69565 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks smp_clk$group]
+  set_max_delay $core_period -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks smp_clk$group]
   # Hold is meaningless between unrelated clocks.
   set_false_path -hold -from [get_clocks core_clk] -to [get_clocks smp_clk$group]
 }
@@ -123,12 +126,12 @@ set_max_delay 10.0 -ignore_clock_latency -from [get_ports smp_rst_n*]
 set_false_path -hold -from [get_ports smp_rst_n*]
 
 # Same rule at the core period.
-set_max_delay 8.69565 -ignore_clock_latency -from [get_ports core_rst_n]
+set_max_delay $core_period -ignore_clock_latency -from [get_ports core_rst_n]
 # No hold check on an asynchronous assertion.
 set_false_path -hold -from [get_ports core_rst_n]
 
 # Same rule at the readout period.
-set_max_delay 17.3913 -ignore_clock_latency -from [get_ports rdo_rst_n]
+set_max_delay $rdo_period -ignore_clock_latency -from [get_ports rdo_rst_n]
 # No hold check on an asynchronous assertion.
 set_false_path -hold -from [get_ports rdo_rst_n]
 

@@ -146,6 +146,23 @@ proc title_above { lines } {
   return [llength $lines]
 }
 
+# The speed grade's periods and budgets as plain settings, with the values
+# of the grade that this session reads
+proc grade_values { path } {
+  set child [interp create]
+  set before [$child eval {info globals}]
+  $child eval [list source $path]
+  set lines {}
+  foreach name [lsort [$child eval {info globals}]] {
+    if { $name in $before || $name eq "grade" } {
+      continue
+    }
+    lappend lines [format "set %-23s %s" $name [$child eval [list set ::$name]]]
+  }
+  interp delete $child
+  return $lines
+}
+
 proc copy_lines { file } {
   global root references unwrapped corners
   set channel [open $root/$file]
@@ -167,6 +184,10 @@ proc copy_lines { file } {
       } else {
         error "handoff_sdc: $file: unexpected line in the block of $inside: $line"
       }
+      continue
+    }
+    if { [regexp {^source \[file join \[file dirname \[info script\]\] grade.tcl\]$} $line] } {
+      lappend out {*}[grade_values $root/[file dirname $file]/grade.tcl]
       continue
     }
     if { [regexp {^source \[file join \[file dirname \[info script\]\] (\S+)\]$} $line -> name] } {
