@@ -327,9 +327,10 @@ run that shows it.
 
 The rules of release 1.1 (sections 4.2, 4.3 and 4.6 of the specification)
 change how the discriminator and the queuing rule work together, so they
-were reviewed like the plan, by a reviewer who read only the requirements and
-the changed sections and worked concrete cases through them on a model of
-his own making. The findings are listed in the following table. Findings 5,
+were reviewed like the plan. The changed sections were reviewed against the
+requirements alone, and the concrete cases were worked through on a separate
+model of the rules, written apart from the project's reference model. The
+findings are listed in the following table. Findings 5,
 12 and 13 were fixed in the rules before the ECO was built, and finding 1 in
 part. Findings 3, 6, 7, 9, 10 and 11 hold for release 1.0 as well. A fix that
 needs a new detection path, a second peak search or per-channel state beyond

@@ -97,10 +97,17 @@ eco-abstract-group: eco-gds-group
 	@$(MAKE) --no-print-directory abstract-group GROUP=$(ECO_GROUP) -o gds-group
 
 # Cells added, removed, resized and moved, and nets rerouted, against the
-# release. The sign-off configuration names the same cells as exceptions
-# of its frozen check, so a run whose changes differ from the committed
-# list stops here.
-ECO_CHANGES_IN = $(GROUP)/final.def $(ECO_GROUP)/final.def scripts/eco_changes.py signoff/group_eco_frozen.toml
+# release, for the release notes and the picture
+ECO_CHANGES_IN = $(GROUP)/final.def $(ECO_GROUP)/final.def scripts/eco_changes.py \
+                 $(ECO_GROUP)/changes.tcl $(ECO_GROUP)/eco_function.log scripts/eco_intent.py \
+                 signoff/group_eco_frozen.toml
+
+# The frozen check's exceptions come from what the stage was handed and
+# reported, never from the layout difference, which would except any cell
+# that moved for whatever reason. A run whose intent differs from the
+# committed list stops here.
+eco_intent = python3 scripts/eco_intent.py --start $(GROUP)/final.def \
+             --lef $(STDCELL_LEF) $(MACRO_LEFS) --liberty $(STDCELL_SLOW_LIB) $(MACRO_SLOW_LIBS)
 
 eco-changes-group: eco-repair-group
 	@$(call fresh,$(ECO_GROUP)/changes.stamp,$(ECO_CHANGES_IN),$(ECO_GROUP)/reports/eco_changes_release.rpt) \
@@ -108,11 +115,21 @@ eco-changes-group: eco-repair-group
 
 run-eco-changes-group:
 	python3 scripts/eco_changes.py $(GROUP)/final.def $(ECO_GROUP)/final.def \
-	  $(ECO_GROUP)/reports/eco_changes_release.rpt --frozen $(ECO_GROUP)/frozen.toml
+	  $(ECO_GROUP)/reports/eco_changes_release.rpt
 	@head -6 $(ECO_GROUP)/reports/eco_changes_release.rpt
+	$(eco_intent) --changes $(ECO_GROUP)/changes.tcl --log $(ECO_GROUP)/eco_function.log \
+	  --out $(ECO_GROUP)/frozen.toml
 	@diff -q $(ECO_GROUP)/frozen.toml signoff/group_eco_frozen.toml > /dev/null \
-	  || { echo "eco: the changed cells differ from signoff/group_eco_frozen.toml ($(ECO_GROUP)/frozen.toml)"; exit 1; }
+	  || { echo "eco: the stage's intent differs from signoff/group_eco_frozen.toml ($(ECO_GROUP)/frozen.toml)"; exit 1; }
 	@scripts/stamp write $(ECO_GROUP)/changes.stamp $(ECO_CHANGES_IN)
+
+.PHONY: test-eco-intent
+
+# The intent check on a cone search's output that lacks one reconnection
+test-eco-intent:
+	@CASE_LOGS=$(ECO_GROUP)/cases ECO_CHANGES=$(ECO_GROUP)/changes.tcl \
+	  ECO_INTENT="$(eco_intent) --log $(ECO_GROUP)/eco_function.log" \
+	  scripts/run_cases tests/cases/eco_intent_cases.txt
 
 # =============================================================================
 # Strip
@@ -149,7 +166,8 @@ eco-abstract-strip: eco-gds-strip
 # Sign-off of the ECO
 # =============================================================================
 
-.PHONY: eco eco-layout eco-handoff eco-signoff eco-signoff-group eco-signoff-strip pileup-bias-eco
+.PHONY: eco eco-layout eco-handoff eco-signoff eco-signoff-group eco-signoff-strip pileup-bias-eco \
+        eco-strip-same test-eco-strip-same
 
 # Both levels' databases, views and hand-off folder, from a clean checkout
 eco_levels = GROUP=$(ECO_GROUP) STRIP=$(ECO_STRIP) SIGNOFF_OUT=$(ECO)/signoff SIGNOFF_CONFIG=_eco \
@@ -163,13 +181,24 @@ eco-handoff: eco-layout
 eco-signoff-group: eco-layout
 	@$(MAKE) --no-print-directory signoff-group $(eco_levels) -o gds-group
 
-eco-signoff-strip: eco-layout
+# The strip's database must still be the release's, byte for byte, before
+# its sign-off. The GDS is left out, since it is merged again with the
+# ECO's group.
+eco-strip-same: eco-copy-strip
+	scripts/same_files $(STRIP) $(ECO_STRIP) $(ECO_STRIP_COPY)
+
+# The same comparison on a copy with one connection changed
+test-eco-strip-same: eco-copy-strip
+	CASE_LOGS=$(ECO)/cases_checks ECO_STRIP_FILES="$(ECO_STRIP_COPY)" RELEASE_STRIP=$(STRIP) \
+	  scripts/run_cases tests/cases/eco_cases.txt
+
+eco-signoff-strip: eco-layout eco-strip-same
 	@$(MAKE) --no-print-directory signoff-strip $(eco_levels) -o gds-strip -o abstract-group
 
 # The ECO's sign-off of each level, then the project's checks on the ECO's
 # databases, each run even where an earlier one failed
 ECO_STEPS = eco-signoff-group eco-signoff-strip
-ECO_CHECKS = handoff-check test-handoff-check scan-final-group scan-final-strip fourstate-group fourstate-strip \
+ECO_CHECKS = test-eco-strip-same test-eco-intent handoff-check test-handoff-check scan-final-group scan-final-strip fourstate-group fourstate-strip \
              flat-timing clock-tree utilization hold-buffers test-signoff-checks
 
 eco-signoff: eco-layout eco-handoff

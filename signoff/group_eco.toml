@@ -21,13 +21,13 @@ gds   = "build/eco/group/final.gds"
 
 # The released group's routed layout. Its ports, pins, outline, placement and
 # clock tree stay as released, but for the cells that group_eco_frozen.toml
-# names: the released gates of the replaced cones, which drive nothing
-# after the ECO, the few cells that legalization moved aside or the repair
-# resized, and the new registers as new clock sinks.
+# names from the ECO stage's own changes: the released gates of the replaced
+# cones, which the stage removes, and the new registers and the clock leaf
+# copies made for them.
 [frozen]
 start  = "build/group/final.def"
 keep   = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-reason = "release 1.1 is a functional ECO of the routed group of release 1.0: replaced cones go, legalization and repair move or resize a few released cells, and the new registers are new clock sinks"
+reason = "release 1.1 is a functional ECO of the routed group of release 1.0: the replaced cones go, and the new registers are new clock sinks on copies of their leaves"
 
 # =============================================================================
 # ECO targets

@@ -28,10 +28,12 @@ gds   = "$strip_build/final.gds"
 # ECO start
 # =============================================================================
 
-# The released strip's netlist, placement and base layers stay as they are
+# The released strip's routed netlist stands as the start. The strip's
+# database itself is a copy of the release's, which make holds to the
+# release's checksums before sign-off.
 [frozen]
-start  = "build/strip/final.def"
-keep   = ["netlist", "placement", "base_layers"]
+start  = "build/strip/final.v"
+keep   = ["ports", "netlist", "clock_tree"]
 reason = "release 1.1 changes the group alone, and the strip takes its new GDS and timing views"
 
 # The three fixed cases, from the bench (specification, section 11)
