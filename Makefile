@@ -7,11 +7,18 @@
 
 include tools/tools.mk
 include eco/eco.mk
+include grade/grade.mk
 
 .DEFAULT_GOAL := all
 
 THREADS ?= 4
 export FLOW_THREADS = $(THREADS)
+
+# A speed grade other than the release's reaches the constraints and the
+# flow's settings through the environment
+ifdef GRADE
+export GRADE
+endif
 
 # =============================================================================
 # Kit
@@ -41,7 +48,7 @@ SCAN_FLOPS       = sg13g2_sdfrbpq_1 sg13g2_sdfrbpq_2 sg13g2_sdfrbp_1 sg13g2_sdfr
 # =============================================================================
 
 RTL          = $(sort $(wildcard rtl/*.sv))
-COMMON_SDC   = constraints/common.tcl
+COMMON_SDC   = constraints/common.tcl constraints/grade.tcl
 GROUP_SDC    = constraints/group_func.sdc
 STRIP_SDC    = constraints/strip_func.sdc
 FLOW_COMMON  = $(wildcard flow/common/*.tcl)

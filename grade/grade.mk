@@ -1,0 +1,74 @@
+# -----------------------------------------------------------------------------
+# grade.mk : release 1.2, the 125 MHz grade of release 1.1
+# -----------------------------------------------------------------------------
+
+# The grade lays out the patched copy of release 1.1 afresh in build/g125,
+# with the release's scripts and the constraints read at GRADE=125. Every
+# target of the release flow runs with the grade's folders and sources.
+G125       = build/g125
+G125_GROUP = $(G125)/group
+G125_STRIP = $(G125)/strip
+
+g125_levels = GRADE=125 RTL="$(ECO_RTL)" GROUP=$(G125_GROUP) STRIP=$(G125_STRIP) \
+              SIGNOFF_OUT=$(G125)/signoff SIGNOFF_CONFIG=_125 CHECKS=$(G125)/checks \
+              HANDOFF=$(G125)/handoff FOURSTATE=$(G125)/fourstate
+
+.PHONY: g125 g125-layout g125-place g125-handoff g125-signoff g125-signoff-group g125-signoff-strip \
+        g125-group g125-strip
+
+# =============================================================================
+# Layout
+# =============================================================================
+
+# Each level to a given stage: make g125-group G125_STAGE=place-group
+G125_STAGE ?=
+
+g125-group: eco-source
+	@$(MAKE) --no-print-directory $(or $(G125_STAGE),abstract-group) $(g125_levels)
+
+g125-strip: g125-group
+	@$(MAKE) --no-print-directory $(or $(G125_STAGE),abstract-strip) $(g125_levels)
+
+# Placement of both levels, where the grade's changes are judged
+g125-place: eco-source
+	@$(MAKE) --no-print-directory place-group $(g125_levels)
+	@$(MAKE) --no-print-directory abstract-group place-strip $(g125_levels)
+
+g125-layout: eco-source
+	@$(MAKE) --no-print-directory abstract-group abstract-strip $(g125_levels)
+
+g125-handoff: g125-layout
+	@$(MAKE) --no-print-directory handoff $(g125_levels) -o abstract-group -o abstract-strip
+
+# =============================================================================
+# Sign-off
+# =============================================================================
+
+# The grade's frame is judged against release 1.1's layouts, which are
+# built first.
+g125-signoff-group: g125-layout eco-layout
+	@$(MAKE) --no-print-directory signoff-group $(g125_levels) -o gds-group
+
+g125-signoff-strip: g125-layout eco-layout
+	@$(MAKE) --no-print-directory signoff-strip $(g125_levels) -o gds-strip -o abstract-group
+
+G125_STEPS  = g125-signoff-group g125-signoff-strip
+G125_CHECKS = handoff-check test-handoff-check scan-final-group scan-final-strip fourstate-group fourstate-strip \
+              flat-timing clock-tree utilization hold-buffers test-signoff-checks check-floorplan-group
+
+g125-signoff: g125-layout g125-handoff
+	@failed=""; \
+	for step in $(G125_STEPS); do \
+	  echo "=== $$step"; \
+	  $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
+	done; \
+	for step in $(G125_CHECKS); do \
+	  echo "=== $$step"; \
+	  $(MAKE) --no-print-directory $$step $(g125_levels) GROUP_RUN=$(G125)/signoff/group STRIP_RUN=$(G125)/signoff/strip \
+	    -o eco-group -o eco-strip -o handoff -o abstract-group -o abstract-strip -o place-group || failed="$$failed $$step"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "g125: FAIL in$$failed"; exit 1; fi; \
+	echo "g125: PASS"
+
+# Release 1.2 end to end from a clean checkout
+g125: g125-signoff
