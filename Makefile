@@ -52,8 +52,9 @@ COMMON_SDC   = constraints/common.tcl constraints/grade.tcl
 GROUP_SDC    = constraints/group_func.sdc
 STRIP_SDC    = constraints/strip_func.sdc
 FLOW_COMMON  = $(wildcard flow/common/*.tcl)
-GROUP_FLOW   = flow/group/settings.tcl flow/group/setup.tcl $(FLOW_COMMON)
-STRIP_FLOW   = flow/strip/settings.tcl flow/strip/setup.tcl $(FLOW_COMMON)
+GRADE_FLOW   = $(if $(GRADE),flow/grade/settings_$(GRADE).tcl)
+GROUP_FLOW   = flow/group/settings.tcl flow/group/setup.tcl $(FLOW_COMMON) $(GRADE_FLOW)
+STRIP_FLOW   = flow/strip/settings.tcl flow/strip/setup.tcl $(FLOW_COMMON) $(GRADE_FLOW)
 SYNTH_SCRIPT = tools/synth.tcl tools/tools.mk
 
 GROUP = build/group
@@ -93,7 +94,11 @@ run-synth-group:
 
 group_env = FLOW_BUILD=$(GROUP) FLOW_NETLIST=$(GROUP)/synth/synth.v FLOW_SDC=$(GROUP_SDC)
 
-GROUP_FLOORPLAN_IN = $(GROUP)/synth/synth.v $(GROUP_SDC) $(COMMON_SDC) $(GROUP_FLOW) flow/group/floorplan.tcl
+# A derivative takes its ports from the frame of the layout that it
+# replaces, where FRAME_GROUP names that frame (make g125)
+FRAME_GROUP ?=
+GROUP_FLOORPLAN_IN = $(GROUP)/synth/synth.v $(GROUP_SDC) $(COMMON_SDC) $(GROUP_FLOW) flow/group/floorplan.tcl \
+                     $(if $(FRAME_GROUP),flow/grade/frame_pins.tcl $(FRAME_GROUP))
 
 floorplan-group: synth-group
 	@$(call fresh,$(GROUP)/floorplan.stamp,$(GROUP_FLOORPLAN_IN),$(GROUP)/floorplan.odb) \
@@ -101,6 +106,7 @@ floorplan-group: synth-group
 
 run-floorplan-group:
 	$(call layout,$(group_env),flow/group/floorplan.tcl,$(GROUP)/floorplan.log)
+	$(if $(FRAME_GROUP),$(call layout,$(group_env) FLOW_LEVEL=group FLOW_FRAME=$(FRAME_GROUP),flow/grade/frame_pins.tcl,$(GROUP)/frame_pins.log))
 	@scripts/stamp write $(GROUP)/floorplan.stamp $(GROUP_FLOORPLAN_IN)
 
 GROUP_PDN_IN = $(GROUP)/floorplan.odb $(GROUP_FLOW) flow/group/pdn.tcl
@@ -240,7 +246,7 @@ check-group: place-group
 	@grep -h "^checks:" $(GROUP)/check.log
 
 check-floorplan-group: place-group
-	$(offscreen) CHECK_BLOCK=group CHECK_DEF=$(GROUP)/placed.def \
+	$(offscreen) CHECK_BLOCK=group CHECK_DEF=$(GROUP)/placed.def $(if $(FRAME_GROUP),CHECK_FRAME=$(FRAME_GROUP)) \
 	  $(OPENROAD) scripts/check_floorplan.tcl
 
 # =============================================================================
@@ -286,8 +292,9 @@ strip_env = FLOW_BUILD=$(STRIP) FLOW_NETLIST=$(STRIP)/synth/synth.v FLOW_SDC=$(S
             FLOW_LIB_FAST=$(GROUP)/views/brambling_group_fast.lib \
             FLOW_BLOCK_CHAINS=$(GROUP)/reports/scan_chains.txt
 
+FRAME_STRIP ?=
 STRIP_FLOORPLAN_IN = $(STRIP)/synth/synth.v $(STRIP_SDC) $(COMMON_SDC) $(GROUP_VIEWS) $(STRIP_FLOW) \
-                     flow/strip/floorplan.tcl
+                     flow/strip/floorplan.tcl $(if $(FRAME_STRIP),flow/grade/frame_pins.tcl $(FRAME_STRIP))
 
 floorplan-strip: synth-strip abstract-group
 	@$(call fresh,$(STRIP)/floorplan.stamp,$(STRIP_FLOORPLAN_IN),$(STRIP)/floorplan.odb) \
@@ -295,6 +302,7 @@ floorplan-strip: synth-strip abstract-group
 
 run-floorplan-strip:
 	$(call layout,$(strip_env),flow/strip/floorplan.tcl,$(STRIP)/floorplan.log)
+	$(if $(FRAME_STRIP),$(call layout,$(strip_env) FLOW_LEVEL=strip FLOW_FRAME=$(FRAME_STRIP),flow/grade/frame_pins.tcl,$(STRIP)/frame_pins.log))
 	@scripts/stamp write $(STRIP)/floorplan.stamp $(STRIP_FLOORPLAN_IN)
 
 STRIP_PDN_IN = $(STRIP)/floorplan.odb $(STRIP_FLOW) flow/strip/pdn.tcl
@@ -516,7 +524,7 @@ check-strip: place-strip
 	@grep -h "^checks:" $(STRIP)/check.log
 
 check-floorplan-strip: place-strip
-	$(offscreen) CHECK_BLOCK=strip CHECK_DEF=$(STRIP)/placed.def \
+	$(offscreen) CHECK_BLOCK=strip CHECK_DEF=$(STRIP)/placed.def $(if $(FRAME_STRIP),CHECK_FRAME=$(FRAME_STRIP)) \
 	  CHECK_LEF=$(GROUP)/views/brambling_group.lef $(OPENROAD) scripts/check_floorplan.tcl
 
 # =============================================================================

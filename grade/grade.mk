@@ -11,10 +11,34 @@ G125_STRIP = $(G125)/strip
 
 g125_levels = GRADE=125 RTL="$(ECO_RTL)" GROUP=$(G125_GROUP) STRIP=$(G125_STRIP) \
               SIGNOFF_OUT=$(G125)/signoff SIGNOFF_CONFIG=_125 CHECKS=$(G125)/checks \
-              HANDOFF=$(G125)/handoff FOURSTATE=$(G125)/fourstate
+              HANDOFF=$(G125)/handoff FOURSTATE=$(G125)/fourstate \
+              FRAME_GROUP=$(G125_FRAMES)/group.txt FRAME_STRIP=$(G125_FRAMES)/strip.txt
+
+# =============================================================================
+# Frames of release 1.1
+# =============================================================================
+
+# The die, core, macros and pin shapes of release 1.1's layouts, which the
+# grade's floorplans take their ports from and the floorplan check holds
+# them to
+G125_FRAMES    = $(G125)/frames
+G125_FRAMES_IN = $(ECO_GROUP)/final.def $(ECO_STRIP)/final.def $(ECO_GROUP)/views/brambling_group.lef \
+                 scripts/check_floorplan.tcl
+
+g125-frames: eco-layout
+	@$(call fresh,$(G125_FRAMES)/frames.stamp,$(G125_FRAMES_IN),$(G125_FRAMES)/strip.txt) \
+	  || $(MAKE) --no-print-directory run-g125-frames
+
+run-g125-frames:
+	mkdir -p $(G125_FRAMES)
+	$(offscreen) CHECK_BLOCK=group CHECK_DEF=$(ECO_GROUP)/final.def CHECK_FRAME_OUT=$(G125_FRAMES)/group.txt \
+	  $(OPENROAD) scripts/check_floorplan.tcl
+	$(offscreen) CHECK_BLOCK=strip CHECK_DEF=$(ECO_STRIP)/final.def CHECK_FRAME_OUT=$(G125_FRAMES)/strip.txt \
+	  CHECK_LEF=$(ECO_GROUP)/views/brambling_group.lef $(OPENROAD) scripts/check_floorplan.tcl
+	@scripts/stamp write $(G125_FRAMES)/frames.stamp $(G125_FRAMES_IN)
 
 .PHONY: g125 g125-layout g125-place g125-handoff g125-signoff g125-signoff-group g125-signoff-strip \
-        g125-group g125-strip
+        g125-group g125-strip g125-frames run-g125-frames
 
 # =============================================================================
 # Layout
@@ -23,18 +47,18 @@ g125_levels = GRADE=125 RTL="$(ECO_RTL)" GROUP=$(G125_GROUP) STRIP=$(G125_STRIP)
 # Each level to a given stage: make g125-group G125_STAGE=place-group
 G125_STAGE ?=
 
-g125-group: eco-source
+g125-group: eco-source g125-frames
 	@$(MAKE) --no-print-directory $(or $(G125_STAGE),abstract-group) $(g125_levels)
 
 g125-strip: g125-group
 	@$(MAKE) --no-print-directory $(or $(G125_STAGE),abstract-strip) $(g125_levels)
 
 # Placement of both levels, where the grade's changes are judged
-g125-place: eco-source
+g125-place: eco-source g125-frames
 	@$(MAKE) --no-print-directory place-group $(g125_levels)
 	@$(MAKE) --no-print-directory abstract-group place-strip $(g125_levels)
 
-g125-layout: eco-source
+g125-layout: eco-source g125-frames
 	@$(MAKE) --no-print-directory abstract-group abstract-strip $(g125_levels)
 
 g125-handoff: g125-layout
@@ -44,17 +68,17 @@ g125-handoff: g125-layout
 # Sign-off
 # =============================================================================
 
-# The grade's frame is judged against release 1.1's layouts, which are
-# built first.
-g125-signoff-group: g125-layout eco-layout
+# The grade's frame is judged against release 1.1's layouts, which the
+# frames need first.
+g125-signoff-group: g125-layout
 	@$(MAKE) --no-print-directory signoff-group $(g125_levels) -o gds-group
 
-g125-signoff-strip: g125-layout eco-layout
+g125-signoff-strip: g125-layout
 	@$(MAKE) --no-print-directory signoff-strip $(g125_levels) -o gds-strip -o abstract-group
 
 G125_STEPS  = g125-signoff-group g125-signoff-strip
 G125_CHECKS = handoff-check test-handoff-check scan-final-group scan-final-strip fourstate-group fourstate-strip \
-              flat-timing clock-tree utilization hold-buffers test-signoff-checks check-floorplan-group
+              flat-timing clock-tree utilization hold-buffers test-signoff-checks check-floorplan-group check-floorplan-strip
 
 g125-signoff: g125-layout g125-handoff
 	@failed=""; \
@@ -65,7 +89,7 @@ g125-signoff: g125-layout g125-handoff
 	for step in $(G125_CHECKS); do \
 	  echo "=== $$step"; \
 	  $(MAKE) --no-print-directory $$step $(g125_levels) GROUP_RUN=$(G125)/signoff/group STRIP_RUN=$(G125)/signoff/strip \
-	    -o eco-group -o eco-strip -o handoff -o abstract-group -o abstract-strip -o place-group || failed="$$failed $$step"; \
+	    -o eco-group -o eco-strip -o handoff -o abstract-group -o abstract-strip -o place-group -o place-strip || failed="$$failed $$step"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "g125: FAIL in$$failed"; exit 1; fi; \
 	echo "g125: PASS"

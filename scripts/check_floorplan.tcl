@@ -61,6 +61,38 @@ proc macro_of { wrapper } {
 }
 
 # =============================================================================
+# Frame
+# =============================================================================
+
+# Die, core, every macro's place and orientation and every pin's shapes, one
+# line each. CHECK_FRAME_OUT writes them and ends the run, and CHECK_FRAME
+# holds the level to those of another layout, for a derivative that drops
+# into its place.
+set frame [list [format "die %d %d %d %d" [$die xMin] [$die yMin] [$die xMax] [$die yMax]] \
+                [format "core %d %d %d %d" [$core xMin] [$core yMin] [$core xMax] [$core yMax]]]
+foreach macro $macros {
+  set box [$macro getBBox]
+  lappend frame [format "macro %s %s %d %d %s" [plain [$macro getName]] [[$macro getMaster] getName] \
+                   [$box xMin] [$box yMin] [$macro getOrient]]
+}
+foreach bterm [$design getBTerms] {
+  foreach bpin [$bterm getBPins] {
+    foreach box [$bpin getBoxes] {
+      lappend frame [format "pin %s %s %d %d %d %d" [plain [$bterm getName]] [[$box getTechLayer] getName] \
+                       [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+  }
+}
+set frame [lsort $frame]
+if { [info exists ::env(CHECK_FRAME_OUT)] } {
+  set channel [open $::env(CHECK_FRAME_OUT) w]
+  puts $channel [join $frame \n]
+  close $channel
+  puts "check_floorplan: wrote the frame of [llength $frame] lines to $::env(CHECK_FRAME_OUT)"
+  exit 0
+}
+
+# =============================================================================
 # Utilization
 # =============================================================================
 
@@ -309,6 +341,25 @@ if { $count == 0 } {
 }
 puts "check_floorplan: $count scan flops"
 verdict scan_flops $faults
+
+# =============================================================================
+# Frame against a reference
+# =============================================================================
+
+if { [info exists ::env(CHECK_FRAME)] } {
+  set channel [open $::env(CHECK_FRAME)]
+  set reference [lsort [split [string trim [read $channel]] \n]]
+  close $channel
+  set faults {}
+  foreach line $reference {
+    if { $line ni $frame } { lappend faults "missing: $line" }
+  }
+  foreach line $frame {
+    if { $line ni $reference } { lappend faults "not in the reference: $line" }
+  }
+  puts "check_floorplan: frame of [llength $frame] lines against [llength $reference]"
+  verdict frame $faults
+}
 
 if { "FAIL" in $results } {
   puts "check_floorplan: FAIL"

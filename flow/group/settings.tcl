@@ -184,3 +184,13 @@ set block(eco_hold_margin)  0.0
 
 # Hold uncertainty of every clock in both modes, as the constraints set it
 set block(hold_uncertainty) 0.050
+
+# =============================================================================
+# Speed grades
+# =============================================================================
+
+# A grade other than the release's 115 MHz changes the settings in a file
+# of its own
+if { [info exists ::env(GRADE)] && $::env(GRADE) ne "115" } {
+  source [file dirname [info script]]/../grade/settings_$::env(GRADE).tcl
+}

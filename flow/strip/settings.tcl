@@ -290,3 +290,13 @@ set block(eco_clock_pins) {
 set block(eco_clock_cells)  {sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd1_1
                              sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
 set block(eco_clock_margin) 0.03
+
+# =============================================================================
+# Speed grades
+# =============================================================================
+
+# A grade other than the release's 115 MHz changes the settings in a file
+# of its own
+if { [info exists ::env(GRADE)] && $::env(GRADE) ne "115" } {
+  source [file dirname [info script]]/../grade/settings_$::env(GRADE).tcl
+}
