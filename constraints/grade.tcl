@@ -40,14 +40,17 @@ switch -- $grade {
 
 # The part of a core period that the strip takes outside a group's pins,
 # counted from the mean core_clk arrival at the registers: to drive a group
-# input (input delay) and to take a group output (output delay).
+# input (input delay) and to take a group output (output delay). The 125 MHz
+# split leaves each level about 0.3 ns on release 1.1's layouts, but for the
+# strip's bus nets to the end groups, which its own layout rebuffers (run
+# b125, specification section 12.2).
 switch -- $grade {
   115 {
     set group_input_delay  5.0
     set group_output_delay 5.5
   }
   125 {
-    set group_input_delay  4.6
-    set group_output_delay 5.1
+    set group_input_delay  4.9
+    set group_output_delay 5.7
   }
 }

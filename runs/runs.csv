@@ -72,3 +72,5 @@ r04-eco,2026-12-25,9c74a4b,group,make eco from a clean clone (group_eco SIGNOFF 
 r04-eco,2026-12-25,9c74a4b,strip,make eco from a clean clone (strip_eco SIGNOFF OPEN: frozen (tool) and record (first run); mutants 26 of 30; database as released),+0.305,0.000,+0.106,,0,422512,73.7
 r04-record,2026-12-25,9c74a4b,strip,signoff run strip_eco --record on the layout of r04-eco (30 passed; frozen open (tool); record wrote 29 figures; stale pending row then removed),+0.305,0.000,+0.106,,0,422512,73.7
 c06-ci,2026-12-25,5dd5c8b,both,make ci from a clean clone (9 of 9 passed in 12 min 47 s),,,,,,,
+b125-group,2026-12-25,36cacf8-dirty,group,signoff --only parasitics slack of release 1.1's routed group at 125 MHz (SIGNOFF PARTIAL; both pass; 121 core_clk endpoints under 0.7 ns),+0.069,0.000,+0.020,,,,
+b125-strip,2026-12-25,36cacf8-dirty,strip,signoff --only parasitics slack of release 1.1's routed strip and group views at 125 MHz (SIGNOFF FAIL: 7 of 8480 endpoints miss setup; 245 core_clk endpoints under 0.7 ns),-0.370,-1.519,+0.106,,,,

@@ -95,14 +95,14 @@ name      = ["link_ready", "cbus_req", "cbus_write", "cbus_addr", "cbus_wdata",
              "tclr_halt", "tclr_req", "link_data", "link_trigger", "link_last",
              "link_valid", "link_horizon", "link_horizon_valid", "cbus_ack",
              "cbus_rdata", "tclr_ack", "tclr_idle", "smp_alive"]
-input_ns  = [0.0, 4.6]
-output_ns = [-0.3, 5.1]
+input_ns  = [0.0, 4.9]
+output_ns = [-0.3, 5.7]
 
 # Scan inputs, idle in functional mode, with the link inputs' budget
 [[timing.port]]
 name     = ["scan_in"]
 modes    = ["func"]
-input_ns = [0.0, 4.6]
+input_ns = [0.0, 4.9]
 
 # Scan chains in shift, between lockup latches and tail registers of the strip
 [[timing.port]]
