@@ -192,7 +192,7 @@ if { [info exists block(groups)] } {
       continue
     }
     set box [$group getBBox]
-    if { [$box yMin] - [$die yMin] > 2 * $row } {
+    if { [$box yMin] - [$die yMin] > round($block(group_y) * $dbu) } {
       lappend faults "$name is not against the south edge"
     }
     if { $east_edge ne "" } {
@@ -246,8 +246,16 @@ foreach bterm [$design getBTerms] {
     lappend faults "$name is outside the pin gap"
   }
   if { $span eq "group" } {
+    # through the port's input buffer, where it has one
+    set loads [[$bterm getNet] getITerms]
+    foreach iterm $loads {
+      if { [string match sg13g2_buf* [[[$iterm getInst] getMaster] getName]] } {
+        set output [[$iterm getInst] findITerm X]
+        lappend loads {*}[[$output getNet] getITerms]
+      }
+    }
     set under 0
-    foreach iterm [[$bterm getNet] getITerms] {
+    foreach iterm $loads {
       set box [[$iterm getInst] getBBox]
       if { [[[$iterm getInst] getMaster] isBlock] && $x >= [$box xMin] && $x <= [$box xMax] } {
         set under 1
