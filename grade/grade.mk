@@ -38,7 +38,7 @@ run-g125-frames:
 	@scripts/stamp write $(G125_FRAMES)/frames.stamp $(G125_FRAMES_IN)
 
 .PHONY: g125 g125-layout g125-place g125-handoff g125-signoff g125-signoff-group g125-signoff-strip \
-        g125-group g125-strip g125-frames run-g125-frames
+        g125-group g125-strip g125-frames run-g125-frames g125-ci-place
 
 # =============================================================================
 # Layout
@@ -52,6 +52,11 @@ g125-group: eco-source g125-frames
 
 g125-strip: g125-group
 	@$(MAKE) --no-print-directory $(or $(G125_STAGE),abstract-strip) $(g125_levels)
+
+# The group placed at the grade's clocks without release 1.1's frame, for
+# the landing checks' early run, which judges constraints and taps alone
+g125-ci-place: eco-source
+	@$(MAKE) --no-print-directory place-group $(g125_levels) GROUP=$(G125)/ci_group FRAME_GROUP=
 
 # Placement of both levels, where the grade's changes are judged
 g125-place: eco-source g125-frames
