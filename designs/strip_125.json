@@ -1,42 +1,42 @@
 {
   "top": "brambling_strip",
   "files": [
-    "build/eco/src/rtl/clock_mux.sv",
-    "build/eco/src/rtl/clock_gate.sv",
-    "build/eco/src/rtl/reset_sync.sv",
-    "build/eco/src/rtl/sync_bit.sv",
-    "build/eco/src/rtl/sync_bus.sv",
-    "build/eco/src/rtl/sram_1p_512x32.sv",
-    "build/eco/src/rtl/sram_2p_512x32.sv",
-    "build/eco/src/rtl/capture_baseline.sv",
-    "build/eco/src/rtl/cfd_divider.sv",
-    "build/eco/src/rtl/cfd_channel.sv",
-    "build/eco/src/rtl/sample_counter.sv",
-    "build/eco/src/rtl/ring_writer.sv",
-    "build/eco/src/rtl/trigger_arbiter.sv",
-    "build/eco/src/rtl/trigger_fifo.sv",
-    "build/eco/src/rtl/group_regs.sv",
-    "build/eco/src/rtl/group_control.sv",
-    "build/eco/src/rtl/ring_reader.sv",
-    "build/eco/src/rtl/fitter_divider.sv",
-    "build/eco/src/rtl/fitter.sv",
-    "build/eco/src/rtl/result_order.sv",
-    "build/eco/src/rtl/fit_engine.sv",
-    "build/eco/src/rtl/brambling_group.sv",
-    "build/eco/src/rtl/link_receiver.sv",
-    "build/eco/src/rtl/merger.sv",
-    "build/eco/src/rtl/window_entry.sv",
-    "build/eco/src/rtl/coincidence.sv",
-    "build/eco/src/rtl/event_buffer.sv",
-    "build/eco/src/rtl/readout.sv",
-    "build/eco/src/rtl/reg_frontend.sv",
-    "build/eco/src/rtl/reg_bridge.sv",
-    "build/eco/src/rtl/event_counter.sv",
-    "build/eco/src/rtl/top_regs.sv",
-    "build/eco/src/rtl/tclr_sequencer.sv",
-    "build/eco/src/rtl/lockup_latch.sv",
-    "build/eco/src/rtl/scan_link.sv",
-    "build/eco/src/rtl/brambling_strip.sv"
+    "build/g125/src/rtl/clock_mux.sv",
+    "build/g125/src/rtl/clock_gate.sv",
+    "build/g125/src/rtl/reset_sync.sv",
+    "build/g125/src/rtl/sync_bit.sv",
+    "build/g125/src/rtl/sync_bus.sv",
+    "build/g125/src/rtl/sram_1p_512x32.sv",
+    "build/g125/src/rtl/sram_2p_512x32.sv",
+    "build/g125/src/rtl/capture_baseline.sv",
+    "build/g125/src/rtl/cfd_divider.sv",
+    "build/g125/src/rtl/cfd_channel.sv",
+    "build/g125/src/rtl/sample_counter.sv",
+    "build/g125/src/rtl/ring_writer.sv",
+    "build/g125/src/rtl/trigger_arbiter.sv",
+    "build/g125/src/rtl/trigger_fifo.sv",
+    "build/g125/src/rtl/group_regs.sv",
+    "build/g125/src/rtl/group_control.sv",
+    "build/g125/src/rtl/ring_reader.sv",
+    "build/g125/src/rtl/fitter_divider.sv",
+    "build/g125/src/rtl/fitter.sv",
+    "build/g125/src/rtl/result_order.sv",
+    "build/g125/src/rtl/fit_engine.sv",
+    "build/g125/src/rtl/brambling_group.sv",
+    "build/g125/src/rtl/link_receiver.sv",
+    "build/g125/src/rtl/merger.sv",
+    "build/g125/src/rtl/window_entry.sv",
+    "build/g125/src/rtl/coincidence.sv",
+    "build/g125/src/rtl/event_buffer.sv",
+    "build/g125/src/rtl/readout.sv",
+    "build/g125/src/rtl/reg_frontend.sv",
+    "build/g125/src/rtl/reg_bridge.sv",
+    "build/g125/src/rtl/event_counter.sv",
+    "build/g125/src/rtl/top_regs.sv",
+    "build/g125/src/rtl/tclr_sequencer.sv",
+    "build/g125/src/rtl/lockup_latch.sv",
+    "build/g125/src/rtl/scan_link.sv",
+    "build/g125/src/rtl/brambling_strip.sv"
   ],
   "inc": [],
   "clocks": [

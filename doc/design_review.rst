@@ -454,3 +454,63 @@ that may change the outline.
      - Corrected in section 4.6.
      - none
      - fixed
+
+5 Review of the 125 MHz grade's change
+======================================
+
+The grade changes one figure of the RTL, the watchdog's limit (specification,
+sections 4.8 and 12.1), so the change was reviewed before it was built. The
+changed sections and the patch were reviewed against the requirements
+alone, and pauses of 500 to 600 ns, a stopped clock, the counter's
+saturation, a core reset during a pause and the same RTL at 115 MHz were
+worked through cycle by cycle on a separate model of the watchdog. The
+limit itself was found correct: at 125 MHz every pause up to 560 ns rides
+through and every pause from 568 ns trips, and at every pause the grade
+rides through at least as often as release 1.1. The findings are listed in
+the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 36 7 27 10 6
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+     - Status
+   * - 1 Time to see a stopped clock
+     - Section 12.1 gave 560 ns from the last sample edge, leaving out the
+       synchronizer and the change detection. ``running`` falls 72 to 73
+       core cycles after the last edge (576 to 584 ns).
+     - medium
+     - Section 12.1 gives the cycles and the times.
+     - none
+     - fixed
+   * - 2 Pause not defined
+     - Read as the time the clock is held, a 556 ns pause is a gap of
+       566 ns, which trips in three phases of four.
+     - low
+     - Section 12.1 defines a pause as the time between rising edges and
+       gives both bounds.
+     - test ``smp_reset`` (``watchdog_short_pause_valid``, 520 ns)
+     - fixed
+   * - 3 Core reset with the sample clock stopped
+     - With ``wc[0]`` at 1 and the sample clock stopped, a core reset
+       clears the previous bit, the synchronized bit reads as a change,
+       and ``smp_alive`` rises for 70 core cycles with no sample clock.
+     - medium
+     - Release 1.1 behaves alike (64 cycles). The spec's reset rules ask
+       every clock to run while its reset is asserted (integration notes,
+       section 5), which excludes the case. Left as it is in both releases.
+     - none
+     - open
+   * - 4 Patch and grade
+     - Section 12.1 said that the grade keeps release 1.1's RTL, and did
+       not say that the patch is applied for the grade alone. The patched
+       RTL at 115 MHz would ride through pauses up to 609 ns.
+     - low
+     - Section 12.1 names the exception and the make target that applies
+       the patch.
+     - none
+     - fixed

@@ -2,17 +2,38 @@
 # grade.mk : release 1.2, the 125 MHz grade of release 1.1
 # -----------------------------------------------------------------------------
 
-# The grade lays out the patched copy of release 1.1 afresh in build/g125,
-# with the release's scripts and the constraints read at GRADE=125. Every
-# target of the release flow runs with the grade's folders and sources.
+# The grade lays out the patched copy of release 1.1, with the grade's own
+# patch on top, afresh in build/g125, with the release's scripts and the
+# constraints read at GRADE=125. Every target of the release flow runs with
+# the grade's folders and sources.
 G125       = build/g125
 G125_GROUP = $(G125)/group
 G125_STRIP = $(G125)/strip
 
-g125_levels = GRADE=125 RTL="$(ECO_RTL)" GROUP=$(G125_GROUP) STRIP=$(G125_STRIP) \
+g125_levels = GRADE=125 RTL="$(G125_RTL)" GROUP=$(G125_GROUP) STRIP=$(G125_STRIP) \
               SIGNOFF_OUT=$(G125)/signoff SIGNOFF_CONFIG=_125 CHECKS=$(G125)/checks \
               HANDOFF=$(G125)/handoff FOURSTATE=$(G125)/fourstate \
               FRAME_GROUP=$(G125_FRAMES)/group.txt FRAME_STRIP=$(G125_FRAMES)/strip.txt
+
+# =============================================================================
+# Patched copy
+# =============================================================================
+
+# Release 1.1's patched copy with the grade's own patch on top
+G125_SRC    = $(G125)/src
+G125_SRC_IN = $(ECO_SRC_IN) grade/rtl.patch
+G125_RTL    = $(patsubst rtl/%,$(G125_SRC)/rtl/%,$(RTL))
+
+g125-source: eco-source
+	@$(call fresh,$(G125)/source.stamp,$(G125_SRC_IN),$(G125_SRC)/rtl/group_control.sv) \
+	  || $(MAKE) --no-print-directory run-g125-source
+
+run-g125-source:
+	rm -rf $(G125_SRC)
+	mkdir -p $(G125)
+	cp -r $(ECO_SRC) $(G125_SRC)
+	patch -p0 -d $(G125_SRC) --quiet --no-backup-if-mismatch < grade/rtl.patch
+	@scripts/stamp write $(G125)/source.stamp $(G125_SRC_IN)
 
 # =============================================================================
 # Frames of release 1.1
@@ -38,7 +59,7 @@ run-g125-frames:
 	@scripts/stamp write $(G125_FRAMES)/frames.stamp $(G125_FRAMES_IN)
 
 .PHONY: g125 g125-layout g125-place g125-handoff g125-signoff g125-signoff-group g125-signoff-strip \
-        g125-group g125-strip g125-frames run-g125-frames g125-ci-place
+        g125-group g125-strip g125-frames run-g125-frames g125-ci-place g125-source run-g125-source
 
 # =============================================================================
 # Layout
@@ -47,7 +68,7 @@ run-g125-frames:
 # Each level to a given stage: make g125-group G125_STAGE=place-group
 G125_STAGE ?=
 
-g125-group: eco-source g125-frames
+g125-group: g125-source g125-frames
 	@$(MAKE) --no-print-directory $(or $(G125_STAGE),abstract-group) $(g125_levels)
 
 g125-strip: g125-group
@@ -55,15 +76,15 @@ g125-strip: g125-group
 
 # The group placed at the grade's clocks without release 1.1's frame, for
 # the landing checks' early run, which judges constraints and taps alone
-g125-ci-place: eco-source
+g125-ci-place: g125-source
 	@$(MAKE) --no-print-directory place-group $(g125_levels) GROUP=$(G125)/ci_group FRAME_GROUP=
 
 # Placement of both levels, where the grade's changes are judged
-g125-place: eco-source g125-frames
+g125-place: g125-source g125-frames
 	@$(MAKE) --no-print-directory place-group $(g125_levels)
 	@$(MAKE) --no-print-directory abstract-group place-strip $(g125_levels)
 
-g125-layout: eco-source g125-frames
+g125-layout: g125-source g125-frames
 	@$(MAKE) --no-print-directory abstract-group abstract-strip $(g125_levels)
 
 g125-handoff: g125-layout
