@@ -17,6 +17,35 @@ group,setup_slack_ns,0.74342
 group,synth_cells,20037
 group,timed_endpoints,29954
 group,wire_length_um,2.23011e+06
+group_125,bench_fit_interval_cycles,57
+group_125,bench_midway_error,0.004
+group_125,bench_midway_missed,0
+group_125,bench_midway_spurious,0
+group_125,bench_pileup4_cycles,228
+group_125,bench_pileup_first_error,0.074
+group_125,bench_pileup_missed,0
+group_125,bench_pileup_second_error,0.008
+group_125,bench_pileup_spurious,3
+group_125,bench_train_4141_missed,16
+group_125,bench_train_error,0.375
+group_125,bench_train_missed,0
+group_125,bench_train_spurious,2
+group_125,bench_window_samples,48
+group_125,cell_area_um2,564413
+group_125,core_area_um2,1.79811e+06
+group_125,die_area_um2,1.82166e+06
+group_125,excepted_endpoints,7594
+group_125,exceptions,20
+group_125,fit_interval_over_window,9
+group_125,hold_slack_ns,0.05198
+group_125,max_delays_ns,38
+group_125,period_ns,8
+group_125,pileup4_over_bound,0
+group_125,power_mw,30.363
+group_125,setup_slack_ns,0.431026
+group_125,synth_cells,20270
+group_125,timed_endpoints,30012
+group_125,wire_length_um,1.93617e+06
 group_eco,bench_fit_interval_cycles,57
 group_eco,bench_midway_error,0.004
 group_eco,bench_midway_missed,0
@@ -64,6 +93,35 @@ strip,setup_slack_ns,0.287246
 strip,synth_cells,13706
 strip,timed_endpoints,18919
 strip,wire_length_um,3.50053e+06
+strip_125,bench_fit_interval_cycles,57
+strip_125,bench_midway_error,0.004
+strip_125,bench_midway_missed,0
+strip_125,bench_midway_spurious,0
+strip_125,bench_pileup4_cycles,228
+strip_125,bench_pileup_first_error,0.074
+strip_125,bench_pileup_missed,0
+strip_125,bench_pileup_second_error,0.008
+strip_125,bench_pileup_spurious,3
+strip_125,bench_train_4141_missed,16
+strip_125,bench_train_error,0.375
+strip_125,bench_train_missed,0
+strip_125,bench_train_spurious,2
+strip_125,bench_window_samples,48
+strip_125,cell_area_um2,421975
+strip_125,core_area_um2,1.08661e+07
+strip_125,die_area_um2,1.09386e+07
+strip_125,excepted_endpoints,4404
+strip_125,exceptions,32
+strip_125,fit_interval_over_window,9
+strip_125,hold_slack_ns,0.081019
+strip_125,max_delays_ns,104
+strip_125,period_ns,8
+strip_125,pileup4_over_bound,0
+strip_125,power_mw,137.443
+strip_125,setup_slack_ns,0.601877
+strip_125,synth_cells,13764
+strip_125,timed_endpoints,18913
+strip_125,wire_length_um,3.53518e+06
 strip_eco,bench_fit_interval_cycles,57
 strip_eco,bench_midway_error,0.004
 strip_eco,bench_midway_missed,0
