@@ -195,10 +195,12 @@ test-eco-strip-same: eco-copy-strip
 eco-signoff-strip: eco-layout eco-strip-same
 	@$(MAKE) --no-print-directory signoff-strip $(eco_levels) -o gds-strip -o abstract-group
 
-# The ECO's sign-off of each level, then the project's checks on the ECO's
-# databases, each run even where an earlier one failed
-ECO_STEPS = eco-signoff-group eco-signoff-strip
-ECO_CHECKS = test-eco-strip-same test-eco-intent handoff-check test-handoff-check scan-final-group scan-final-strip fourstate-group fourstate-strip \
+# The ECO's sign-off of each level and the ECO's own checks, then the
+# project's checks on the ECO's databases, each run even where an earlier
+# one failed. The ECO's checks compare the ECO with the release, so they
+# run with the release's folders, never with the ECO's in their place.
+ECO_STEPS = eco-signoff-group eco-signoff-strip test-eco-strip-same test-eco-intent
+ECO_CHECKS = handoff-check test-handoff-check scan-final-group scan-final-strip fourstate-group fourstate-strip \
              flat-timing clock-tree utilization hold-buffers test-signoff-checks
 
 eco-signoff: eco-layout eco-handoff
