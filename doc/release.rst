@@ -178,14 +178,23 @@ midway peak, spurious records      28        0         0
 --------------------
 
 Each level's ECO has its own sign-off configuration (``group_eco`` and
-``strip_eco``), with the locked limits of the release, a frozen table whose
-start is the release's layout, and the goals above. The results of run
-r04-eco are given in the following table with those of release 1.0.
+``strip_eco``), with the locked limits of the release, a frozen table and
+the goals above. The group's frozen table starts from the release's layout
+and excepts the cells that the ECO stage itself removes and adds, listed
+from the stage's changes and log (``scripts/eco_intent.py``, run
+f02-frozen). The strip's starts from the released strip's routed netlist and
+keeps its ports, netlist and clock tree, and make compares the copied strip
+database with the release's by checksum before the strip's sign-off. The
+results of run r04-eco are given in the following table with those of
+release 1.0. Run r05-eco, ``make eco`` from a clean clone of commit 748b252,
+rebuilt the same databases (equal ``final.def`` checksums at both levels of
+both releases) and gave SIGNOFF PASS at both levels of release 1.1, with the
+same figures.
 
 =========================================  ======================  ======================
 Figure                                     Group, 1.0 / 1.1        Strip, 1.0 / 1.1
 =========================================  ======================  ======================
-sign-off verdict, 1.1                      SIGNOFF PASS            SIGNOFF OPEN (frozen)
+sign-off verdict, 1.1 (r05-eco)            SIGNOFF PASS            SIGNOFF PASS
 setup slack, slow, ``func``                +0.743 / +0.229 ns      +0.305 / +0.305 ns
 hold slack, worst corner and mode          +0.018 / +0.020 ns      +0.106 / +0.106 ns
 static IR drop (1.5 % a level)             0.13 / 0.13 %           0.63 / 0.63 %
@@ -216,15 +225,13 @@ only a timing that the specification leaves open, redundant logic or power.
 --------------
 
 The items that stay open at release 1.1 are given in the following table.
-The first two stand in the sign-off pending list, and the others in the
-design review.
+The first stands in the sign-off pending list, for release 1.0, and the
+others in the design review. Release 1.1 itself is signed off at both
+levels (run r05-eco).
 
 ====================  ==========================================  ===============================================
 Item                  Figure                                      Cause
 ====================  ==========================================  ===============================================
-``strip_eco:frozen``  not judged                                  a fault of the sign-off command, which refuses
-                                                                  a start equal to the final layout, while 1.1
-                                                                  leaves the strip's database as released
 ``strip:mutants``     25 of 30 in release 1.0's draw, 26 needed   as in section 3, unchanged by release 1.1
 4:1:4:1 trains        8 of 32 pulses missed at 12 samples, over   the small pulse forms no lobe of the CFD
                       eight positions (p02-bias, r04-eco)         signal at D = 2 and K = 4 (specification 4.2)

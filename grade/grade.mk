@@ -59,7 +59,8 @@ run-g125-frames:
 	@scripts/stamp write $(G125_FRAMES)/frames.stamp $(G125_FRAMES_IN)
 
 .PHONY: g125 g125-layout g125-place g125-handoff g125-signoff g125-signoff-group g125-signoff-strip \
-        g125-group g125-strip g125-frames run-g125-frames g125-ci-place g125-source run-g125-source
+        g125-group g125-strip g125-frames run-g125-frames g125-ci-place g125-source run-g125-source \
+        g125-compare test-g125-compare
 
 # =============================================================================
 # Layout
@@ -122,3 +123,17 @@ g125-signoff: g125-layout g125-handoff
 
 # Release 1.2 end to end from a clean checkout
 g125: g125-signoff
+
+# =============================================================================
+# Comparison with release 1.1
+# =============================================================================
+
+# Both levels' figures of the grade's sign-off and checks against release
+# 1.1's, from make eco and make g125 in the same build folder
+g125-compare:
+	python3 scripts/release_compare.py --before 1.1=$(ECO)/signoff,$(ECO)/checks \
+	  --after 1.2=$(G125)/signoff,$(G125)/checks --output $(G125)/compare.rst
+
+# The comparison on missing and malformed inputs
+test-g125-compare:
+	CASE_LOGS=$(G125)/cases scripts/run_cases tests/cases/release_compare_missing.txt
