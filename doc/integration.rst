@@ -580,3 +580,46 @@ The open items are these:
 * The time correction of piled-up pulses keeps a known error, and the design
   review lists three further fitter cases that its measurement found. The
   specification, section 4.6, gives the error's size.
+
+11 The 125 MHz grade
+====================
+
+Release 1.2 is the 125 MHz grade of release 1.1 (specification, section
+12). It drops into release 1.1's place: both levels keep the outline, the
+ports, every pin shape and the pin order, and the group keeps its macro
+places and orientations and its power grid, which the sign-off's frozen
+check and the project's floorplan check hold to release 1.1's layouts (run
+r06-g125). The port budgets of section 6.1, the resets and their lengths,
+the scan chains and the power feed stay as they are.
+
+11.1 Clocks and budgets
+-----------------------
+
+The chip must provide the clocks in the following table. The others keep
+the figures of section 4.1.
+
+==============  ==========  ===============================================================
+Clock           Period      Requirement at the strip's pin
+==============  ==========  ===============================================================
+``core_clk``    8.000 ns    main clock from the chip clock block, setup uncertainty 0.240 ns
+``rdo_clk``     16.000 ns   ``core_clk`` divided by two, its rising edges aligned with every
+                            other rising edge of ``core_clk``, setup uncertainty 0.480 ns
+==============  ==========  ===============================================================
+
+The bounds of section 6.1 that follow the core and readout periods become
+8.0 ns on ``core_rst_n`` and 16.0 ns on ``rdo_rst_n``. Every other strip
+budget is unchanged in nanoseconds. When the strip is timed from its parts,
+the group's ``core_clk`` inputs take an input delay of 4.9 ns and its
+outputs an output delay of 5.7 ns, in place of the 5.0 and 5.5 ns of
+section 6.2 (specification, section 12.2).
+
+@@CLOCKS@@
+
+11.2 Function
+-------------
+
+The grade's group clears ``link_horizon_valid`` and ``smp_alive`` after 70
+core cycles without a sample (560 ns) instead of 64, so a sample clock may
+pause for up to 560 ns between rising edges without taking the group out of
+the merge, as release 1.1 allows 556 ns. Software and the register map are
+unchanged.

@@ -252,3 +252,71 @@ commit 9c74a4b. ``make handoff-check`` on that folder timed both levels in
 both modes at the slow and fast corners, and all eight pairs equal the ECO's
 sign-off within 1 ps. The group's pins, abstract outline and port budgets are
 those of release 1.0, so the integration notes hold for release 1.1 as well.
+
+7 Release 1.2
+=============
+
+Release 1.2 is a 125 MHz speed grade of release 1.1 for a faster part
+(specification, section 12). It runs ``core_clk`` at 8.000 ns and
+``rdo_clk`` at 16.000 ns, and drops into release 1.1's place on the chip:
+both levels keep the outline, ports, pin shapes and pin order, and the
+group keeps its macro places and orientations and its power grid. Releases
+1.0 and 1.1 stay as they are and are still built by ``make signoff`` and
+``make eco``.
+
+7.1 Changes
+-----------
+
+The grade is laid out afresh from synthesis with the release's scripts, in
+``build/g125``, with the constraints read at ``GRADE=125``. The changes
+against release 1.1 and their reasons are these (runs g125-l01 to l04 and
+b125):
+
+* The constraints take the periods, setup uncertainties and the group's
+  link budgets from ``constraints/grade.tcl``. Releases 1.0 and 1.1 read
+  exactly the constraints that they read before, line for line.
+* The group's budgets toward the strip were derived again at 8.000 ns from
+  release 1.1's layouts: an input delay of 4.9 ns and an output delay of
+  5.7 ns (specification, section 12.2).
+* Every port of both levels is placed at its shape in release 1.1's layout,
+  taken from that layout's frame. The pin placer alone moved 202 of the
+  group's pins, which the frozen check caught.
+* The group lets its fences go once placed, as the strip already did. With
+  them kept, repair buffers of the nets into the sample band were legalized
+  outside it, and ``smp_rst_n`` reached its synchronizer through 70 buffers,
+  which broke the strip's bound of one sample period on that port.
+* The watchdog that takes a group with a stopped sample clock out of the
+  merge counts 70 core cycles instead of 64, so that it rides through the
+  pauses that release 1.1 rides through (a patch of its own,
+  ``grade/rtl.patch``, reviewed before it was built, design review
+  section 5). At 64 cycles the testbench's 520 ns pause took every group
+  out of the merge.
+
+No timing path needed a change of the RTL. The fitter's compare and select
+stays at one cycle.
+
+7.2 Sign-off results
+--------------------
+
+``make g125`` builds release 1.2 end to end from a clean checkout: the
+release databases, the patched copies, the grade's layouts, GDS and views,
+the hand-off folder, both levels' sign-off and the project's checks. Its run
+r06-g125 is recorded in ``runs/r06_make_g125.rst``. The results are given in
+the following table with those of release 1.1 (run r05-eco).
+
+@@SIGNOFF@@
+
+7.3 Open items
+--------------
+
+@@OPEN@@
+
+7.4 Hand-off contents
+---------------------
+
+``make g125-handoff`` writes the hand-off folder of release 1.2 in
+``build/g125/handoff``, with the same files as releases 1.0 and 1.1
+(section 4). Its constraints carry the grade's periods and budgets as plain
+settings, and its manifest names the databases of run r06-g125 and commit
+6420302. The integration notes, section 11, give what the chip must
+provide for the grade.
