@@ -77,3 +77,27 @@ release's folders (commit 048b525). The hand-off case removes the group's
 output budget from the hand-off SDC with a ``sed`` line that still named the
 literal 5.5 ns, which the SDC now writes as ``group_output_delay``. With the
 line mended the case is caught on r05's hand-off folder.
+
+4 Second invocation at 048b525
+==============================
+
+The clone was brought to commit 048b525, which carries the mended make
+target and case, and the ECO's layout and the four failed steps were run
+again in it from 18:48 to 18:59 (run r05-fix). The changed settings files of
+the grade made make rebuild both levels of release 1.0 first, and both came
+out equal again (12f67343 and 76a6b576). The ECO stage, run against the
+release's group, gave back the ECO's database of r04 (``final.def``
+b5fde062), and the strip's copy compared equal file by file:
+
+.. code-block:: text
+
+   same_files: PASS 5 files equal
+   case strip_copy_changed: caught
+   case eco_intent_connection_dropped: caught
+   case handoff_budget_removed: caught
+   scan_flush: chain scan_in[0] to scan_out[0], 2611 flops, 0 of 256 bits wrong
+   scan_flush: chain scan_in[1] to scan_out[1], 2859 flops, 0 of 256 bits wrong
+
+The sign-off runs of section 2 were not repeated, since their layouts are
+the ones rebuilt here. Release 1.1 is therefore signed off at both levels,
+and every project check of ``make eco`` has passed on its databases.

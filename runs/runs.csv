@@ -74,3 +74,13 @@ r04-record,2026-12-25,9c74a4b,strip,signoff run strip_eco --record on the layout
 c06-ci,2026-12-25,5dd5c8b,both,make ci from a clean clone (9 of 9 passed in 12 min 47 s),,,,,,,
 b125-group,2026-12-25,36cacf8-dirty,group,signoff --only parasitics slack of release 1.1's routed group at 125 MHz (SIGNOFF PARTIAL; both pass; 121 core_clk endpoints under 0.7 ns),+0.069,0.000,+0.020,,,,
 b125-strip,2026-12-25,36cacf8-dirty,strip,signoff --only parasitics slack of release 1.1's routed strip and group views at 125 MHz (SIGNOFF FAIL: 7 of 8480 endpoints miss setup; 245 core_clk endpoints under 0.7 ns),-0.370,-1.519,+0.106,,,,
+f02-frozen,2026-12-25,9ab2874,group,signoff run group_eco --only frozen goals on the ECO of r04 with the exceptions from the stage's intent (frozen 7 of 7; goals of bench and size not run),,,,,,,
+r05-eco,2026-12-25,748b252,group,make eco from a clean clone (group_eco SIGNOFF PASS 31; final.def equal to r04),+0.229,0.000,+0.020,,0,571580,53.0
+r05-eco,2026-12-25,748b252,strip,make eco from a clean clone (strip_eco SIGNOFF PASS 32 with the routed netlist as frozen start; three ECO checks and the group flush failed on wrong folders),+0.305,0.000,+0.106,,0,422512,73.7
+r05-fix,2026-12-25,048b525,both,second make in the r05 clone: ECO layout back to b5fde062 and the four failed steps pass,,,,,,,
+c07-ci,2026-12-25,492e4e7,both,make ci from a clean clone (11 of 11 passed in 12 min 54 s),,,,,,,
+g125-l01,2026-12-25,748b252-dirty,both,125 MHz grade first pass to final database (group +0.423 and 53.3 %; strip +0.174); 202 group pins moved (frozen),+0.174,,,5,,,53.3
+g125-l02,2026-12-25,feb16f1-dirty,both,ports from release 1.1's frame; strip placed -6.366 on smp_rst_n through 70 group repair buffers,-3.476,,,298,,,53.3
+g125-l03,2026-12-25,feb16f1,both,group fences released after placement; smp_rst_n arc 11.56 to 3.72 ns (group +0.375 and 52.6 %; strip +0.630),+0.375,,,1,,,52.6
+g125-l04,2026-12-25,8cea9f4,both,group budgets 4.9 and 5.7 ns (group +0.123 and 52.8 %; strip +0.432),+0.123,,,1,,,52.8
+r06-record,2026-12-25,6420302,both,signoff --record --only of the figures of group_125 and strip_125 on the layouts of r06 (29 and 29 figures),,,,,,,
