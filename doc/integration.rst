@@ -613,7 +613,33 @@ the group's ``core_clk`` inputs take an input delay of 4.9 ns and its
 outputs an output delay of 5.7 ns, in place of the 5.0 and 5.5 ns of
 section 6.2 (specification, section 12.2).
 
-@@CLOCKS@@
+The arrivals of the grade's clocks, measured as in section 4.2 on the
+sign-off extractions of run r06-g125 at the slow corner, are given in the
+following table. Every ``core_clk``, ``rdo_clk`` and ``cfg_clk`` sink, and
+every ``scan_clk`` sink in ``shift``, lands in the window of 4.5 to 5.1 ns,
+and the registers at each level's ports lie within 0.084 ns of their
+clock's mean arrival in both modes (the bar is 0.25 ns).
+
+=====================  ======  ======================  ======
+Clock                  Sinks   Slow (ns), mean         Skew
+=====================  ======  ======================  ======
+``core_clk``           14,949  4.621 to 4.924, 4.809   0.304
+``rdo_clk``            245     4.560 to 4.623, 4.581   0.063
+``cfg_clk``            94      4.651 to 4.666, 4.657   0.015
+``core_clk`` and       128     4.575 to 4.895          0.321
+``rdo_clk`` crossing
+registers
+``smp_clk0`` to        2,614   1.142 to 1.247, 1.192   0.105
+``smp_clk3``           each
+``scan_clk`` in        25,744  4.565 to 4.999, 4.709   0.434
+``shift``
+=====================  ======  ======================  ======
+
+The worst hold slack of all paths that ``core_clk`` captures is 0.119 ns,
+and of all that ``rdo_clk`` captures 0.126 ns, at the fast corner in
+``func`` (run r06-g125). The paths between the two trees are among them, so
+an offset between the two clocks at the strip's pins must stay below those
+figures.
 
 11.2 Function
 -------------

@@ -304,12 +304,51 @@ the hand-off folder, both levels' sign-off and the project's checks. Its run
 r06-g125 is recorded in ``runs/r06_make_g125.rst``. The results are given in
 the following table with those of release 1.1 (run r05-eco).
 
-@@SIGNOFF@@
+=========================================  ======================  ======================
+Figure                                     Group, 1.1 / 1.2        Strip, 1.1 / 1.2
+=========================================  ======================  ======================
+sign-off verdict                           PASS / PASS             PASS / PASS
+setup slack, slow, ``func``                +0.229 / +0.431 ns      +0.305 / +0.602 ns
+setup slack, slow, ``shift``               +3.156 / +2.990 ns      +10.144 / +10.178 ns
+hold slack, worst corner and mode          +0.020 / +0.052 ns      +0.106 / +0.081 ns
+TNS, every mode and corner                 0 / 0                   0 / 0
+placed cells                               26,157 / 25,866         20,836 / 20,786
+cell area                                  571,580 / 564,413 um2   422,512 / 421,975 um2
+utilization                                52.98 / 52.58 %         73.72 / 73.71 %
+hold buffers, largest share                1.25 / 1.27 %           1.56 / 1.60 %
+``core_clk`` sinks, slow                   both levels             4.580 to 4.999 / 4.621 to 4.924 ns
+``scan_clk`` sinks in ``shift``, slow      both levels             4.594 to 5.066 / 4.565 to 4.999 ns
+static IR drop (1.5 % a level)             0.13 / 0.03 %           0.63 / 0.69 %
+power in the workload                      32.1 / 30.4 mW          143.5 / 137.4 mW
+DRC, LVS                                   0, clean / 0, clean     0, clean / 0, clean
+mutants, all modules and control           27 of 30, 17 of 20      26 of 30, 19 of 20
+                                           in both                 in both
+=========================================  ======================  ======================
+
+The group's worst setup path at 125 MHz is the ring's read data into the
+registers at the macro pins (+0.431 ns), and the strip's, with the groups
+read through their views, lies in its own logic (+0.602 ns). Every project
+check passed on the grade's databases: the scan flush through the group's
+two chains and the strip's ten, the four-state runs, flat timing in both
+modes at every corner (setup +0.431 ns at slow, hold +0.052 ns at fast), the
+clock trees, the group's utilization of 52.58 %, the hold buffers by level,
+crossing and corner, the floorplan check of both levels against release
+1.1's frames, and the hand-off check (8 of 8 pairs within 1 ps). The power
+of the workload is lower than in release 1.1 although the clock is faster,
+mostly in the clock trees (7.9 against 10.1 mW at the group), which came out
+smaller in the grade's layout. The full comparison, setup and hold by
+clock and corner included, is ``runs/r06_compare.rst``, written by ``make
+g125-compare`` (``scripts/release_compare.py``).
 
 7.3 Open items
 --------------
 
-@@OPEN@@
+Release 1.2 is signed off at both levels and has no pending row. The open
+items of release 1.1 in section 6.3 hold for it as well, as does the case
+of a core reset with a stopped sample clock (design review, section 5),
+whose time is 70 core cycles here. The first invocation of the run needed
+its record figures written by a run of its own (r06-record), as a new
+configuration does.
 
 7.4 Hand-off contents
 ---------------------

@@ -84,3 +84,6 @@ g125-l02,2026-12-25,feb16f1-dirty,both,ports from release 1.1's frame; strip pla
 g125-l03,2026-12-25,feb16f1,both,group fences released after placement; smp_rst_n arc 11.56 to 3.72 ns (group +0.375 and 52.6 %; strip +0.630),+0.375,,,1,,,52.6
 g125-l04,2026-12-25,8cea9f4,both,group budgets 4.9 and 5.7 ns (group +0.123 and 52.8 %; strip +0.432),+0.123,,,1,,,52.8
 r06-record,2026-12-25,6420302,both,signoff --record --only of the figures of group_125 and strip_125 on the layouts of r06 (29 and 29 figures),,,,,,,
+r06-g125,2026-12-25,6420302,group,make g125 from a clean clone in three invocations (group_125 SIGNOFF PASS 31; frame equal to release 1.1),+0.431,0.000,+0.052,,0,564413,52.6
+r06-g125,2026-12-25,6420302,strip,make g125 from a clean clone (strip_125 SIGNOFF PASS 32; project checks pass but the hand-off case with an outdated input),+0.602,0.000,+0.081,,0,421975,73.7
+r06-fix,2026-12-25,d0c459b,both,hand-off case on the grade's hand-off folder in the r06 clone after the fix (1 of 1 caught),,,,,,,

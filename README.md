@@ -20,41 +20,91 @@ review of the plan with the test that covers each finding is in
 
 ## Status
 
-Releases 1.0 and 1.1 are described in [doc/release.rst](doc/release.rst),
-and the integration notes for the chip are in
-[doc/integration.rst](doc/integration.rst). Release 1.1 is a functional ECO
-of the routed group of release 1.0 that fixes three fitter cases found after
-the RTL freeze (design review, section 3). Its RTL and testbench changes are
-patches in `eco/`, applied to a copy under `build/`, so `rtl/`, `tb/` and
-`make signoff` still give release 1.0.
+Three releases are described in [doc/release.rst](doc/release.rst), and the
+integration notes for the chip are in
+[doc/integration.rst](doc/integration.rst). They are given in the following
+table.
 
-The design is not signed off. In release 1.1 the group passes sign-off, every
-project check passes, and the strip passes every check of the sign-off
-command but `frozen`, which the command refuses to run because the ECO leaves
-the strip's database exactly as released (a `tool:` row in
-`signoff/pending`). In release 1.0 the group passes and the strip misses its
-mutant bar (25 of 30 against 26).
+| Release | Content | Build | Verdict, group / strip | Run, commit |
+|---|---|---|---|---|
+| 1.0 | the design at 115 MHz | `make signoff` | PASS / OPEN (strip mutants, 25 of 30) | r03-signoff, 4875782 |
+| 1.1 | functional ECO of the routed group: three fitter cases fixed | `make eco` | PASS / PASS | r05-eco, 748b252 |
+| 1.2 | 125 MHz speed grade of 1.1, a drop-in derivative | `make g125` | PASS / PASS | r06-g125, 6420302 |
+
+Release 1.1 is a functional ECO of the routed group of release 1.0 that
+fixes three fitter cases found after the RTL freeze (design review, section
+3). Its RTL and testbench changes are patches in `eco/`, applied to a copy
+under `build/`, so `rtl/`, `tb/` and `make signoff` still give release 1.0.
+Release 1.2 lays release 1.1's RTL out afresh at 125 MHz in `build/g125`,
+with the release's scripts, the constraints read at `GRADE=125`, every port
+at its place in release 1.1 and one patch of its own in `grade/` (the
+watchdog counts 70 core cycles instead of 64).
+
+Release 1.1 is signed off at both levels: run r05-eco, `make eco` from a
+clean clone, gave SIGNOFF PASS for the group and the strip. Four of its
+project steps failed: the ECO's two own checks, which the make target ran
+with the ECO's folders in place of the release's, the group's scan flush,
+which that broke, and the hand-off case, whose input no longer matched the
+hand-off SDC. All four passed in the same clone after the fix (commit
+048b525, `runs/r05_make_eco.rst`). Release 1.2 is signed off at both
+levels: run r06-g125, `make g125` from a clean clone, gave SIGNOFF PASS for
+the group and the strip, after a run of its own had written the new
+configurations' record figures, and every project check passed but the
+same hand-off case, which passed in the same clone after the fix
+(`runs/r06_make_g125.rst`). Release 1.0 stays open on
+its strip's mutant score (25 of 30 against 26), the one row of
+`signoff/pending`.
 
 The RTL is frozen, and the outlines were fixed at RTL freeze: the group is
 1,920.00 by 948.78 um (1,821,658 um2) and routes at 52.98 % in release 1.1
-(52.81 % in 1.0), and the strip is 7,821.12 by 1,398.60 um (10,938,618 um2,
-5.59 times as long as it is tall).
+(52.81 % in 1.0, 52.58 % in 1.2), and the strip is 7,821.12 by
+1,398.60 um (10,938,618 um2, 5.59 times as long as it is tall).
 
 The runs are listed in `runs/runs.csv`, with a record of each in
 `runs/*.rst` and the sign-off figures of the record check in
-`runs/signoff.csv`.
+`runs/signoff.csv`. The figures below name their runs. The commits after
+6420302 add the comparison script and its make target, move the ECO's own
+checks in `make eco`, mend the hand-off case and change documents and run
+records. They leave every layout as it was built.
+
+### Release 1.2
+
+The figures below come from run r06-g125, `make g125` from a clean
+checkout of commit 6420302, with release 1.1's figures of run r05-eco beside
+them. The full comparison is `runs/r06_compare.rst`.
+
+| Target | Required | Group, 1.2 (1.1) | Strip, 1.2 (1.1) | Run |
+|---|---|---|---|---|
+| Whole sign-off at 125 MHz | SIGNOFF PASS | PASS | PASS | r06-g125 |
+| Setup slack, slow, `func` | 0 | +0.431 ns (+0.229) | +0.602 ns (+0.305) | r06-g125 |
+| Hold slack, every corner and mode | 0 | +0.052 ns (+0.020) | +0.081 ns (+0.106) | r06-g125 |
+| Flat setup and hold across both levels | 0 | | setup +0.431 ns (slow), hold +0.052 ns (fast), both modes | r06-g125 |
+| `core_clk`, `rdo_clk`, `cfg_clk` sinks, slow | 4.5 to 5.1 ns | | 4.560 to 4.924 ns, strip and groups | r06-g125 |
+| `scan_clk` sinks in `shift`, slow | 4.5 to 5.1 ns | | 4.565 to 4.999 ns, skew 0.434 ns | r06-g125 |
+| Skew within a domain and at `core_clk`/`rdo_clk` crossings | 0.6 ns | | 0.304 ns (`core_clk`), crossings 0.321 ns | r06-g125 |
+| Hold buffers, both modes, every corner | under 10 % of cell area | 1.27 % (1.25) | 1.60 % (1.56) | r06-g125 |
+| Group utilization, routed | 53 % | 52.58 % (52.98) | | r06-g125 |
+| Static IR drop | 1.5 % a level | 0.03 % (0.13) | 0.69 % (0.63) | r06-g125 |
+| DRC, LVS | none | 0, clean | 0, clean | r06-g125 |
+| Same outline, ports, pins and pin order as 1.1 | frozen | PASS | PASS | r06-g125 |
+| Fit interval minus window, four piled-up pulses | 9, 228 cycles | 57 - 48 = 9, 228 | | r06-g125 |
+| Mutants, all modules and control | 26 of 30, 14 of 20 | 27 of 30, 17 of 20 | 26 of 30, 19 of 20 | r06-g125 |
+| Scan flush through every chain | no wrong bit | 2 chains, 0 of 256 wrong | 10 chains, 0 of 256 wrong | r06-g125 |
+| Four-state run, control outputs after reset | none unknown | PASS | PASS | r06-g125 |
+| Hand-off timing against sign-off | within 5 ps | PASS, 4 of 4 within 1 ps | PASS, 4 of 4 within 1 ps | r06-g125 |
+| Power in the workload | | 30.4 mW (32.1) | 137.4 mW (143.5) | r06-g125 |
 
 ### Release 1.1
 
 The figures below come from run r04-eco, one `make eco` from a clean
 checkout of commit 9c74a4b (2 h 11 min, record in `runs/r04_make_eco.rst`),
-unless the row names another run. The commits after 9c74a4b change documents,
-run records, the recorded sign-off figures and the pending list, the order
-of the `eco` target's steps, and add the ECO's picture (`make eco-picture`).
+unless the row names another run. Run r05-eco rebuilt the same databases
+from commit 748b252 (equal checksums of `final.def` at both levels) and gave
+the same sign-off figures, with SIGNOFF PASS at the strip as well.
 
 | Target | Required | Group | Strip | Run |
 |---|---|---|---|---|
-| Whole sign-off | SIGNOFF PASS | PASS | OPEN (`frozen`, tool) | r04-eco, r04-record |
+| Whole sign-off | SIGNOFF PASS | PASS | PASS | r05-eco |
 | Setup slack, slow, both modes | 0 | +0.229 ns | +0.305 ns | r04-eco |
 | Hold slack, every corner and mode | 0 | +0.020 ns | +0.106 ns | r04-eco |
 | Flat setup and hold across both levels | 0 | | setup +0.229 ns (slow), hold +0.036 ns (fast), both modes | r04-eco |
@@ -124,15 +174,17 @@ group's sign-off in both releases; release 1.1's functional ECO of the group
 (specification, section 11) with its own sign-off configurations, the three
 fitter cases of the design review's section 3 as named tests that fail on
 the 1.0 RTL (run t01-cases), the ECO's sign-off and project checks (run
-r04-eco) and its hand-off folder (`make eco-handoff`).
+r04-eco) and its hand-off folder (`make eco-handoff`); release 1.1 signed
+off at both levels (run r05-eco), with the strip's frozen check on the
+released routed netlist and the group's exceptions written from the ECO
+stage's intent; release 1.2, the 125 MHz grade
+(specification, section 12), with budgets derived again at 8.000 ns (run
+b125), ports taken from release 1.1's frame, the watchdog's patch reviewed
+before it was built, its own sign-off configurations and a comparison with
+release 1.1 (runs g125-l01 to l04 and r06-g125).
 
 Open:
 
-- Release 1.1, strip: the `frozen` check, which the sign-off command refuses
-  because its start equals the final layout. Release 1.1 leaves the strip's
-  database as released, which its `final.def` checksum, `equiv` and
-  `placement` show. The row stands in `signoff/pending` with a reason that
-  starts with `tool:`.
 - Release 1.0, strip: the mutant score, 25 of 30 in the all-modules draw (26
   needed). Three survivors are lost resets of registers whose input their
   own reset clears while the clock runs, one holds `reader_down` low, which
@@ -144,7 +196,10 @@ Open:
 - The 4:1:4:1 trains at 12 samples, whose small pulses form no lobe of the
   CFD signal, and the pile-up error of the time correction (specification,
   section 4.6, runs p01-bias and p02-bias), both listed open in the design
-  review.
+  review, in releases 1.1 and 1.2.
+- A core reset while a sample clock is stopped can show that group alive
+  for 64 core cycles (70 in release 1.2), which the reset rules exclude
+  (design review, section 5).
 
 ## Building and testing
 
@@ -159,9 +214,10 @@ The test command, which continuous integration runs from a clean clone, is:
     make ci
 
 It runs the lock comparison, the testbench, coverage and mutants of both
-levels, the group's flow through global placement with its constraint, macro,
-supply, equivalence and floorplan checks, and the early sign-off of both
-levels, and ends with a line `N passed, N failed`.
+levels, the bench of release 1.1, the group's flow through global placement
+with its constraint, macro, supply, equivalence and floorplan checks, and the
+early sign-off of both levels and of the 125 MHz grade's placed group, and
+ends with a line `N passed, N failed`.
 
 `make handoff` collects each level's GDS, abstract, Liberty views of every
 corner with the arcs of both modes, routed netlist, parasitics of every
@@ -189,14 +245,25 @@ the same project checks on the ECO's databases, in `build/eco`.
 `make eco-cases` and `make eco-cases-release` run the named tests of the
 three cases on the patched and the released RTL.
 
+`make g125` builds release 1.2 from a clean checkout: release 1.1's
+databases, whose frames (die, core, macros and pin shapes) the grade takes
+its ports from, the patched copy of the RTL with `grade/rtl.patch` in
+`build/g125/src`, both levels' layouts at `GRADE=125`, GDS, views, the
+hand-off folder in `build/g125/handoff`, the sign-off command on
+`signoff/group_125.toml` and `signoff/strip_125.toml`, and the project's
+checks with the floorplan check against release 1.1's frames.
+`make g125-compare` writes the table of both levels against release 1.1
+after `make eco` and `make g125` in one build folder.
+
 ## Repository
 
 | Folder | Content |
 |---|---|
 | `rtl/` | SystemVerilog RTL, one module per file |
 | `tb/` | Reference model and self-checking strip testbench |
-| `constraints/` | SDC by level and mode |
-| `flow/` | Floorplan, power grid, placement, clock tree, routing and ECO scripts |
+| `constraints/` | SDC by level and mode, with the speed grades' periods and budgets in `grade.tcl` |
+| `flow/` | Floorplan, power grid, placement, clock tree, routing and ECO scripts, and the grade's settings and port frame in `flow/grade/` |
+| `eco/`, `grade/` | Release 1.1's patches and make targets, release 1.2's patch and make targets |
 | `designs/`, `signoff/` | Sign-off configuration, locked limits and the pending list |
 | `scripts/` | Project checks and helpers |
 | `tools/` | Everything that names a specific synthesis, layout, simulation or equivalence tool |
