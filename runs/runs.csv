@@ -87,3 +87,4 @@ r06-record,2026-12-25,6420302,both,signoff --record --only of the figures of gro
 r06-g125,2026-12-25,6420302,group,make g125 from a clean clone in three invocations (group_125 SIGNOFF PASS 31; frame equal to release 1.1),+0.431,0.000,+0.052,,0,564413,52.6
 r06-g125,2026-12-25,6420302,strip,make g125 from a clean clone (strip_125 SIGNOFF PASS 32; project checks pass but the hand-off case with an outdated input),+0.602,0.000,+0.081,,0,421975,73.7
 r06-fix,2026-12-25,d0c459b,both,hand-off case on the grade's hand-off folder in the r06 clone after the fix (1 of 1 caught),,,,,,,
+c08-ci,2026-12-25,05cf7bc,both,make ci from a clean clone (11 of 11 passed in 11 min 39 s),,,,,,,
