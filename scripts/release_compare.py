@@ -28,6 +28,18 @@ FIGURES = (
     ("ir_drop_pct",     "IR drop (%)",     "{:.3f}"),
 )
 
+# Workload power by class, as the sign-off power check splits it
+POWER_CLASSES = (
+    ("clock_power_mw",         "Clock"),
+    ("sequential_power_mw",    "Sequential"),
+    ("combinational_power_mw", "Combinational"),
+    ("macro_power_mw",         "Macro"),
+    ("internal_power_mw",      "Internal"),
+    ("switching_power_mw",     "Switching"),
+    ("leakage_power_mw",       "Leakage"),
+    ("power_mw",               "Total"),
+)
+
 HOLD_FIGURE = re.compile(
     r"^hold_buffers: (?P<level>group|strip)\s+(?P<mode>func|shift)\s+(?P<corner>slow|typical|fast)"
     r"\s+(?P<buffers>\d+) buffers\s+(?P<area>\d+) um2\s+(?P<share>\d+\.\d+) % of (?P<cells>\d+) um2"
@@ -71,6 +83,7 @@ class Build:
         signoff = pathlib.Path(match[2])
         self.runs = {level: signoff / level for level in LEVELS}
         self.checks = None if match[3] == "-" else pathlib.Path(match[3])
+        self.run = NONE
 
 
 def level_override(text):
@@ -78,6 +91,15 @@ def level_override(text):
     if not match:
         raise argparse.ArgumentTypeError(f"{text!r} is not NAME:LEVEL=DIR")
     return match[1], match[2], pathlib.Path(match[3])
+
+
+def shown(path):
+    """A build folder as the checkout names it, from its build/ link on."""
+    parts = path.parts
+    if "build" in parts:
+        last = len(parts) - 1 - parts[::-1].index("build")
+        return str(pathlib.PurePosixPath(*parts[last:]))
+    return str(path)
 
 
 def needed_files(build):
@@ -272,7 +294,7 @@ def read_report(path):
 
     # Figures
     values = {}
-    for key, _, _ in FIGURES:
+    for key in [key for key, _, _ in FIGURES] + [key for key, _ in POWER_CLASSES]:
         value = figures.get(key)
         if isinstance(value, bool) or not isinstance(value, (int, float)):
             raise InputError(f"{path} has no figure {key}")
@@ -448,6 +470,20 @@ def figure_table(builds, reports, timing, holds):
     return table(header, rows)
 
 
+def power_table(builds, reports):
+    rows = []
+    for level in LEVELS:
+        for key, title in POWER_CLASSES:
+            cells = [level, title]
+            for build in builds:
+                cells.append(f"{reports[(build.name, level)][key]:.3f}")
+            before = reports[(builds[0].name, level)][key]
+            after = reports[(builds[1].name, level)][key]
+            cells.append(f"{100.0 * (after - before) / before:+.1f}" if before > 0 else NONE)
+            rows.append(cells)
+    return table(["Level", "Class"] + [f"{build.name} (mW)" for build in builds] + ["Change (%)"], rows)
+
+
 def clock_table(builds, trees):
     names = []
     for build in builds:
@@ -483,9 +519,9 @@ def render(builds, reports, timing, holds, trees):
     rows = []
     for build in builds:
         for level in LEVELS:
-            checks = NOT_RUN if build.checks is None else str(build.checks)
-            rows.append([build.name, level, str(build.runs[level]), checks])
-    lines += table(["Build", "Level", "Sign-off run", "Project checks"], rows)
+            checks = NOT_RUN if build.checks is None else shown(build.checks)
+            rows.append([build.name, build.run, level, shown(build.runs[level]), checks])
+    lines += table(["Build", "Run", "Level", "Sign-off folder", "Project checks"], rows)
 
     lines += ["", "The worst setup slack of each capturing clock is given below in ns.", ""]
     lines += slack_table(builds, timing, "max")
@@ -508,6 +544,10 @@ def render(builds, reports, timing, holds, trees):
               "hold-buffer share over modes and corners are given below for each level.",
               "The total counts every setup endpoint, those in the other column included.", ""]
     lines += figure_table(builds, reports, timing, holds)
+
+    lines += ["", "The workload power of each level is given below by class, as the sign-off power "
+              "check reports it. The macro class of the strip holds its four groups.", ""]
+    lines += power_table(builds, reports)
 
     if all(trees[build.name] is None for build in builds):
         lines += ["", "No clock-tree figures are given, because neither build ran the project checks."]
@@ -543,12 +583,20 @@ def main():
                         help="later build")
     parser.add_argument("--level-run", type=level_override, action="append", default=[],
                         metavar="NAME:LEVEL=DIR", help="sign-off run of one level taken from elsewhere")
+    parser.add_argument("--run", action="append", default=[], metavar="NAME=RUN",
+                        help="run that made a build's folders, named in the tables")
     parser.add_argument("--output", help="file written instead of standard output")
     options = parser.parse_args()
 
     builds = [options.before, options.after]
     if builds[0].name == builds[1].name:
         parser.error("the two builds need different names")
+    for text in options.run:
+        name, _, run = text.partition("=")
+        matches = [build for build in builds if build.name == name]
+        if not matches or not run:
+            parser.error(f"--run {text!r} names no compared build and run")
+        matches[0].run = run
     for name, level, run in options.level_run:
         matches = [build for build in builds if build.name == name]
         if not matches:
