@@ -8,6 +8,7 @@
 include tools/tools.mk
 include eco/eco.mk
 include grade/grade.mk
+include lp/lp.mk
 
 .DEFAULT_GOAL := all
 
@@ -18,6 +19,11 @@ export FLOW_THREADS = $(THREADS)
 # flow's settings through the environment
 ifdef GRADE
 export GRADE
+endif
+
+# So does a derivative's own set of settings (make lp)
+ifdef VARIANT
+export VARIANT
 endif
 
 # =============================================================================
@@ -52,9 +58,9 @@ COMMON_SDC   = constraints/common.tcl constraints/grade.tcl
 GROUP_SDC    = constraints/group_func.sdc
 STRIP_SDC    = constraints/strip_func.sdc
 FLOW_COMMON  = $(wildcard flow/common/*.tcl)
-GRADE_FLOW   = $(if $(GRADE),flow/grade/settings_$(GRADE).tcl)
-GROUP_FLOW   = flow/group/settings.tcl flow/group/setup.tcl $(FLOW_COMMON) $(GRADE_FLOW)
-STRIP_FLOW   = flow/strip/settings.tcl flow/strip/setup.tcl $(FLOW_COMMON) $(GRADE_FLOW)
+DERIVED_FLOW = $(if $(GRADE),flow/grade/settings_$(GRADE).tcl) $(if $(VARIANT),flow/$(VARIANT)/settings.tcl)
+GROUP_FLOW   = flow/group/settings.tcl flow/group/setup.tcl $(FLOW_COMMON) $(DERIVED_FLOW)
+STRIP_FLOW   = flow/strip/settings.tcl flow/strip/setup.tcl $(FLOW_COMMON) $(DERIVED_FLOW)
 SYNTH_SCRIPT = tools/synth.tcl tools/tools.mk
 
 GROUP = build/group
@@ -154,7 +160,7 @@ grt-group: cts-group
 run-grt-group:
 	$(call layout,$(group_env),flow/group/grt.tcl,$(GROUP)/grt.log)
 	@grep -h "^report:\|^grt:" $(GROUP)/grt.log
-	@grep "GRT-9038" $(GROUP)/grt.log | tail -1
+	@sed -n '/Final congestion report/,/^Total/p' $(GROUP)/grt.log | awk '/^Total/ { print "grt: " $$NF " gcell edges over capacity after global routing" }'
 	@scripts/stamp write $(GROUP)/grt.stamp $(GROUP_GRT_IN)
 
 GROUP_ROUTE_IN = $(GROUP)/grt.odb $(GROUP_FLOW) flow/group/route.tcl
@@ -350,7 +356,7 @@ grt-strip: cts-strip
 run-grt-strip:
 	$(call layout,$(strip_env),flow/strip/grt.tcl,$(STRIP)/grt.log)
 	@grep -h "^report:\|^grt:" $(STRIP)/grt.log
-	@grep "GRT-9038" $(STRIP)/grt.log | tail -1
+	@sed -n '/Final congestion report/,/^Total/p' $(STRIP)/grt.log | awk '/^Total/ { print "grt: " $$NF " gcell edges over capacity after global routing" }'
 	@scripts/stamp write $(STRIP)/grt.stamp $(STRIP_GRT_IN)
 
 STRIP_ROUTE_IN = $(STRIP)/grt.odb $(STRIP_FLOW) flow/strip/route.tcl

@@ -59,7 +59,12 @@ check_placement -verbose
 foreach {layer share} $block(grt_adjustments) {
   set_global_routing_layer_adjustment $layer $share
 }
-global_route -congestion_report_file $build_dir/reports/congestion_grt.rpt -verbose
+# A level may give the router more rounds to remove the last overflow
+set grt_rounds {}
+if { [info exists block(grt_rounds)] } {
+  set grt_rounds [list -congestion_iterations $block(grt_rounds)]
+}
+global_route -congestion_report_file $build_dir/reports/congestion_grt.rpt -verbose {*}$grt_rounds
 
 estimate_parasitics -global_routing
 report_stage grt_first

@@ -54,7 +54,13 @@ set link_boxes {}
 set links_uy $band_ly
 
 # The link receiver of a group stands over the group's north pins, and
-# reaches a little past them to both sides
+# reaches a little past them to both sides. A level may size these fences
+# for a density of their own, since a taller receiver leaves less height to
+# the logic under the SRAMs.
+set link_density $block(fence_density)
+if { [info exists block(link_fence_density)] } {
+  set link_density $block(link_fence_density)
+}
 for { set group 0 } { $group < [llength $block(groups)] } { incr group } {
   set inst [$design findInst [lindex $block(groups) $group]]
   set pins_lx 1e9
@@ -69,7 +75,7 @@ for { set group 0 } { $group < [llength $block(groups)] } { incr group } {
   set lx [expr { $pins_lx - $block(link_reach) }]
   set ux [expr { $pins_ux + $block(link_reach) }]
   set cells [dict get $members link$group]
-  set height [expr { [cell_area $cells] / $block(fence_density) / ($ux - $lx) }]
+  set height [expr { [cell_area $cells] / $link_density / ($ux - $lx) }]
   set height [expr { max(4 * $row, ceil($height / $row) * $row) }]
   set box [list $lx $band_ly $ux [expr { $band_ly + $height }]]
   make_fence link$group [list $box] $cells
@@ -100,6 +106,27 @@ set width [expr { [cell_area [dict get $members merger]] / $block(fence_density)
 set width [expr { ceil($width / $kit(site_width)) * $kit(site_width) }]
 make_fence merger [list [above_links [list [expr { $east_ux + $halo_x }] $band_ly [expr { $east_ux + $halo_x + $width }] $core_uy]]] \
   [dict get $members merger]
+
+# Under the SRAM pair's west corner the coincidence stage's wires turn
+# towards the macros, and the via stacks of the band strap there leave Metal2
+# few tracks. A level may keep cells out of a column of this width around
+# that strap, below the SRAMs, to leave its tracks to the wires.
+if { [info exists block(corner_strap_clearance)] } {
+  set strap_x {}
+  foreach net [$design getNets] {
+    if { [$net getSigType] ni {POWER GROUND} } { continue }
+    foreach swire [$net getSWires] {
+      foreach wire [$swire getWires] {
+        if { [$wire isVia] || [[$wire getTechLayer] getName] ne $block(band_strap_layer) || [$wire getDX] > [$wire getDY] } { continue }
+        set x [expr { ([$wire xMin] + [$wire xMax]) / 2.0 / $dbu }]
+        if { $strap_x eq "" || abs($x - $west_lx) < abs($strap_x - $west_lx) } { set strap_x $x }
+      }
+    }
+  }
+  set half [expr { $block(corner_strap_clearance) / 2.0 }]
+  create_blockage -region [list [expr { $strap_x - $half }] $band_ly [expr { $strap_x + $half }] $sram_ly]
+  puts "place: no cells within $half um of the band strap at $strap_x um, below the SRAMs"
+}
 
 # =============================================================================
 # Global placement

@@ -300,3 +300,8 @@ set block(eco_clock_margin) 0.03
 if { [info exists ::env(GRADE)] && $::env(GRADE) ne "115" } {
   source [file dirname [info script]]/../grade/settings_$::env(GRADE).tcl
 }
+
+# A derivative of the release changes the settings in a folder of its own
+if { [info exists ::env(VARIANT)] && $::env(VARIANT) ne "" } {
+  source [file dirname [info script]]/../$::env(VARIANT)/settings.tcl
+}

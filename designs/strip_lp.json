@@ -1,0 +1,165 @@
+{
+  "top": "brambling_strip",
+  "files": [
+    "build/lp/src/rtl/clock_mux.sv",
+    "build/lp/src/rtl/clock_gate.sv",
+    "build/lp/src/rtl/reset_sync.sv",
+    "build/lp/src/rtl/sync_bit.sv",
+    "build/lp/src/rtl/sync_bus.sv",
+    "build/lp/src/rtl/sram_1p_512x32.sv",
+    "build/lp/src/rtl/sram_2p_512x32.sv",
+    "build/lp/src/rtl/capture_baseline.sv",
+    "build/lp/src/rtl/cfd_divider.sv",
+    "build/lp/src/rtl/cfd_channel.sv",
+    "build/lp/src/rtl/sample_counter.sv",
+    "build/lp/src/rtl/ring_writer.sv",
+    "build/lp/src/rtl/trigger_arbiter.sv",
+    "build/lp/src/rtl/trigger_fifo.sv",
+    "build/lp/src/rtl/group_regs.sv",
+    "build/lp/src/rtl/group_control.sv",
+    "build/lp/src/rtl/ring_reader.sv",
+    "build/lp/src/rtl/fitter_divider.sv",
+    "build/lp/src/rtl/fitter.sv",
+    "build/lp/src/rtl/result_order.sv",
+    "build/lp/src/rtl/fit_engine.sv",
+    "build/lp/src/rtl/brambling_group.sv",
+    "build/lp/src/rtl/link_receiver.sv",
+    "build/lp/src/rtl/merger.sv",
+    "build/lp/src/rtl/window_entry.sv",
+    "build/lp/src/rtl/coincidence.sv",
+    "build/lp/src/rtl/event_buffer.sv",
+    "build/lp/src/rtl/readout.sv",
+    "build/lp/src/rtl/reg_frontend.sv",
+    "build/lp/src/rtl/reg_bridge.sv",
+    "build/lp/src/rtl/event_counter.sv",
+    "build/lp/src/rtl/top_regs.sv",
+    "build/lp/src/rtl/tclr_sequencer.sv",
+    "build/lp/src/rtl/lockup_latch.sv",
+    "build/lp/src/rtl/scan_link.sv",
+    "build/lp/src/rtl/brambling_strip.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "core_clk",
+      "period_ns": 8.6957,
+      "target_ns": 8.6957
+    },
+    {
+      "port": "rdo_clk",
+      "period_ns": 16.0,
+      "target_ns": 16.0
+    },
+    {
+      "port": "cfg_clk",
+      "period_ns": 50.0,
+      "target_ns": 50.0
+    },
+    {
+      "port": "smp_clk0",
+      "period_ns": 10.0,
+      "target_ns": 10.0
+    },
+    {
+      "port": "smp_clk1",
+      "period_ns": 10.0,
+      "target_ns": 10.0
+    },
+    {
+      "port": "smp_clk2",
+      "period_ns": 10.0,
+      "target_ns": 10.0
+    },
+    {
+      "port": "smp_clk3",
+      "period_ns": 10.0,
+      "target_ns": 10.0
+    },
+    {
+      "port": "scan_clk",
+      "period_ns": 40.0,
+      "target_ns": 40.0
+    }
+  ],
+  "reset": {
+    "port": "core_rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "rdo_rst_n",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "cfg_rst_n",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "smp_rst_n0",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "smp_rst_n1",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "smp_rst_n2",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "smp_rst_n3",
+      "active": "low",
+      "sync": false
+    }
+  ],
+  "bench": {
+    "top": "brambling_tb",
+    "files": [
+      "build/eco/src/tb/brambling_model_pkg.sv",
+      "build/eco/src/tb/brambling_tb.sv"
+    ],
+    "inc": [
+      "tests/cases"
+    ],
+    "timescale": "1ns/1ps",
+    "plusargs": [
+      "+test=workload",
+      "+test=pileup,train_rearm,pileup_phase,peak_midway,cfd_steps",
+      "+test=registers",
+      "+test=backpressure",
+      "+test=order",
+      "+test=wrap",
+      "+test=timeclear",
+      "+test=smp_reset",
+      "+test=reg_resets",
+      "+test=resets_alone",
+      "+test=resets_min",
+      "+test=coincidence"
+    ]
+  },
+  "spec": "doc/specification.rst",
+  "model": "build/eco/src/tb/brambling_model_pkg.sv",
+  "macros": [
+    "RM_IHPSG13_2P_512x32_c2_bm_bist",
+    "RM_IHPSG13_1P_512x32_c2_bm_bist",
+    "brambling_group"
+  ],
+  "platform": "ihp-sg13g2",
+  "flow": {
+    "config": null,
+    "sdc": [
+      "constraints/strip_func.sdc"
+    ]
+  },
+  "goal": null,
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}
