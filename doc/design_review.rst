@@ -318,7 +318,9 @@ run that shows it.
      - Open. No case of the specification makes ``reader_down`` decide
        anything, so the logic can go at the next RTL change. Until then its
        mutant survives in the strip's draw (4 of 30 missed with the others
-       listed in the sign-off pending list).
+       listed in the sign-off pending list). The review of release 1.3's
+       patch found a case after a core reset that it decides (section 6,
+       finding 1), so it stays.
      - the strip testbench with the mutant applied, all twelve runs
      - open, seen in m01-attempts
 
@@ -514,3 +516,71 @@ the following table.
        the patch.
      - none
      - fixed
+
+6 Review of the release 1.3 patch
+=================================
+
+Release 1.3 gates the clocks of the discriminators' delay lines and of
+their crossing, peak-search and record registers (specification, section
+13.3), so the patch was reviewed before the release was built. The
+reviewer had the requirements, the patch, the two changed modules and the
+specification's sections 2.3 and 4.2 to 4.4, and no part in the patch. The
+released and patched channels were run side by side on a separate model
+with a latch model of the clock gate, 400,000 cycles on each of five seeds,
+and the cases below were worked through cycle by cycle. The first patch
+also removed the trigger FIFO's ``reader_down``, as case 4 of section 3
+proposed. The findings are listed in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 36 7 27 10 6
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+     - Status
+   * - 1 ``reader_down`` decides after a core reset
+     - 13 records written and popped, both pointers at 13, core reset
+       alone for 400 ns. Without ``reader_down`` the write pointer stays
+       at 13, the read side leaves reset at 0 and, since ``writer_down``
+       falls before the write pointer arrives through three registers,
+       takes 13 entries for new ones (``written`` reads 13). With 5
+       written and 3 popped the read side offers all 5.
+     - high
+     - ``reader_down`` stays (specification, section 13.3), and case 4 of
+       section 3 is open again. Whether such entries pass the group's flush
+       and counters to a port was not worked through.
+     - none
+     - fixed in the patch
+   * - 2 Gated registers in a reset held from the start
+     - Reset low from time zero with no edge on ``rst_n``: a register
+       behind a closed gate gets neither a clock nor a reset event in
+       simulation. In four states ``record_tied`` stays unknown until the
+       first record, and from a random start at D = 12 a pulse right after
+       reset gives a false crossing and a record with T = 5 (14 in release
+       1.1). Silicon is not affected, since the reset pins are levels.
+     - medium
+     - Every new gate stands open while the sample reset is asserted
+       (``|| !rst_n`` in each enable).
+     - the testbench's reset tests, the four-state run
+     - fixed
+   * - 3 Cases that passed
+     - Ring index for D = 0 to 15 at all 13 write positions, the first 14
+       samples after a reset, the delay register changed between samples
+       and in every cycle, a crossing in the cycle that enters PEAK, in the
+       last PEAK cycle and after a record, back-to-back pulses,
+       ``divide_request`` timing, b = 0 crossings, reset in mid-pulse,
+       ``active`` toggled in PEAK, every gated clock shifting with
+       ``scan_en`` high, enables free of gated registers and of glitches
+       that the latch passes, and the FIFO's sample reset alone.
+     - none
+     - none
+     - lockstep runs of the review
+     - passed
+
+The review did not check hold from ``previous`` into the gated ring entries,
+the setup of the ring's read path, the power saved, a gate-level run or a
+proof of the channel. Sign-off's timing, equivalence and bench checks cover
+the first two and the last but one on the built release.

@@ -88,3 +88,15 @@ r06-g125,2026-12-25,6420302,group,make g125 from a clean clone in three invocati
 r06-g125,2026-12-25,6420302,strip,make g125 from a clean clone (strip_125 SIGNOFF PASS 32; project checks pass but the hand-off case with an outdated input),+0.602,0.000,+0.081,,0,421975,73.7
 r06-fix,2026-12-25,d0c459b,both,hand-off case on the grade's hand-off folder in the r06 clone after the fix (1 of 1 caught),,,,,,,
 c08-ci,2026-12-25,05cf7bc,both,make ci from a clean clone (11 of 11 passed in 11 min 39 s),,,,,,,
+lp-l01,2026-12-25,fa8a05d-dirty,group,cts: release settings in release 1.1's frame (power estimate 32.6 mW),+0.963,,,,,,52.7
+lp-l02,2026-12-25,fa8a05d-dirty,group,cts: fences released; leaves of 2/4/8 times buffers (estimate 29.6 mW),+1.093,,,,,,52.2
+lp-l03,2026-12-25,fa8a05d-dirty,group,cts: RTL patch added (estimate 26.8 mW),+1.118,,,,,,52.4
+lp-l04,2026-12-25,fa8a05d-dirty,group,cts: leaves of 2/4 times only (estimate 26.8 mW; smp_clk mean 2.47 ns; dropped),+0.864,,,,,,52.9
+lp-l05,2026-12-25,fa8a05d-dirty,group,final; sign-off power check 24.241 mW,+0.982,0.000,+0.062,0,,565906,52.7
+lp-x06..x15,2026-12-25,fa8a05d-dirty,strip,grt: layer shares and corner column (166 to 1 edges over capacity),,,,1,,,
+lp-D,2026-12-25,fa8a05d-dirty,strip,grt: band fences at 45 % (0 edges over capacity),,,,0,,,
+lp-l06,2026-12-25,fa8a05d-dirty,both,final of both levels at lp-D's settings (strip 0 edges over capacity),+0.429,0.000,+0.068,0,0,419751,73.7
+lp-l07,2026-12-25,ac88fbe-dirty,both,final after the patch's review fixes (strip 1 edge over capacity; group clock slew 176 ps at sign-off),,,,1,,,
+lp-F1..F3,2026-12-25,ac88fbe-dirty,strip,grt: link receivers at 60 % (0 0 8 edges over capacity),,,,0,,,
+lp-l09,2026-12-25,83194d6-dirty,group,final with 8 times gate buffers (53.04 %),+0.959,0.000,,0,,572770,53.0
+lp-V1,2026-12-25,83194d6-dirty,group,final with 0.1 ns setup margin (52.90 %),+1.048,0.000,+0.057,0,,570197,52.9
