@@ -47,8 +47,8 @@
     },
     {
       "port": "rdo_clk",
-      "period_ns": 16.0,
-      "target_ns": 16.0
+      "period_ns": 17.3913,
+      "target_ns": 17.3913
     },
     {
       "port": "cfg_clk",

@@ -580,6 +580,15 @@ proposed. The findings are listed in the following table.
      - lockstep runs of the review
      - passed
 
+A second reviewer, with the same material and no part in the patch, proved on
+a separate model, with ``scan_en`` low, that the delayed copy and every
+output of the channel equal release 1.1's in every reachable state after a
+reset, compared the two channels over 2.0 million random cycles with no
+difference, and found finding 1 in the case of 5 records written and 3
+taken. It found that the write side's follow decides only where
+``writer_down`` stays high for fewer than 4 core cycles after the core
+reset ends, which a two-stage synchronizer gives.
+
 The review did not check hold from ``previous`` into the gated ring entries,
 the setup of the ring's read path, the power saved, a gate-level run or a
 proof of the channel. Sign-off's timing, equivalence and bench checks cover
