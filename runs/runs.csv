@@ -100,3 +100,6 @@ lp-l07,2026-12-25,ac88fbe-dirty,both,final after the patch's review fixes (strip
 lp-F1..F3,2026-12-25,ac88fbe-dirty,strip,grt: link receivers at 60 % (0 0 8 edges over capacity),,,,0,,,
 lp-l09,2026-12-25,83194d6-dirty,group,final with 8 times gate buffers (53.04 %),+0.959,0.000,,0,,572770,53.0
 lp-V1,2026-12-25,83194d6-dirty,group,final with 0.1 ns setup margin (52.90 %),+1.048,0.000,+0.057,0,,570197,52.9
+lp-l10,2026-12-25,83194d6-dirty,both,final of both levels with the settings kept (group 52.90 %; strip 0 edges over capacity),+0.945,0.000,+0.057,0,0,570197,52.9
+lp-signoff,2026-12-25,6bb700b-dirty,group,signoff run group_lp --record on lp-l10 (SIGNOFF PASS 30; 24.401 mW),+1.089,0.000,+0.051,0,0,570197,52.9
+lp-record,2026-12-25,216404a,both,signoff --record --only of the figures of group_lp and strip_lp on lp-l10 (29 and 29 figures; strip 112.94 mW),,,,,,,

@@ -75,6 +75,35 @@ group_eco,setup_slack_ns,0.229306
 group_eco,synth_cells,20211
 group_eco,timed_endpoints,30010
 group_eco,wire_length_um,2.27103e+06
+group_lp,bench_fit_interval_cycles,57
+group_lp,bench_midway_error,0.004
+group_lp,bench_midway_missed,0
+group_lp,bench_midway_spurious,0
+group_lp,bench_pileup4_cycles,228
+group_lp,bench_pileup_first_error,0.074
+group_lp,bench_pileup_missed,0
+group_lp,bench_pileup_second_error,0.008
+group_lp,bench_pileup_spurious,3
+group_lp,bench_train_4141_missed,16
+group_lp,bench_train_error,0.375
+group_lp,bench_train_missed,0
+group_lp,bench_train_spurious,2
+group_lp,bench_window_samples,48
+group_lp,cell_area_um2,570197
+group_lp,core_area_um2,1.79811e+06
+group_lp,die_area_um2,1.82166e+06
+group_lp,excepted_endpoints,7954
+group_lp,exceptions,20
+group_lp,fit_interval_over_window,9
+group_lp,hold_slack_ns,0.050664
+group_lp,max_delays_ns,38.6957
+group_lp,period_ns,8.69565
+group_lp,pileup4_over_bound,0
+group_lp,power_mw,24.4013
+group_lp,setup_slack_ns,1.08861
+group_lp,synth_cells,19798
+group_lp,timed_endpoints,30436
+group_lp,wire_length_um,1.97972e+06
 strip,bench_fit_interval_cycles,57
 strip,bench_pileup4_cycles,228
 strip,bench_window_samples,48
@@ -151,3 +180,32 @@ strip_eco,setup_slack_ns,0.304835
 strip_eco,synth_cells,13706
 strip_eco,timed_endpoints,18919
 strip_eco,wire_length_um,3.5007e+06
+strip_lp,bench_fit_interval_cycles,57
+strip_lp,bench_midway_error,0.004
+strip_lp,bench_midway_missed,0
+strip_lp,bench_midway_spurious,0
+strip_lp,bench_pileup4_cycles,228
+strip_lp,bench_pileup_first_error,0.074
+strip_lp,bench_pileup_missed,0
+strip_lp,bench_pileup_second_error,0.008
+strip_lp,bench_pileup_spurious,3
+strip_lp,bench_train_4141_missed,16
+strip_lp,bench_train_error,0.375
+strip_lp,bench_train_missed,0
+strip_lp,bench_train_spurious,2
+strip_lp,bench_window_samples,48
+strip_lp,cell_area_um2,425069
+strip_lp,core_area_um2,1.08661e+07
+strip_lp,die_area_um2,1.09386e+07
+strip_lp,excepted_endpoints,4414
+strip_lp,exceptions,32
+strip_lp,fit_interval_over_window,9
+strip_lp,hold_slack_ns,0.104589
+strip_lp,max_delays_ns,106.087
+strip_lp,period_ns,8.69565
+strip_lp,pileup4_over_bound,0
+strip_lp,power_mw,112.944
+strip_lp,setup_slack_ns,0.865485
+strip_lp,synth_cells,13706
+strip_lp,timed_endpoints,18918
+strip_lp,wire_length_um,3.53133e+06
