@@ -649,3 +649,42 @@ core cycles without a sample (560 ns) instead of 64, so a sample clock may
 pause for up to 560 ns between rising edges without taking the group out of
 the merge, as release 1.1 allows 556 ns. Software and the register map are
 unchanged.
+
+
+12 Release 1.3
+==============
+
+Release 1.3 is release 1.1 with its power recovered (specification,
+section 13). It drops into release 1.1's place: both levels keep the
+outline, the ports, every pin shape and the pin order, the macro places and
+orientations and the power grid, which the sign-off's frozen check and the
+project's floorplan check hold to release 1.1's layouts (run r07-lp). The
+clocks, port budgets, resets and their lengths, scan chains and power feed
+of the earlier sections hold for it unchanged.
+
+12.1 Power plan
+---------------
+
+The chip's power plan takes the workload figures of release 1.3 in the
+following table, at the typical corner (1.20 V, 25 C) with the workload of
+the locked testbench at the release clocks (run r07-lp). Every cell of both
+levels sits on the one supply pair, VDD and VSS, and the SRAMs' ``VDD!``
+and ``VDDARRAY!`` join VDD inside each level, so each rail carries the whole
+current of its level.
+
+======================  ============  ============  ======================  ======================
+Level                   Release 1.1   Release 1.3   Current, VDD and VSS    Static drop, VDD / VSS
+                        (mW)          (mW)          (mA)                    (share 1.5 %)
+======================  ============  ============  ======================  ======================
+group, each             32.11         24.40         20.3                    0.03 / 0.03 %
+strip, its own cells    15.10         15.34         12.8                    0.61 / 0.45 %
+strip with four groups  143.53        112.94        94.1
+======================  ============  ============  ======================  ======================
+
+Of each group's figure, 8.47 mW are the writes of its two ring SRAMs, one
+a sample, which do not change with the event rate. The rest rises with the
+rate of pulses, since the gated registers of the fitter and the
+discriminators are clocked only while they work: in the workload the
+fitter's registers are clocked in about 5.5 % of the core cycles, and a
+saturated group (section 4.6) clocks them in most. The strip's straps are fed at their west and
+east ends, as in section 3.2.

@@ -1,6 +1,6 @@
-==================================
-Brambling-CFD releases 1.0 and 1.1
-==================================
+======================
+Brambling-CFD releases
+======================
 
 1 Release
 =========
@@ -359,3 +359,115 @@ configuration does.
 settings, and its manifest names the databases of run r06-g125 and commit
 6420302. The integration notes, section 11, give what the chip must
 provide for the grade.
+
+
+8 Release 1.3
+=============
+
+Release 1.3 is release 1.1's function at the release clocks with the power
+that the function does not need recovered (specification, section 13). It
+drops into release 1.1's place on the chip: both levels keep the outline,
+ports, pin shapes, pin order, macro places and orientations and the power
+grid. Releases 1.0 to 1.2 stay as they are and are still built by ``make
+signoff``, ``make eco`` and ``make g125``.
+
+8.1 Changes
+-----------
+
+Release 1.3 is laid out afresh from synthesis with the release's scripts in
+``build/lp``, at 115 MHz, with release 1.1's frame and the settings of
+``flow/lp/settings.tcl``. Its changes against release 1.1, each with its
+saving, are these (runs lp-l01 to lp-l10, ``runs/lp_power_measures.rst``):
+
+* The clock trees take leaves of 2, 4 and 8 times buffers instead of 4, 8
+  and 16 times, and the group lets its fences go once placed. The group's
+  clock class fell from 10.05 to 6.50 mW.
+* A patch of release 1.1's RTL (``lp/rtl.patch``) turns each
+  discriminator's delay line into a ring of 13 entries, one written per
+  sample behind its own clock gate, and puts the crossing, peak-search and
+  record registers behind clock gates opened by their load conditions. The
+  discriminators fell from 5.84 to 2.00 mW. The patch was reviewed before
+  the release was built (design review, section 6). Its first form also
+  removed the trigger FIFO's ``reader_down``, which the review showed to
+  decide a core reset alone, so it stays.
+* The group's repair keeps 0.1 ns of setup in hand instead of 0.2 ns, which
+  kept it at 52.90 % where the smaller gate buffers had not.
+* The strip's global routes keep every layer's whole capacity, its
+  coincidence stage and merger are fenced at 45 % with the link receivers at
+  60 %, and no cell stands under the band strap at the west corner of the
+  SRAM pair. Both levels reach detailed routing with no gcell edge over its
+  capacity, where the release's strip had 152 to 306
+  (``runs/lp_global_route.rst``).
+
+The fitter, the strip's RTL, the constraints and every port budget are
+those of release 1.1.
+
+8.2 Sign-off results
+--------------------
+
+``make lp`` builds release 1.3 end to end from a clean checkout: the release
+databases, the patched copies, release 1.1's frames, both levels' layouts,
+GDS and views, the hand-off folder, both levels' sign-off and the project's
+checks. Its run r07-lp is recorded in ``runs/r07_make_lp.rst``. The results
+are given in the following table with those of release 1.1 (run r05-eco).
+
+=========================================  ======================  ======================
+Figure                                     Group, 1.1 / 1.3        Strip, 1.1 / 1.3
+=========================================  ======================  ======================
+sign-off verdict                           PASS / PASS             PASS / PASS
+power in the workload                      32.11 / 24.40 mW        143.53 / 112.94 mW
+power goal                                 27.29 mW                122.00 mW
+setup slack, slow, ``func``                +0.229 / +1.089 ns      +0.305 / +0.865 ns
+hold slack, worst corner and mode          +0.020 / +0.051 ns      +0.106 / +0.105 ns
+gcell edges over capacity, global route    0 / 0                   221 / 0
+placed cells                               26,157 / 25,925         20,836 / 21,216
+utilization                                52.98 / 52.90 %         73.72 / 73.74 %
+static IR drop (1.5 % a level)             0.13 / 0.03 %           0.63 / 0.61 %
+DRC, LVS                                   0, clean / 0, clean     0, clean / 0, clean
+mutants, all modules                       27 / 27 of 30           26 / 27 of 30
+mutants, control                           17 / 16 of 20           19 / 19 of 20
+=========================================  ======================  ======================
+
+The power of each level by class, against release 1.1, is given below
+(``runs/r07_compare.rst``).
+
+==========================  =====================  =====================
+Class                       Group, 1.1 / 1.3 (mW)  Strip, 1.1 / 1.3 (mW)
+==========================  =====================  =====================
+Clock tree and clock gates  10.05 / 6.50           6.24 / 6.47
+Registers                   13.33 / 9.06           8.16 / 8.17
+Logic                       0.25 / 0.37            0.70 / 0.70
+Macros                      8.47 / 8.47            128.43 / 97.61
+Total                       32.11 / 24.40          143.53 / 112.94
+==========================  =====================  =====================
+
+Every project check passed on release 1.3's databases (run r07-lp): the
+scan flush through the group's two chains and the strip's ten with no wrong
+bit, the four-state runs, flat timing in both modes at every corner (setup
++0.807 ns at slow, hold +0.051 ns at fast), the clock trees (``core_clk``
+sinks 4.632 to 5.045 ns at slow with a skew of 0.412 ns, ``scan_clk`` in
+``shift`` 4.654 to 5.027 ns, the crossing registers within 0.494 ns), the
+group's utilization of 52.90 %, the hold buffers by level, crossing and
+corner (1.44 % of the group's cell area and 1.69 % of the strip's), the
+floorplan check of both levels against release 1.1's frames, the hand-off
+check (8 of 8 pairs within 1 ps) and the bad-input cases of the checks, the
+power breakdown's among them.
+
+8.3 Open items
+--------------
+
+Release 1.3 has no pending row. The open items of release 1.1 in section 6.3
+hold for it as well, with ``reader_down``, which stays (design review,
+section 6), and the core reset with a stopped sample clock (design review,
+section 5, 64 core cycles here).
+
+8.4 Hand-off contents
+---------------------
+
+``make lp-handoff`` writes the hand-off folder of release 1.3 in
+``build/lp/handoff``, with the same files as the earlier releases (section
+4): GDS, LEF, Liberty at three corners with the arcs of both modes, routed
+netlists, parasitics of every corner and the constraints of both modes of
+both levels. Its manifest names commit 21e38a6, whose run is r07-lp. The
+integration notes, section 12, give the chip's power plan with the new
+figures.

@@ -103,3 +103,7 @@ lp-V1,2026-12-25,83194d6-dirty,group,final with 0.1 ns setup margin (52.90 %),+1
 lp-l10,2026-12-25,83194d6-dirty,both,final of both levels with the settings kept (group 52.90 %; strip 0 edges over capacity),+0.945,0.000,+0.057,0,0,570197,52.9
 lp-signoff,2026-12-25,6bb700b-dirty,group,signoff run group_lp --record on lp-l10 (SIGNOFF PASS 30; 24.401 mW),+1.089,0.000,+0.051,0,0,570197,52.9
 lp-record,2026-12-25,216404a,both,signoff --record --only of the figures of group_lp and strip_lp on lp-l10 (29 and 29 figures; strip 112.94 mW),,,,,,,
+c09-ci,2026-12-25,21e38a6,both,make ci from a clean clone with CI_JOBS=4 and CI_BENCH_JOBS=3 beside run r07-lp (15 of 15 passed in 17 min 48 s),,,,,,,
+r07-lp,2026-12-26,21e38a6,group,make lp from a clean clone in one invocation (group_lp SIGNOFF PASS 31; 24.40 mW; 0 edges over capacity; frame equal to release 1.1),+1.089,0.000,+0.051,0,0,570197,52.9
+r07-lp,2026-12-26,21e38a6,strip,make lp from a clean clone (strip_lp SIGNOFF PASS 32; 112.94 mW; 0 edges over capacity; every project check passed; 1 h 59 min),+0.865,0.000,+0.105,0,0,425069,73.7
+r07-g125,2026-12-26,21e38a6,both,make g125-layout in the r07 clone (final.def 68dcc23c and 4d387fc2 as in r06),,,,,,,

@@ -20,7 +20,7 @@ review of the plan with the test that covers each finding is in
 
 ## Status
 
-Three releases are described in [doc/release.rst](doc/release.rst), and the
+Four releases are described in [doc/release.rst](doc/release.rst), and the
 integration notes for the chip are in
 [doc/integration.rst](doc/integration.rst). They are given in the following
 table.
@@ -30,6 +30,7 @@ table.
 | 1.0 | the design at 115 MHz | `make signoff` | PASS / OPEN (strip mutants, 25 of 30) | r03-signoff, 4875782 |
 | 1.1 | functional ECO of the routed group: three fitter cases fixed | `make eco` | PASS / PASS | r05-eco, 748b252 |
 | 1.2 | 125 MHz speed grade of 1.1, a drop-in derivative | `make g125` | PASS / PASS | r06-g125, 6420302 |
+| 1.3 | 1.1 at 115 MHz with its power recovered, a drop-in derivative | `make lp` | PASS / PASS | r07-lp, 21e38a6 |
 
 Release 1.1 is a functional ECO of the routed group of release 1.0 that
 fixes three fitter cases found after the RTL freeze (design review, section
@@ -38,7 +39,10 @@ under `build/`, so `rtl/`, `tb/` and `make signoff` still give release 1.0.
 Release 1.2 lays release 1.1's RTL out afresh at 125 MHz in `build/g125`,
 with the release's scripts, the constraints read at `GRADE=125`, every port
 at its place in release 1.1 and one patch of its own in `grade/` (the
-watchdog counts 70 core cycles instead of 64).
+watchdog counts 70 core cycles instead of 64). Release 1.3 lays release
+1.1's RTL out afresh at 115 MHz in `build/lp`, with smaller clock leaves,
+one patch of its own in `lp/` that gates the clocks of the discriminators'
+delay lines and loaded registers, and release 1.1's frame at both levels.
 
 Release 1.1 is signed off at both levels: run r05-eco, `make eco` from a
 clean clone, gave SIGNOFF PASS for the group and the strip. Four of its
@@ -51,8 +55,11 @@ levels: run r06-g125, `make g125` from a clean clone, gave SIGNOFF PASS for
 the group and the strip, after a run of its own had written the new
 configurations' record figures, and every project check passed but the
 same hand-off case, which passed in the same clone after the fix
-(`runs/r06_make_g125.rst`). Release 1.0 stays open on
-its strip's mutant score (25 of 30 against 26), the one row of
+(`runs/r06_make_g125.rst`). Release 1.3 is signed off at both levels: run
+r07-lp, `make lp` from a clean clone, gave SIGNOFF PASS for the group and
+the strip, with the power goals met (24.40 against 27.29 mW and 112.94
+against 122.00 mW) and every project check passing. Release 1.0 stays open
+on its strip's mutant score (25 of 30 against 26), the one row of
 `signoff/pending`.
 
 The RTL is frozen, and the outlines were fixed at RTL freeze: the group is
@@ -62,10 +69,41 @@ The RTL is frozen, and the outlines were fixed at RTL freeze: the group is
 
 The runs are listed in `runs/runs.csv`, with a record of each in
 `runs/*.rst` and the sign-off figures of the record check in
-`runs/signoff.csv`. The figures below name their runs. The commits after
-6420302 add the comparison script and its make target, move the ECO's own
-checks in `make eco`, mend the hand-off case and change documents and run
-records. They leave every layout as it was built.
+`runs/signoff.csv`. The figures below name their runs. Run r07-lp, `make
+lp` from a clean clone of commit 21e38a6, rebuilt releases 1.0 and 1.1 with
+the checksums of their `final.def` unchanged, and `make g125-layout` in the
+same clone rebuilt release 1.2's unchanged too. The commits after 21e38a6
+change documents and run records only.
+
+### Release 1.3
+
+The figures below come from run r07-lp, `make lp` from a clean checkout of
+commit 21e38a6 (1 h 59 min, `runs/r07_make_lp.rst`), with release 1.1's figures of run r05-eco beside
+them. The comparison is `runs/r07_compare.rst`, and the power analysis and
+measures are in the specification, section 13.
+
+| Target | Required | Group, 1.3 (1.1) | Strip, 1.3 (1.1) | Run |
+|---|---|---|---|---|
+| Whole sign-off, release limits | SIGNOFF PASS | PASS | PASS | r07-lp |
+| Power in the workload | 27.29 mW, 122.00 mW | 24.40 mW (32.11), -24.0 % | 112.94 mW (143.53), -21.3 % | r07-lp |
+| Global route before detailed routing | no edge over capacity | 0 (0) | 0 (221) | r07-lp |
+| Same outline, ports, pins and pin order as 1.1 | frozen | PASS | PASS | r07-lp |
+| Floorplan against release 1.1's frame (macros, grid, pins) | equal | PASS | PASS | r07-lp |
+| Setup slack, slow, `func` | 0 | +1.089 ns (+0.229) | +0.865 ns (+0.305) | r07-lp |
+| Hold slack, every corner and mode | 0 | +0.051 ns (+0.020) | +0.105 ns (+0.106) | r07-lp |
+| Flat setup and hold across both levels | 0 | | setup +0.807 ns (slow), hold +0.051 ns (fast), both modes | r07-lp |
+| `core_clk`, `rdo_clk`, `cfg_clk` sinks, slow | 4.5 to 5.1 ns | | 4.632 to 5.045 ns, strip and groups, skew 0.412 ns | r07-lp |
+| `scan_clk` sinks in `shift`, slow | 4.5 to 5.1 ns | | 4.654 to 5.027 ns, skew 0.372 ns | r07-lp |
+| Hold buffers, both modes, every corner | under 10 % of cell area | 1.44 % (1.25) | 1.69 % (1.56) | r07-lp |
+| Group utilization, routed | 53 % | 52.90 % (52.98) | | r07-lp |
+| Static IR drop | 1.5 % a level | 0.03 % (0.13) | 0.61 % (0.63) | r07-lp |
+| DRC, LVS | none | 0, clean | 0, clean | r07-lp |
+| Fit interval minus window, four piled-up pulses | 9, 228 cycles | 57 - 48 = 9, 228 | | r07-lp |
+| The three fixed cases of 1.1 | as 1.1 | | 0 missed, 0.008, 0.004 and 0 spurious | r07-lp |
+| Mutants, all modules and control | 26 of 30, 14 of 20 | 27 of 30, 16 of 20 | 27 of 30, 19 of 20 | r07-lp |
+| Scan flush through every chain | no wrong bit | 2 chains, 0 of 256 wrong | 10 chains, 0 of 256 wrong | r07-lp |
+| Four-state run, control outputs after reset | none unknown | PASS | PASS | r07-lp |
+| Hand-off timing against sign-off | within 5 ps | PASS, 4 of 4 within 1 ps | PASS, 4 of 4 within 1 ps | r07-lp |
 
 ### Release 1.2
 
@@ -181,7 +219,14 @@ stage's intent; release 1.2, the 125 MHz grade
 (specification, section 12), with budgets derived again at 8.000 ns (run
 b125), ports taken from release 1.1's frame, the watchdog's patch reviewed
 before it was built, its own sign-off configurations and a comparison with
-release 1.1 (runs g125-l01 to l04 and r06-g125).
+release 1.1 (runs g125-l01 to l04 and r06-g125); release 1.3, the power
+recovery of release 1.1 (specification, section 13), with the analysis of
+release 1.1's power by unit, tree role, register group and SRAM enable
+(`make lp-breakdown`), the flow's power estimate at each stage (`make
+lp-estimate`), the RTL patch reviewed before it was built (design review,
+section 6), both levels under their power targets and routed globally with
+no edge over capacity, its own sign-off configurations and the comparison
+with release 1.1 (runs lp-l01 to lp-l10, lp-x06 to lp-F3 and r07-lp).
 
 Open:
 
@@ -200,6 +245,16 @@ Open:
 - A core reset while a sample clock is stopped can show that group alive
   for 64 core cycles (70 in release 1.2), which the reset rules exclude
   (design review, section 5).
+- The trigger FIFO's `reader_down`, which the design review's section 3
+  listed as redundant, decides the FIFO's pointers after a core reset alone
+  (design review, section 6), so release 1.3 keeps it and its mutant
+  survivor in release 1.0's strip draw keeps its cause. Whether the
+  pointers it restores would reach a port without it was not worked
+  through.
+- The strip's own cells draw 15.34 mW in release 1.3 against 15.10 mW in
+  release 1.1: the smaller clock leaves saved nothing there, and no
+  measure was taken on the strip's RTL, since the groups bring the strip
+  under its target.
 
 ## Building and testing
 
@@ -216,8 +271,9 @@ The test command, which continuous integration runs from a clean clone, is:
 It runs the lock comparison, the testbench, coverage and mutants of both
 levels, the bench of release 1.1, the group's flow through global placement
 with its constraint, macro, supply, equivalence and floorplan checks, and the
-early sign-off of both levels and of the 125 MHz grade's placed group, and
-ends with a line `N passed, N failed`.
+early sign-off of both levels and of the placed groups of the 125 MHz grade
+and of release 1.3, with release 1.3's bench on its patched copy, and ends
+with a line `N passed, N failed`.
 
 `make handoff` collects each level's GDS, abstract, Liberty views of every
 corner with the arcs of both modes, routed netlist, parasitics of every
@@ -255,6 +311,18 @@ checks with the floorplan check against release 1.1's frames.
 `make g125-compare` writes the table of both levels against release 1.1
 after `make eco` and `make g125` in one build folder.
 
+`make lp` builds release 1.3 from a clean checkout in the same way in
+`build/lp`: release 1.1's databases and frames, the patched copy with
+`lp/rtl.patch`, both levels' layouts with the settings of
+`flow/lp/settings.tcl`, GDS, views, the hand-off folder in
+`build/lp/handoff`, the sign-off command on `signoff/group_lp.toml` and
+`signoff/strip_lp.toml`, and the project's checks. `make lp-estimate
+LP_ESTIMATE=cts` gives the flow's power estimate of a stage's layout with
+release 1.1's workload activity, `make lp-breakdown` the sign-off power of
+each level by unit, tree role, register group and SRAM, and `make
+lp-compare COMPARE_RUNS="1.1=RUN 1.3=RUN"` the table of both levels against
+release 1.1.
+
 ## Repository
 
 | Folder | Content |
@@ -262,8 +330,8 @@ after `make eco` and `make g125` in one build folder.
 | `rtl/` | SystemVerilog RTL, one module per file |
 | `tb/` | Reference model and self-checking strip testbench |
 | `constraints/` | SDC by level and mode, with the speed grades' periods and budgets in `grade.tcl` |
-| `flow/` | Floorplan, power grid, placement, clock tree, routing and ECO scripts, and the grade's settings and port frame in `flow/grade/` |
-| `eco/`, `grade/` | Release 1.1's patches and make targets, release 1.2's patch and make targets |
+| `flow/` | Floorplan, power grid, placement, clock tree, routing and ECO scripts, the grade's settings and port frame in `flow/grade/` and release 1.3's settings in `flow/lp/` |
+| `eco/`, `grade/`, `lp/` | Release 1.1's patches and make targets, release 1.2's and release 1.3's patch and make targets |
 | `designs/`, `signoff/` | Sign-off configuration, locked limits and the pending list |
 | `scripts/` | Project checks and helpers |
 | `tools/` | Everything that names a specific synthesis, layout, simulation or equivalence tool |
