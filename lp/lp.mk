@@ -15,7 +15,7 @@ lp_levels = VARIANT=lp RTL="$(LP_RTL)" GROUP=$(LP_GROUP) STRIP=$(LP_STRIP) \
             HANDOFF=$(LP)/handoff FOURSTATE=$(LP)/fourstate \
             FRAME_GROUP=$(G125_FRAMES)/group.txt FRAME_STRIP=$(G125_FRAMES)/strip.txt
 
-.PHONY: lp-breakdown test-power-breakdown test-lp-compare
+.PHONY: lp-breakdown test-power-breakdown test-lp-compare lp-pictures
 .PHONY: lp lp-layout lp-place lp-handoff lp-signoff lp-signoff-group lp-signoff-strip lp-group lp-strip \
         lp-source run-lp-source lp-estimate lp-compare lp-ci-place
 
@@ -153,3 +153,8 @@ test-power-breakdown:
 
 test-lp-compare:
 	CASE_LOGS=$(LP)/cases scripts/run_cases tests/cases/release_compare_missing.txt
+
+# Pictures of release 1.3's routed levels
+lp-pictures: lp-layout
+	$(call picture,$(LP_GROUP)/final.def,doc/group_lp_routed.png,900,,false,true)
+	$(call picture,$(LP_STRIP)/final.def,doc/strip_lp_routed.png,1200,$(LP_GROUP)/views/brambling_group.lef,false,true)

@@ -80,7 +80,9 @@ change documents and run records only.
 The figures below come from run r07-lp, `make lp` from a clean checkout of
 commit 21e38a6 (1 h 59 min, `runs/r07_make_lp.rst`), with release 1.1's figures of run r05-eco beside
 them. The comparison is `runs/r07_compare.rst`, and the power analysis and
-measures are in the specification, section 13.
+measures are in the specification, section 13. Its routed group is
+`doc/group_lp_routed.png` and its routed strip `doc/strip_lp_routed.png`
+(`make lp-pictures`).
 
 | Target | Required | Group, 1.3 (1.1) | Strip, 1.3 (1.1) | Run |
 |---|---|---|---|---|
