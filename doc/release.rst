@@ -419,7 +419,7 @@ power in the workload                      32.11 / 24.40 mW        143.53 / 112.
 power goal                                 27.29 mW                122.00 mW
 setup slack, slow, ``func``                +0.229 / +1.089 ns      +0.305 / +0.865 ns
 hold slack, worst corner and mode          +0.020 / +0.051 ns      +0.106 / +0.105 ns
-gcell edges over capacity, global route    0 / 0                   221 / 0
+gcell edges over capacity, global route    2 / 0                   221 / 0
 placed cells                               26,157 / 25,925         20,836 / 21,216
 utilization                                52.98 / 52.90 %         73.72 / 73.74 %
 static IR drop (1.5 % a level)             0.13 / 0.03 %           0.63 / 0.61 %

@@ -33,11 +33,13 @@ release 1.3, strip             67c47610     new
 
 Release 1.3's databases are those of run lp-l10 in the development build,
 whose record figures run lp-record wrote. Both levels reached detailed
-routing with no gcell edge over capacity, where release 1.0's strip, rebuilt
-in the same run, had 221:
+routing with no gcell edge over capacity, where release 1.0's levels,
+rebuilt in the same run, had 2 and 221 (the ECO of release 1.1 keeps their
+routes):
 
 .. code-block:: text
 
+   grt: 2 gcell edges over capacity after global routing       (release 1.0, group)
    grt: 221 gcell edges over capacity after global routing     (release 1.0, strip)
    grt: 0 gcell edges over capacity after global routing       (release 1.3, group)
    grt: 0 gcell edges over capacity after global routing       (release 1.3, strip)

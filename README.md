@@ -88,7 +88,7 @@ measures are in the specification, section 13. Its routed group is
 |---|---|---|---|---|
 | Whole sign-off, release limits | SIGNOFF PASS | PASS | PASS | r07-lp |
 | Power in the workload | 27.29 mW, 122.00 mW | 24.40 mW (32.11), -24.0 % | 112.94 mW (143.53), -21.3 % | r07-lp |
-| Global route before detailed routing | no edge over capacity | 0 (0) | 0 (221) | r07-lp |
+| Global route before detailed routing | no edge over capacity | 0 (2) | 0 (221) | r07-lp |
 | Same outline, ports, pins and pin order as 1.1 | frozen | PASS | PASS | r07-lp |
 | Floorplan against release 1.1's frame (macros, grid, pins) | equal | PASS | PASS | r07-lp |
 | Setup slack, slow, `func` | 0 | +1.089 ns (+0.229) | +0.865 ns (+0.305) | r07-lp |
