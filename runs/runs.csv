@@ -107,3 +107,4 @@ c09-ci,2026-12-25,21e38a6,both,make ci from a clean clone with CI_JOBS=4 and CI_
 r07-lp,2026-12-26,21e38a6,group,make lp from a clean clone in one invocation (group_lp SIGNOFF PASS 31; 24.40 mW; 0 edges over capacity; frame equal to release 1.1),+1.089,0.000,+0.051,0,0,570197,52.9
 r07-lp,2026-12-26,21e38a6,strip,make lp from a clean clone (strip_lp SIGNOFF PASS 32; 112.94 mW; 0 edges over capacity; every project check passed; 1 h 59 min),+0.865,0.000,+0.105,0,0,425069,73.7
 r07-g125,2026-12-26,21e38a6,both,make g125-layout in the r07 clone (final.def 68dcc23c and 4d387fc2 as in r06),,,,,,,
+c10-ci,2026-12-26,26ac5ec,both,make ci from a clean clone (15 of 15 passed in 13 min 11 s),,,,,,,
