@@ -522,14 +522,14 @@ the following table.
 
 Release 1.3 gates the clocks of the discriminators' delay lines and of
 their crossing, peak-search and record registers (specification, section
-13.3), so the patch was reviewed before the release was built. The
-reviewer had the requirements, the patch, the two changed modules and the
-specification's sections 2.3 and 4.2 to 4.4, and no part in the patch. The
-released and patched channels were run side by side on a separate model
-with a latch model of the clock gate, 400,000 cycles on each of five seeds,
-and the cases below were worked through cycle by cycle. The first patch
-also removed the trigger FIFO's ``reader_down``, as case 4 of section 3
-proposed. The findings are listed in the following table.
+13.3), so the patch was reviewed before the release was built, against the
+requirements, the patch, the two changed modules and the specification's
+sections 2.3 and 4.2 to 4.4 alone, by a review with no part in the patch.
+The released and patched channels were run side by side on a separate
+model with a latch model of the clock gate, 400,000 cycles on each of five
+seeds, and the cases below were worked through cycle by cycle. The first
+patch also removed the trigger FIFO's ``reader_down``, as case 4 of section
+3 proposed. The findings are listed in the following table.
 
 .. list-table::
    :header-rows: 1
@@ -580,8 +580,8 @@ proposed. The findings are listed in the following table.
      - lockstep runs of the review
      - passed
 
-A second reviewer, with the same material and no part in the patch, proved on
-a separate model, with ``scan_en`` low, that the delayed copy and every
+A second review of the same material, also with no part in the patch, proved
+on a separate model, with ``scan_en`` low, that the delayed copy and every
 output of the channel equal release 1.1's in every reachable state after a
 reset, compared the two channels over 2.0 million random cycles with no
 difference, and found finding 1 in the case of 5 records written and 3
