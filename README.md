@@ -73,7 +73,8 @@ The runs are listed in `runs/runs.csv`, with a record of each in
 lp` from a clean clone of commit 21e38a6, rebuilt releases 1.0 and 1.1 with
 the checksums of their `final.def` unchanged, and `make g125-layout` in the
 same clone rebuilt release 1.2's unchanged too. The commits after 21e38a6
-change documents and run records only.
+change documents and run records, the header line of the power breakdown
+and add the pictures' make target. They leave every layout as it was built.
 
 ### Release 1.3
 
