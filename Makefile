@@ -812,10 +812,15 @@ SIGNOFF_STRIP_IN = $(SIGNOFF_SOURCES) $(STRIP)/synth/synth.v $(STRIP)/final.def 
 # $(call judge,LEVEL,INPUTS), with the configuration signoff/LEVEL.toml, or
 # signoff/LEVEL_eco.toml for the ECO with SIGNOFF_CONFIG=_eco
 SIGNOFF_CONFIG ?=
+# SIGNOFF_FLAGS=--record renews the run's figures in runs/signoff.csv,
+# after a change that moves them
+SIGNOFF_FLAGS ?=
+
 define judge
 	@$(call fresh,$(SIGNOFF_OUT)/$(1).stamp,$(2),$(SIGNOFF_OUT)/$(1)/report.json) || { \
 	  mkdir -p $(SIGNOFF_OUT); rm -f $(SIGNOFF_OUT)/$(1).stamp; \
-	  signoff run signoff/$(1)$(SIGNOFF_CONFIG).toml --out $(SIGNOFF_OUT)/$(1) -j $(THREADS) > $(SIGNOFF_OUT)/$(1).log 2>&1; \
+	  signoff run signoff/$(1)$(SIGNOFF_CONFIG).toml --out $(SIGNOFF_OUT)/$(1) -j $(THREADS) $(SIGNOFF_FLAGS) \
+	    > $(SIGNOFF_OUT)/$(1).log 2>&1; \
 	  tail -1 $(SIGNOFF_OUT)/$(1).log; \
 	  tail -1 $(SIGNOFF_OUT)/$(1).log | grep -q "SIGNOFF PASS" \
 	    && scripts/stamp write $(SIGNOFF_OUT)/$(1).stamp $(2); }
