@@ -96,6 +96,8 @@ Address            Target
 =================  ==========================================================
 
 An access to an unmapped address completes, returns 0 and writes nothing.
+Unused bits and ``TCLR`` read 0, and a write to a read-only register changes
+nothing.
 
 3.1 Top registers
 -----------------
@@ -128,9 +130,11 @@ acknowledge.
 ===========  =================  ======  ========  =============================================
 Addr         Name               Access  Reset     Bits
 ===========  =================  ======  ========  =============================================
-0x000        ``G_CTRL``         RW      0         [3:0] channel enables, [31] group enable
-0x001        ``BASELINE``       RW      0x0006    [3:0] ``BL_SHIFT`` (1 to 12, 0 reads as 1),
-                                                  [27:16] ``BL_GATE``
+0x000        ``G_CTRL``         RW      0         [3:0] channel enables, [31] group enable.
+                                                  While [31] is 0 the channels run and
+                                                  their records are counted in ``LOST``.
+0x001        ``BASELINE``       RW      0x0006    [3:0] ``BL_SHIFT`` (1 to 12, 0 reads as 1
+                                                  and 13 to 15 as 12), [27:16] ``BL_GATE``
 0x002        ``PILEUP_THRESH``  RW      0x0100    [15:0] least residual peak of a further pulse
 0x003        ``TIME_OFFSET``    RW      0         [7:0] signed samples
 0x004        ``START``          RW      0         sample count loaded at a time-clear
@@ -138,7 +142,9 @@ Addr         Name               Access  Reset     Bits
                                                   as 1), [19:16] ``K`` (0 reads as 1)
 0x010+p      ``NORM[p]``        RW      0         [15:0] time correction scale of phase p
 0x020        ``LOST``           RO      0         triggers lost (FIFO full, halted, invalid,
-                                                  ring overwrite), saturating
+                                                  ring overwrite), saturating. Records
+                                                  flushed and the window dropped when the
+                                                  horizon falls are not counted.
 0x021        ``TRIGGERS``       RO      0         records queued, wraps
 0x022        ``PULSES``         RO      0         pulses reported, wraps
 0x200+i      ``TEMPLATE[i]``    RW      (SRAM)    [15:0] value, [31:16] slope, i = phase*64+tap
@@ -167,6 +173,9 @@ Coincidence patch against readout  The readout reads only below the commit point
                                    windows, so it never meets a read.
 Coincidence patch against          Port A takes the patch first; the merger waits one cycle.
 merged record write
+``COINC_WINDOW`` write against     The new value applies to open windows from the next core
+open windows                       cycle. A window whose check runs within five core cycles of
+                                   the write may be compared with either value.
 Setting write against sample       A sample-domain setting changes between samples, within 8
 processing                         samples of the acknowledge, never in the middle of one sample.
 =================================  =================================================================
