@@ -150,7 +150,18 @@ reason = "each group releases its resets through its own reset synchronizers, pr
 scheme = "reset"
 from   = ["core_rst_n", "rdo_rst_n", "cfg_rst_n"]
 modes  = ["func"]
-reason = "each reset is released through the two-stage reset synchronizer of its own domain, and the register port's toggles through one on cfg_clk that either reset starts"
+reason = """\
+  each reset is released through the two-stage reset synchronizer of its own domain. \
+  The register port's request toggle is cleared by u_toggle_reset, a cfg_clk reset \
+  synchronizer fed with core_rst_n | cfg_rst_n, which asserts only while both resets \
+  are low, so a one-sided reset leaves the toggle alone. A runt on that OR, where one \
+  reset ends as the other starts, clears the toggle by the next cfg_clk edge at the \
+  latest, while the front end launches nothing because it is in reset or sees the core \
+  stopped. The core's answer toggle follows the synchronized request toggle through the \
+  core reset and for 11 core_clk cycles after it ends (two release stages, two \
+  synchronizer stages and eight more), more than 95 ns at 115 MHz. The cleared \
+  toggle reaches it within one cfg_clk and three core_clk periods, 76 ns plus wire \
+  delays, so the two toggles stay matched and neither side sees an edge."""
 
 [[crossing]]
 scheme = "other"
