@@ -174,8 +174,9 @@ Coincidence patch against readout  The readout reads only below the commit point
 Coincidence patch against          Port A takes the patch first; the merger waits one cycle.
 merged record write
 ``COINC_WINDOW`` write against     The new value applies to open windows from the next core
-open windows                       cycle. A window whose check runs within five core cycles of
-                                   the write may be compared with either value.
+open windows                       cycle. A check or close decided within five core cycles of
+                                   the write, or a check held at its write stage across it,
+                                   may use either value.
 Setting write against sample       A sample-domain setting changes between samples, within 8
 processing                         samples of the acknowledge, never in the middle of one sample.
 =================================  =================================================================
