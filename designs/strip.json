@@ -131,14 +131,14 @@
       "+test=pileup",
       "+test=registers",
       "+test=backpressure",
-      "+test=order",
-      "+test=wrap",
+      "+test=wrap,order",
       "+test=timeclear",
       "+test=smp_reset",
       "+test=reg_resets",
       "+test=resets_alone",
       "+test=resets_min",
-      "+test=coincidence"
+      "+test=coincidence",
+      "+test=order_ties,join,preload,watchdog_reset"
     ]
   },
   "spec": "doc/specification.rst",
