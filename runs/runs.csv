@@ -108,3 +108,4 @@ r07-lp,2026-12-26,21e38a6,group,make lp from a clean clone in one invocation (gr
 r07-lp,2026-12-26,21e38a6,strip,make lp from a clean clone (strip_lp SIGNOFF PASS 32; 112.94 mW; 0 edges over capacity; every project check passed; 1 h 59 min),+0.865,0.000,+0.105,0,0,425069,73.7
 r07-g125,2026-12-26,21e38a6,both,make g125-layout in the r07 clone (final.def 68dcc23c and 4d387fc2 as in r06),,,,,,,
 c10-ci,2026-12-26,26ac5ec,both,make ci from a clean clone (15 of 15 passed in 13 min 11 s),,,,,,,
+t01-faults,2026-12-26,77873a6,strip,four fault tests: fail on the 1.0 and 1.1 RTL; sign-off bench 20 of 22 (pileup and the new run fail),,,,,,,
