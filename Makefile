@@ -572,6 +572,27 @@ equiv-case-group:
 	  $(GROUP_CLOCKS),$(GROUP_RESETS),$(RTL),)
 
 # =============================================================================
+# SRAM inputs
+# =============================================================================
+
+.PHONY: check-macro-ports check-macro-ports-case
+
+MACRO_PORTS = python3 scripts/check_macro_ports.py \
+              $(foreach lib,$(STDCELL_SLOW_LIB) $(MACRO_SLOW_LIBS),--liberty $(lib)) \
+              $(foreach macro,$(MACROS),--macro $(macro))
+
+# No SRAM input of either level may come from a register that a reset
+# clears or sets asynchronously, or from a reset net
+check-macro-ports: synth-group synth-strip
+	$(MACRO_PORTS) $(GROUP)/synth/synth.v $(STRIP)/synth/synth.v
+
+# The check on a group whose template enable flop is cleared by the core reset
+check-macro-ports-case: synth-group
+	mkdir -p $(GROUP)/cases
+	sed -f tests/cases/macro_port_reset.sed $(GROUP)/synth/synth.v > $(GROUP)/cases/macro_port_reset.v
+	$(MACRO_PORTS) $(GROUP)/cases/macro_port_reset.v
+
+# =============================================================================
 # Four-state reset run
 # =============================================================================
 
@@ -830,7 +851,7 @@ signoff-strip: gds-strip abstract-group
 # Every level rebuilt to GDS, then every judgement, each run even where an
 # earlier one failed. The project's checks read the sign-off runs' files.
 SIGNOFF_STEPS = signoff-group signoff-strip handoff-check test-handoff-check scan-final-group scan-final-strip fourstate-group \
-                fourstate-strip flat-timing clock-tree utilization hold-buffers test-signoff-checks
+                fourstate-strip check-macro-ports flat-timing clock-tree utilization hold-buffers test-signoff-checks
 
 signoff:
 	$(MAKE) --no-print-directory gds-group abstract-group gds-strip handoff
