@@ -50,6 +50,7 @@ module event_buffer #(
 
   // Readout side of the reset handshake
   logic                rdo_hold;
+  logic                rdo_hold_copy;
   logic [RDO_AGE-1:0]  rdo_age;
   logic                rdo_answer;
   logic                rdo_sees_request;
@@ -142,9 +143,20 @@ module event_buffer #(
     .q     (rdo_sees_answer)
   );
 
+  // The read block drives the macro's read enable, so it is built from flops
+  // without reset. rdo_hold_copy follows rdo_hold but is set at the first
+  // edge of a readout reset, which then blocks reads from that edge on.
+  always_ff @(posedge rdo_clk) begin
+    if (!rdo_rst_n) begin
+      rdo_hold_copy <= 1'b1;
+    end else if (rdo_own_clear) begin
+      rdo_hold_copy <= 1'b0;
+    end
+  end
+
   assign rdo_own_clear = rdo_hold & rdo_age[RDO_AGE-1] & rdo_sees_answer;
   assign read_clear    = rdo_own_clear | rdo_answer;
-  assign read_block    = ~rdo_rst_n | rdo_hold | rdo_sees_request | rdo_answer;
+  assign read_block    = rdo_hold_copy | rdo_sees_request | rdo_answer;
   assign rebase        = core_clear;
 
   // ---------------------------------------------------------------------------
@@ -181,19 +193,12 @@ module event_buffer #(
   // Port A
   // ---------------------------------------------------------------------------
 
-  always_ff @(posedge core_clk or negedge core_rst_n) begin
-    if (!core_rst_n) begin
-      write_lo    <= 1'b0;
-      write_hi    <= 1'b0;
-      write_patch <= 1'b0;
-    end else begin
-      write_lo    <= rec_fire;
-      write_hi    <= rec_fire | patch_fire;
-      write_patch <= patch_fire;
-    end
-  end
-
+  // The port A flops have no reset. A core reset blocks both transfers, so
+  // the write enables fall at its first clock edge.
   always_ff @(posedge core_clk) begin
+    write_lo    <= rec_fire;
+    write_hi    <= rec_fire | patch_fire;
+    write_patch <= patch_fire;
     if (patch_fire) begin
       write_addr <= patch_addr[8:0];
       write_data <= {COINC_BIT, 32'd0};

@@ -61,6 +61,8 @@ module fitter #(
 
   // window and iteration
   logic               active;
+  logic               active_next;
+  logic               window_idle;
   logic [6:0]         phase;
   logic               more;
   logic [1:0]         iteration;
@@ -173,6 +175,7 @@ module fitter #(
   assign loop_free    = !active || (end_phase && !more);
   assign access_block = tacc_req || access_pending;
   assign window_start = record_ready && loop_free && bank_free && !access_block && !flush;
+  assign active_next  = !flush && (window_start || (end_phase ? more : active));
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -250,16 +253,12 @@ module fitter #(
       access_pending <= 1'b0;
       access_busy    <= 1'b0;
       access_pipe    <= '0;
-      access_write   <= 1'b0;
-      access_addr    <= '0;
       tacc_ack       <= 1'b0;
     end else begin
       access_pipe <= {access_pipe[0], access_issue};
       tacc_ack    <= access_pipe[1];
       if (tacc_req) begin
         access_pending <= 1'b1;
-        access_write   <= tacc_write;
-        access_addr    <= tacc_addr;
       end else if (access_pipe[1]) begin
         access_pending <= 1'b0;
       end
@@ -268,6 +267,16 @@ module fitter #(
       end else if (access_pipe[1]) begin
         access_busy <= 1'b0;
       end
+    end
+  end
+
+  // The payload has no reset and loads with the request, at least one cycle
+  // before the access is issued, so a core reset never changes the word or
+  // the data of a template write.
+  always_ff @(posedge clk) begin
+    if (tacc_req) begin
+      access_write <= tacc_write;
+      access_addr  <= tacc_addr;
     end
   end
 
@@ -282,20 +291,16 @@ module fitter #(
     access_wdata <= tacc_wdata;
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      tmpl_en    <= 1'b0;
-      tmpl_write <= 1'b0;
-      tmpl_addr  <= '0;
-    end else if (access_issue) begin
-      tmpl_en    <= 1'b1;
-      tmpl_write <= access_write;
-      tmpl_addr  <= access_addr;
-    end else begin
-      tmpl_en    <= read_phase && tap_in_range;
-      tmpl_write <= 1'b0;
-      tmpl_addr  <= {pulse_phase, tap[5:0]};
-    end
+  // No reset on the port flops, so that a core reset reaches the macro only
+  // at a clock edge. window_idle is a copy of !active without reset. It
+  // selects the access address and gates the write, because a reset that
+  // clears active in a window could otherwise issue a write while the
+  // address is switching.
+  always_ff @(posedge clk) begin
+    window_idle <= !active_next;
+    tmpl_en     <= access_issue || read_phase && tap_in_range;
+    tmpl_write  <= access_issue && window_idle && access_write;
+    tmpl_addr   <= window_idle ? access_addr : {pulse_phase, tap[5:0]};
   end
 
   assign tmpl_wdata = access_wdata;

@@ -66,21 +66,28 @@ module readout (
   // Port register and spare
   // ---------------------------------------------------------------------------
 
+  // in_flight drives the read enable, so it has no reset and is cleared by
+  // the block that a readout reset raises at its first clock edge.
+  always_ff @(posedge clk) begin
+    if (block) begin
+      in_flight <= 2'd0;
+    end else begin
+      in_flight <= in_flight + {1'b0, rd_en} - {1'b0, take};
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      in_flight   <= 2'd0;
       read_issued <= 1'b0;
       pin_valid   <= 1'b0;
       evt_valid   <= 1'b0;
       spare_valid <= 1'b0;
     end else if (block) begin
-      in_flight   <= 2'd0;
       read_issued <= 1'b0;
       pin_valid   <= 1'b0;
       evt_valid   <= 1'b0;
       spare_valid <= 1'b0;
     end else begin
-      in_flight   <= in_flight + {1'b0, rd_en} - {1'b0, take};
       read_issued <= rd_en;
       pin_valid   <= read_issued;
       if (move) begin

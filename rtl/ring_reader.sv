@@ -82,21 +82,29 @@ module ring_reader #(
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      ring_rd_en   <= 1'b0;
-      ring_rd_addr <= '0;
-      reads_left   <= '0;
-      channel      <= '0;
-    end else if (flush) begin
-      ring_rd_en <= 1'b0;
       reads_left <= '0;
+      channel    <= '0;
+    end else if (flush) begin
+      reads_left <= '0;
+    end else if (window_start) begin
+      reads_left <= LAST_READ;
+      channel    <= trg_channel;
+    end else if (reads_left != '0) begin
+      reads_left <= reads_left - 1'b1;
+    end
+  end
+
+  // The read port flops have no reset. The enable falls at the first clock
+  // edge of a core reset, so that the reset never reaches the macro between
+  // two edges.
+  always_ff @(posedge clk) begin
+    if (!rst_n || flush) begin
+      ring_rd_en <= 1'b0;
     end else if (window_start) begin
       ring_rd_en   <= 1'b1;
       ring_rd_addr <= trg_trigger[8:0] - 9'd8;
-      reads_left   <= LAST_READ;
-      channel      <= trg_channel;
     end else if (reads_left != '0) begin
       ring_rd_addr <= ring_rd_addr + 9'd1;
-      reads_left   <= reads_left - 1'b1;
     end else begin
       ring_rd_en <= 1'b0;
     end

@@ -12,19 +12,14 @@ module ring_writer (
   output logic [31:0]      ring1_data
 );
 
-  // The macro's write port is driven from these registers alone.
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      ring_write   <= 1'b0;
-      ring_address <= '0;
-      ring0_data   <= '0;
-      ring1_data   <= '0;
-    end else begin
-      ring_write   <= 1'b1;
-      ring_address <= address;
-      ring0_data   <= {16'(signed'(restored[1])), 16'(signed'(restored[0]))};
-      ring1_data   <= {16'(signed'(restored[3])), 16'(signed'(restored[2]))};
-    end
+  // The macro's write port is driven from these registers alone. They have
+  // no reset, and the write enable falls at the first clock edge of a sample
+  // reset, so that the reset never reaches the macro between two edges.
+  always_ff @(posedge clk) begin
+    ring_write   <= rst_n;
+    ring_address <= address;
+    ring0_data   <= {16'(signed'(restored[1])), 16'(signed'(restored[0]))};
+    ring1_data   <= {16'(signed'(restored[3])), 16'(signed'(restored[2]))};
   end
 
 endmodule
