@@ -58,16 +58,20 @@ module trigger_arbiter #(
 
   // A channel's record stays unchanged for six cycles after it is offered,
   // and a record waits at most three cycles here, so a channel is never
-  // pending twice. Records offered in one cycle go in channel order,
-  // otherwise the oldest goes first.
+  // pending twice. The oldest record goes first. Records offered in one
+  // cycle go in order of T, then channel. Their triggers are count - 8, or
+  // count - 7 for b = 0, so they differ by at most one and the low two bits
+  // of the difference tell which is earlier.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       low_first <= '0;
     end else begin
       for (int low = 0; low < 4; low++) begin
         for (int high = low + 1; high < 4; high++) begin
-          if (record_valid[low] || record_valid[high]) begin
-            low_first[pair_index(low, high)] <= record_valid[high] || !record_valid[low];
+          if (record_valid[low] && record_valid[high]) begin
+            low_first[pair_index(low, high)] <= 2'(record_trigger[low][1:0] - record_trigger[high][1:0]) != 2'd1;
+          end else if (record_valid[low] || record_valid[high]) begin
+            low_first[pair_index(low, high)] <= record_valid[high];
           end
         end
       end
