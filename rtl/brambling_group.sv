@@ -77,6 +77,8 @@ module brambling_group #(
   logic [3:0]              cfd_idle;
   logic [31:0]             count;
   logic                    count_load;
+  logic [5:0]              load_start;
+  logic                    near_start;
   logic [31:0]             wc;
 
   logic [3:0]              divide_request;
@@ -293,6 +295,8 @@ module brambling_group #(
     .start      (start),
     .count      (count),
     .count_load (count_load),
+    .load_start (load_start),
+    .near_start (near_start),
     .core_clk   (core_clk_muxed),
     .core_rst_n (core_rst_sync_n),
     .tclr_ack   (tclr_ack),
@@ -325,6 +329,8 @@ module brambling_group #(
     .halt             (smp_halt),
     .horizon_valid    (smp_horizon_valid),
     .count_load       (count_load),
+    .load_start       (load_start),
+    .near_start       (near_start),
     .queue_full       (queue_full),
     .queue_write      (queue_write),
     .queue_record     (queue_record),

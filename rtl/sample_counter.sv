@@ -9,6 +9,8 @@ module sample_counter (
   input  logic [31:0] start,
   output logic [31:0] count,
   output logic        count_load,
+  output logic [5:0]  load_start,
+  output logic        near_start,
 
   input  logic        core_clk,
   input  logic        core_rst_n,
@@ -26,6 +28,8 @@ module sample_counter (
   logic        request_taken;
   logic [2:0]  load_done;
   logic [31:0] count_gray;
+  logic        load_taken;
+  logic [4:0]  load_age;
 
   logic [31:0] gray_seen;
   logic        hold;
@@ -62,6 +66,29 @@ module sample_counter (
       count_gray <= count ^ (count >> 1);
     end
   end
+
+  // The low bits of START are taken from the count in the sample after the
+  // load, so that no new path leaves the core-domain START register.
+  // near_start is high while the count lies 0 to 30 samples past START.
+  always_ff @(posedge smp_clk or negedge smp_rst_n) begin
+    if (!smp_rst_n) begin
+      load_taken <= 1'b0;
+      load_age   <= '1;
+      load_start <= '0;
+    end else begin
+      load_taken <= count_load;
+      if (count_load) begin
+        load_age <= '0;
+      end else if (load_age != '1) begin
+        load_age <= load_age + 5'd1;
+      end
+      if (load_taken) begin
+        load_start <= count[5:0];
+      end
+    end
+  end
+
+  assign near_start = load_age != '1;
 
   // ---------------------------------------------------------------------------
   // Core domain

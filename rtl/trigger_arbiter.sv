@@ -18,6 +18,8 @@ module trigger_arbiter #(
   input  logic             halt,
   input  logic             horizon_valid,
   input  logic             count_load,
+  input  logic [5:0]       load_start,
+  input  logic             near_start,
 
   input  logic             queue_full,
   output logic             queue_write,
@@ -46,6 +48,8 @@ module trigger_arbiter #(
 
   logic [31:0]        peak_margin;
   logic signed [33:0] span;
+  logic [5:0]         start_distance;
+  logic               before_load;
   logic               suppress;
   logic               drop;
   logic [6:0]         no_report;
@@ -155,8 +159,15 @@ module trigger_arbiter #(
     end
   end
 
-  assign queue_write = selected && !suppress && !halt && horizon_valid && !queue_full;
-  assign drop        = selected && !suppress && (halt || !horizon_valid || queue_full);
+  // Window start before the count load
+  // While near_start is high, every record taken after the load has
+  // T - START between -8 and +18, so six bits of the difference give its sign.
+  // Records from before the load arrive only while halt is high.
+  assign start_distance = record_trigger[channel][5:0] - load_start;
+  assign before_load    = near_start && $signed(start_distance) < 6'sd8;
+
+  assign queue_write = selected && !suppress && !halt && horizon_valid && !queue_full && !before_load;
+  assign drop        = selected && !suppress && (halt || !horizon_valid || queue_full || before_load);
 
   assign queue_record = {
     channel,
