@@ -34,12 +34,16 @@ module trigger_arbiter #(
   endfunction
 
   logic [3:0]         pending;
+  logic [3:0]         pending_stale;
+  logic [2:0]         load_history;
+  logic               offer_stale;
   logic [5:0]         low_first;
   logic [3:0][3:0]    ahead;
   logic [3:0]         grant;
   logic [1:0]         grant_channel;
 
   logic               selected;
+  logic               selected_stale;
   logic [1:0]         channel;
   logic [31:0]        gap;
 
@@ -50,6 +54,7 @@ module trigger_arbiter #(
   logic signed [33:0] span;
   logic [5:0]         start_distance;
   logic               before_load;
+  logic               stale;
   logic               suppress;
   logic               drop;
   logic [6:0]         no_report;
@@ -122,19 +127,53 @@ module trigger_arbiter #(
   end
 
   // ---------------------------------------------------------------------------
+  // Records from before the count load
+  // ---------------------------------------------------------------------------
+
+  // A record is offered three cycles after its emission, so a record offered
+  // in the load cycle or in the three cycles after it took T from the old
+  // count. Such records and those pending at the load are marked stale and
+  // dropped at their turn, which does not depend on when halt falls.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      load_history <= '0;
+    end else begin
+      load_history <= {load_history[1:0], count_load};
+    end
+  end
+
+  assign offer_stale = count_load || |load_history;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      pending_stale <= '0;
+    end else begin
+      for (int c = 0; c < 4; c++) begin
+        if (record_valid[c]) begin
+          pending_stale[c] <= offer_stale;
+        end else if (count_load) begin
+          pending_stale[c] <= 1'b1;
+        end
+      end
+    end
+  end
+
+  // ---------------------------------------------------------------------------
   // Selected record
   // ---------------------------------------------------------------------------
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      selected <= 1'b0;
-      channel  <= '0;
-      gap      <= '0;
+      selected       <= 1'b0;
+      selected_stale <= 1'b0;
+      channel        <= '0;
+      gap            <= '0;
     end else begin
       selected <= |grant;
       if (|grant) begin
-        channel <= grant_channel;
-        gap     <= record_trigger[grant_channel] - previous_trigger[grant_channel];
+        selected_stale <= pending_stale[grant_channel] || count_load;
+        channel        <= grant_channel;
+        gap            <= record_trigger[grant_channel] - previous_trigger[grant_channel];
       end
     end
   end
@@ -160,14 +199,15 @@ module trigger_arbiter #(
   end
 
   // Window start before the count load
-  // While near_start is high, every record taken after the load has
+  // While near_start is high, every record emitted after the load has
   // T - START between -8 and +18, so six bits of the difference give its sign.
-  // Records from before the load arrive only while halt is high.
   assign start_distance = record_trigger[channel][5:0] - load_start;
   assign before_load    = near_start && $signed(start_distance) < 6'sd8;
 
-  assign queue_write = selected && !suppress && !halt && horizon_valid && !queue_full && !before_load;
-  assign drop        = selected && !suppress && (halt || !horizon_valid || queue_full || before_load);
+  assign stale = selected_stale || count_load;
+
+  assign queue_write = selected && !suppress && !halt && horizon_valid && !queue_full && !before_load && !stale;
+  assign drop        = selected && !suppress && (halt || !horizon_valid || queue_full || before_load || stale);
 
   assign queue_record = {
     channel,
