@@ -208,7 +208,7 @@
    input  logic [3:0]       record_overrange,
  
    input  logic             halt,
-@@ -49,6 +50,7 @@
+@@ -58,6 +59,7 @@
    logic               suppress;
    logic               drop;
    logic [6:0]         no_report;
@@ -216,7 +216,7 @@
  
    logic [3:0]         lost_count;
  
-@@ -151,6 +153,10 @@
+@@ -198,6 +200,10 @@
      end
    end
  
@@ -224,10 +224,10 @@
 +  // channel says so, while the rule above keeps the earlier one.
 +  assign fitted_peak = record_peak[channel] + 4'(record_tied[channel]);
 +
-   assign queue_write = selected && !suppress && !halt && horizon_valid && !queue_full;
-   assign drop        = selected && !suppress && (halt || !horizon_valid || queue_full);
- 
-@@ -159,7 +165,7 @@
+   // Window start before the count load
+   // While near_start is high, every record emitted after the load has
+   // T - START between -8 and +18, so six bits of the difference give its sign.
+@@ -214,7 +220,7 @@
      record_trigger[channel],
      record_fraction[channel],
      record_amplitude[channel],
