@@ -18,6 +18,8 @@ module trigger_arbiter #(
   input  logic             halt,
   input  logic             horizon_valid,
   input  logic             count_load,
+  input  logic [5:0]       load_start,
+  input  logic             near_start,
 
   input  logic             queue_full,
   output logic             queue_write,
@@ -32,12 +34,16 @@ module trigger_arbiter #(
   endfunction
 
   logic [3:0]         pending;
+  logic [3:0]         pending_stale;
+  logic [2:0]         load_history;
+  logic               offer_stale;
   logic [5:0]         low_first;
   logic [3:0][3:0]    ahead;
   logic [3:0]         grant;
   logic [1:0]         grant_channel;
 
   logic               selected;
+  logic               selected_stale;
   logic [1:0]         channel;
   logic [31:0]        gap;
 
@@ -46,6 +52,9 @@ module trigger_arbiter #(
 
   logic [31:0]        peak_margin;
   logic signed [33:0] span;
+  logic [5:0]         start_distance;
+  logic               before_load;
+  logic               stale;
   logic               suppress;
   logic               drop;
   logic [6:0]         no_report;
@@ -58,16 +67,20 @@ module trigger_arbiter #(
 
   // A channel's record stays unchanged for six cycles after it is offered,
   // and a record waits at most three cycles here, so a channel is never
-  // pending twice. Records offered in one cycle go in channel order,
-  // otherwise the oldest goes first.
+  // pending twice. The oldest record goes first. Records offered in one
+  // cycle go in order of T, then channel. Their triggers are count - 8, or
+  // count - 7 for b = 0, so they differ by at most one and the low two bits
+  // of the difference tell which is earlier.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       low_first <= '0;
     end else begin
       for (int low = 0; low < 4; low++) begin
         for (int high = low + 1; high < 4; high++) begin
-          if (record_valid[low] || record_valid[high]) begin
-            low_first[pair_index(low, high)] <= record_valid[high] || !record_valid[low];
+          if (record_valid[low] && record_valid[high]) begin
+            low_first[pair_index(low, high)] <= 2'(record_trigger[low][1:0] - record_trigger[high][1:0]) != 2'd1;
+          end else if (record_valid[low] || record_valid[high]) begin
+            low_first[pair_index(low, high)] <= record_valid[high];
           end
         end
       end
@@ -114,19 +127,53 @@ module trigger_arbiter #(
   end
 
   // ---------------------------------------------------------------------------
+  // Records from before the count load
+  // ---------------------------------------------------------------------------
+
+  // A record is offered three cycles after its emission, so a record offered
+  // in the load cycle or in the three cycles after it took T from the old
+  // count. Such records and those pending at the load are marked stale and
+  // dropped at their turn, which does not depend on when halt falls.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      load_history <= '0;
+    end else begin
+      load_history <= {load_history[1:0], count_load};
+    end
+  end
+
+  assign offer_stale = count_load || |load_history;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      pending_stale <= '0;
+    end else begin
+      for (int c = 0; c < 4; c++) begin
+        if (record_valid[c]) begin
+          pending_stale[c] <= offer_stale;
+        end else if (count_load) begin
+          pending_stale[c] <= 1'b1;
+        end
+      end
+    end
+  end
+
+  // ---------------------------------------------------------------------------
   // Selected record
   // ---------------------------------------------------------------------------
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      selected <= 1'b0;
-      channel  <= '0;
-      gap      <= '0;
+      selected       <= 1'b0;
+      selected_stale <= 1'b0;
+      channel        <= '0;
+      gap            <= '0;
     end else begin
       selected <= |grant;
       if (|grant) begin
-        channel <= grant_channel;
-        gap     <= record_trigger[grant_channel] - previous_trigger[grant_channel];
+        selected_stale <= pending_stale[grant_channel] || count_load;
+        channel        <= grant_channel;
+        gap            <= record_trigger[grant_channel] - previous_trigger[grant_channel];
       end
     end
   end
@@ -151,8 +198,16 @@ module trigger_arbiter #(
     end
   end
 
-  assign queue_write = selected && !suppress && !halt && horizon_valid && !queue_full;
-  assign drop        = selected && !suppress && (halt || !horizon_valid || queue_full);
+  // Window start before the count load
+  // While near_start is high, every record emitted after the load has
+  // T - START between -8 and +18, so six bits of the difference give its sign.
+  assign start_distance = record_trigger[channel][5:0] - load_start;
+  assign before_load    = near_start && $signed(start_distance) < 6'sd8;
+
+  assign stale = selected_stale || count_load;
+
+  assign queue_write = selected && !suppress && !halt && horizon_valid && !queue_full && !before_load && !stale;
+  assign drop        = selected && !suppress && (halt || !horizon_valid || queue_full || before_load || stale);
 
   assign queue_record = {
     channel,
