@@ -142,7 +142,8 @@ Addr         Name               Access  Reset     Bits
                                                   as 1), [19:16] ``K`` (0 reads as 1)
 0x010+p      ``NORM[p]``        RW      0         [15:0] time correction scale of phase p
 0x020        ``LOST``           RO      0         triggers lost (FIFO full, halted, invalid,
-                                                  ring overwrite), saturating. Records
+                                                  before a count load, ring overwrite),
+                                                  saturating. Records
                                                   flushed and the window dropped when the
                                                   horizon falls are not counted.
 0x021        ``TRIGGERS``       RO      0         records queued, wraps
