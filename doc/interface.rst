@@ -143,9 +143,9 @@ Addr         Name               Access  Reset     Bits
 0x010+p      ``NORM[p]``        RW      0         [15:0] time correction scale of phase p
 0x020        ``LOST``           RO      0         triggers lost (FIFO full, halted, invalid,
                                                   before a count load, ring overwrite),
-                                                  saturating. Records
-                                                  flushed and the window dropped when the
-                                                  horizon falls are not counted.
+                                                  saturating. Records flushed and the
+                                                  window dropped when the horizon falls
+                                                  are not counted.
 0x021        ``TRIGGERS``       RO      0         records queued, wraps
 0x022        ``PULSES``         RO      0         pulses reported, wraps
 0x200+i      ``TEMPLATE[i]``    RW      (SRAM)    [15:0] value, [31:16] slope, i = phase*64+tap
