@@ -13,6 +13,7 @@ module merger (
   output logic [3:0]        head_pop,
   input  logic [3:0][31:0]  horizon,
   input  logic [3:0]        horizon_valid,
+  input  logic [3:0]        joining,
 
   output logic            out_valid,
   input  logic            out_ready,
@@ -25,11 +26,15 @@ module merger (
   input  logic            time_load,
   input  logic [31:0]     time_start,
   output logic [31:0]     merged_time,
+  output logic [31:0]     sent_time,
   output logic            idle
 );
 
-  localparam logic [31:0] MARGIN  = 32'd1024;
-  localparam logic [31:0] CLAMP   = 32'h8000_0000;
+  localparam logic [31:0] MARGIN    = 32'd1024;
+  localparam logic [31:0] CLAMP     = 32'h8000_0000;
+  localparam logic [31:0] LOAD_LAG  = 32'd192;
+  localparam logic [3:0]  LOAD_HOLD = 4'd8;
+  localparam logic [3:0]  JOIN_HOLD = 4'd5;
 
   // ---------------------------------------------------------------------------
   // Declarations
@@ -38,13 +43,15 @@ module merger (
   // Reference R = M - 1024, the base of every offset
   logic [31:0]       reference;
   logic [1:0]        phase;
-  logic              restart;
+  logic [3:0]        hold_cycles;
+  logic              join_seen;
 
   // Heads and horizons as the links showed them one cycle earlier
   logic [3:0][31:0]  capture_head;
   logic [3:0][31:0]  capture_horizon;
   logic [3:0]        capture_present;
   logic [3:0]        capture_empty;
+  logic [3:0]        capture_joining;
   logic              capture_fresh;
 
   // Offsets, one cycle after the capture
@@ -94,6 +101,7 @@ module merger (
   logic [31:0]       pop_trigger;
   logic              pop_last;
   logic              out_clock;
+  logic              window_sent;
 
   // ---------------------------------------------------------------------------
   // Capture of the links
@@ -110,17 +118,21 @@ module merger (
 
   // A snapshot is fresh when it was taken with no window in flight, so the
   // heads that it compares are still the heads when the decision is used.
-  assign quiet = ~locked & ~out_valid & downstream_idle & ~time_load;
+  assign quiet = ~locked & ~out_valid & downstream_idle & ~time_load & ~join_seen & hold_cycles == 4'd0;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       capture_present <= 4'd0;
       capture_empty   <= 4'd0;
+      capture_joining <= 4'd0;
       capture_fresh   <= 1'b0;
+      join_seen       <= 1'b0;
     end else begin
       capture_present <= horizon_valid & head_valid;
       capture_empty   <= horizon_valid & ~head_valid;
+      capture_joining <= joining;
       capture_fresh   <= quiet;
+      join_seen       <= |(horizon_valid & ~(capture_present | capture_empty));
     end
   end
 
@@ -128,12 +140,16 @@ module merger (
   // Offsets from the reference
   // ---------------------------------------------------------------------------
 
+  // A horizon offset of 2^31 or more is clamped at 2^31 and reads as far
+  // ahead, because a group that stays valid never falls behind M and only a
+  // stall of 2^31 samples takes a horizon that far past R. A joining group
+  // can lie before R, and its offset then reads as 0, which holds M.
   always_comb begin
     for (int g = 0; g < 4; g++) begin
       head_offset[g]    = capture_head[g] - reference;
       horizon_offset[g] = capture_horizon[g] - reference;
       if (horizon_offset[g][31]) begin
-        horizon_offset[g] = CLAMP;
+        horizon_offset[g] = capture_joining[g] ? 32'd0 : CLAMP;
       end
     end
   end
@@ -265,29 +281,64 @@ module merger (
   // update, and the step is an offset from the reference in use.
   assign step = (c_least > MARGIN) ? c_least - MARGIN : 32'd0;
 
-  // The first round after a time-clear works on a capture from the load
-  // cycle, when the horizons can still hold counts from before the clear.
-  // That round therefore leaves the reference where the load put it.
+  // A time-clear sets M to START - 192, the horizon's lag of 64 plus the
+  // least TIME_OFFSET, so that no group that joins at the load lies before
+  // it. The groups that answered turn valid in different cycles, the last
+  // one at the receivers' outputs at most four cycles after the load, so the
+  // first two rounds, whose snapshots can miss it, leave M where it is.
+  //
+  // When a group turns valid at any other time, the round in flight was
+  // decided without it and its receiver may still test its first heads
+  // against an older sent time. M is held and no window starts for the six
+  // cycles that this takes.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      hold_cycles <= 4'd0;
+    end else if (time_load) begin
+      hold_cycles <= LOAD_HOLD;
+    end else if (join_seen && hold_cycles <= JOIN_HOLD) begin
+      hold_cycles <= JOIN_HOLD;
+    end else if (hold_cycles != 4'd0) begin
+      hold_cycles <= hold_cycles - 4'd1;
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       phase       <= 2'd0;
-      restart     <= 1'b0;
       reference   <= 32'd0 - MARGIN;
       merged_time <= 32'd0;
     end else if (time_load) begin
       phase       <= 2'd0;
-      restart     <= 1'b1;
-      reference   <= time_start - MARGIN;
-      merged_time <= time_start;
+      reference   <= time_start - LOAD_LAG - MARGIN;
+      merged_time <= time_start - LOAD_LAG;
     end else begin
       phase       <= phase + 2'd1;
       merged_time <= reference + MARGIN;
-      if (phase == 2'd3) begin
-        restart <= 1'b0;
-      end
-      if (phase == 2'd3 && c_any && !restart) begin
+      if (phase == 2'd3 && c_any && !join_seen && hold_cycles == 4'd0) begin
         reference <= reference + step;
       end
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Sent time
+  // ---------------------------------------------------------------------------
+
+  // The later of M and the trigger of the last window started. M follows
+  // the snapshots a round late and can lie below a window already sent.
+  // The receivers drop a joining group's windows before this time.
+  assign window_sent = pop_any & (first_pending | start);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      sent_time <= 32'd0;
+    end else if (time_load) begin
+      sent_time <= time_start - LOAD_LAG;
+    end else if (window_sent) begin
+      sent_time <= pop_trigger;
+    end else if (signed'(merged_time - sent_time) > 0) begin
+      sent_time <= merged_time;
     end
   end
 
