@@ -36,6 +36,9 @@ module group_control (
   logic       smp_seen;
   logic [1:0] smp_history;
   logic       halt_seen;
+  logic [1:0] count_seen;
+  logic       wc_loaded;
+  logic       count_known;
   logic       count_bit_previous;
   logic [6:0] quiet_cycles;
   logic       running;
@@ -146,13 +149,31 @@ module group_control (
   // ---------------------------------------------------------------------------
 
   // The count's low bit changes with every sample outside a time-clear hold.
+  // After a core reset, wc holds 0 until the count's two synchronizer stages
+  // have filled and no time-clear hold is pending. The first bit that wc
+  // then takes from the count only becomes the previous bit, because a
+  // stopped count would otherwise look like one change from the reset value.
   always_ff @(posedge core_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
+      count_seen <= '0;
+      wc_loaded  <= 1'b0;
+    end else begin
+      count_seen <= {count_seen[0], 1'b1};
+      if (count_seen[1] && tclr_req == tclr_ack) begin
+        wc_loaded <= 1'b1;
+      end
+    end
+  end
+
+  always_ff @(posedge core_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      count_known        <= 1'b0;
       count_bit_previous <= 1'b0;
       quiet_cycles       <= WATCHDOG_LIMIT;
     end else begin
+      count_known        <= wc_loaded;
       count_bit_previous <= count_bit;
-      if (count_bit != count_bit_previous) begin
+      if (count_known && count_bit != count_bit_previous) begin
         quiet_cycles <= '0;
       end else if (quiet_cycles != WATCHDOG_LIMIT) begin
         quiet_cycles <= quiet_cycles + 7'd1;
