@@ -113,11 +113,13 @@ Addr     Name              Access  Reset         Bits
 0x002    ``TCLR``          WO      0             write 1: time-clear sequence (section 5.5 of
                                                  the specification)
 0x003    ``STATUS``        RO                    [3:0] ``link_horizon_valid``, [7:4]
-                                                 ``smp_alive``, [24:16] records in the buffer
-                                                 (511 when full)
+                                                 ``smp_alive`` (0 after a core reset until the
+                                                 group's count is seen to advance), [24:16]
+                                                 records in the buffer (511 when full)
 0x004    ``RECORDS``       RO      0             records written to the event buffer, wraps
 0x008+g  ``DROPPED[g]``    RO      0             records of group g dropped while its horizon
-                                                 was not valid, saturating
+                                                 was not valid, or while it was joining with
+                                                 a trigger before the sent time, saturating
 =======  ================  ======  ============  ==============================================
 
 3.2 Group registers
