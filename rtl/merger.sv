@@ -46,6 +46,14 @@ module merger (
   logic [3:0]        hold_cycles;
   logic              join_seen;
 
+  // Reload of M when groups turn valid with none valid before
+  logic              reload_pending;
+  logic              reload;
+  logic [31:0]       reload_time;
+  logic [5:0]        reload_le;
+  logic [3:0]        reload_first;
+  logic [31:0]       reload_least;
+
   // Heads and horizons as the links showed them one cycle earlier
   logic [3:0][31:0]  capture_head;
   logic [3:0][31:0]  capture_horizon;
@@ -127,12 +135,14 @@ module merger (
       capture_joining <= 4'd0;
       capture_fresh   <= 1'b0;
       join_seen       <= 1'b0;
+      reload_pending  <= 1'b0;
     end else begin
       capture_present <= horizon_valid & head_valid;
       capture_empty   <= horizon_valid & ~head_valid;
       capture_joining <= joining;
       capture_fresh   <= quiet;
       join_seen       <= |(horizon_valid & ~(capture_present | capture_empty));
+      reload_pending  <= |horizon_valid & ~|(capture_present | capture_empty) & ~time_load & hold_cycles == 4'd0;
     end
   end
 
@@ -273,6 +283,60 @@ module merger (
   end
 
   // ---------------------------------------------------------------------------
+  // Reload after a gap
+  // ---------------------------------------------------------------------------
+
+  // M stands still while no group is valid, so a group that turns valid
+  // after a long gap can lie any distance from it, and a signed compare with
+  // M would read wrong. Groups that turn valid with none valid in the cycle
+  // before, outside the hold after a load or join, set M and the sent time to
+  // the least of their horizons, as a load does. Every window has closed by
+  // then. Such groups lie within a few hundred samples of each other, so
+  // their signed order holds, and ties go to the lower group.
+  //
+  // Their receivers count them as joining until the sent time is reloaded,
+  // four cycles after the valid flag rises. Their links are still empty then,
+  // because a group's first window reaches its link tens of cycles after it
+  // turns valid.
+  always_comb begin
+    for (int i = 0; i < 4; i++) begin
+      for (int j = i + 1; j < 4; j++) begin
+        reload_le[pair(i, j)] = signed'(capture_horizon[j] - capture_horizon[i]) >= 0;
+      end
+    end
+  end
+
+  always_comb begin
+    reload_least = 32'd0;
+    for (int g = 0; g < 4; g++) begin
+      reload_first[g] = capture_present[g] | capture_empty[g];
+      for (int k = 0; k < 4; k++) begin
+        if (k < g) begin
+          reload_first[g] = reload_first[g] & ~((capture_present[k] | capture_empty[k]) & reload_le[pair(k, g)]);
+        end
+        if (k > g) begin
+          reload_first[g] = reload_first[g] & ~((capture_present[k] | capture_empty[k]) & ~reload_le[pair(g, k)]);
+        end
+      end
+      if (reload_first[g]) begin
+        reload_least = reload_least | capture_horizon[g];
+      end
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      reload <= 1'b0;
+    end else begin
+      reload <= reload_pending & ~time_load;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    reload_time <= reload_least;
+  end
+
+  // ---------------------------------------------------------------------------
   // Merged time
   // ---------------------------------------------------------------------------
 
@@ -312,6 +376,10 @@ module merger (
       phase       <= 2'd0;
       reference   <= time_start - LOAD_LAG - MARGIN;
       merged_time <= time_start - LOAD_LAG;
+    end else if (reload) begin
+      phase       <= phase + 2'd1;
+      reference   <= reload_time - MARGIN;
+      merged_time <= reload_time;
     end else begin
       phase       <= phase + 2'd1;
       merged_time <= reference + MARGIN;
@@ -335,6 +403,8 @@ module merger (
       sent_time <= 32'd0;
     end else if (time_load) begin
       sent_time <= time_start - LOAD_LAG;
+    end else if (reload) begin
+      sent_time <= reload_time;
     end else if (window_sent) begin
       sent_time <= pop_trigger;
     end else if (signed'(merged_time - sent_time) > 0) begin
