@@ -14,23 +14,6 @@ if { $block(name) eq "group" } {
   set block(release_fences) 1
 }
 
-# The strip's coincidence stage and merger are sized for 45 % density. At
-# 60 % the coincidence stage's wires that turn under the SRAM pair at its
-# west corner overflowed the global routes there. The link receivers keep
-# 60 %, since a taller receiver under that corner left the logic under the
-# SRAMs at 76 % (runs lp-x07 to lp-F3).
-if { $block(name) eq "strip" } {
-  set block(fence_density)      0.45
-  set block(link_fence_density) 0.60
-}
-
-# The band strap at that corner takes most of Metal2 in its column with the
-# via stacks that bring it down to the rails, so no cell stands under it
-# below the SRAMs.
-if { $block(name) eq "strip" } {
-  set block(corner_strap_clearance) 8.0
-}
-
 # =============================================================================
 # Clock trees
 # =============================================================================
@@ -45,19 +28,6 @@ set block(cts_buffers) {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
 # gate can stand far apart: with 4 times buffers one of the group's gates
 # drove a register 750 um from the others at a slew of 176 ps (limit 150
 # ps at the typical corner, run lp-l07).
-
-# =============================================================================
-# Global routing
-# =============================================================================
-
-# The strip's global routes keep the whole of every layer, where the
-# release held back 30 % of Metal2 and 10 % of Metal3 and went to detailed
-# routing with overflow (152 to 306 track edges). The router gets more
-# rounds to remove the last of it.
-if { $block(name) eq "strip" } {
-  set block(grt_adjustments) {Metal2 0 Metal3 0 Metal4 0 Metal5 0 TopMetal1 0}
-  set block(grt_rounds)      200
-}
 
 # =============================================================================
 # Repair

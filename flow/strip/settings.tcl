@@ -71,7 +71,19 @@ set block(macro_strap_pitch) 20.0
 # =============================================================================
 
 set block(density)       0.60
-set block(fence_density) 0.60
+
+# The coincidence stage and merger are sized for 45 % density. At 60 % the
+# coincidence stage's wires that turn under the SRAM pair at its west corner
+# overflowed the global routes there. The link receivers keep 60 %, since a
+# taller receiver under that corner left the logic under the SRAMs at 76 %
+# (runs lp-x07 to lp-F3).
+set block(fence_density)      0.45
+set block(link_fence_density) 0.60
+
+# The band strap at that corner takes most of Metal2 in its column with the
+# via stacks that bring it down to the rails, so no cell stands under it
+# below the SRAMs.
+set block(corner_strap_clearance) 8.0
 
 # Nets with more loads than this get buffer trees of these cells
 set block(wide_net)    64
@@ -218,11 +230,12 @@ set block(sync_first_stage) {\.stage1(\[[0-9]+\])?(\$|$)}
 set block(signal_layers) Metal2-TopMetal1
 set block(clock_layers)  Metal2-TopMetal1
 
-# Capacity held back from the global router on each layer. Held back as in
-# the group, the horizontal layers overflowed at the west corner of the
-# SRAM pair (641 tracks), where the coincidence stage's wires turn down
-# under the macros; this leaves 247.
-set block(grt_adjustments) {Metal2 0.3 Metal3 0.1 Metal4 0.05 Metal5 0.05 TopMetal1 0}
+# The global router keeps the whole of every layer. Holding back 30 % of
+# Metal2 and 10 % of Metal3 left 152 to 306 overflowed edges at the west
+# corner of the SRAM pair, where the coincidence stage's wires turn down
+# under the macros. The router gets more rounds to remove the last of it.
+set block(grt_adjustments) {Metal2 0 Metal3 0 Metal4 0 Metal5 0 TopMetal1 0}
+set block(grt_rounds)      200
 
 # Diodes beside each gate that a group drives
 set block(antenna_diodes) block_loads
