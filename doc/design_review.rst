@@ -502,11 +502,12 @@ the following table.
        clears the previous bit, the synchronized bit reads as a change,
        and ``smp_alive`` rises for 70 core cycles with no sample clock.
      - medium
-     - Release 1.1 behaves alike (64 cycles). The spec's reset rules ask
-       every clock to run while its reset is asserted (integration notes,
-       section 5), which excludes the case. Left as it is in both releases.
-     - none
-     - open
+     - The case is legal, since a sample clock may stop while its reset is
+       released. After a core reset the first count bit taken from the
+       count becomes the previous bit (specification, section 4.8), in
+       every release.
+     - test ``watchdog_reset``
+     - fixed
    * - 4 Patch and grade
      - Section 12.1 said that the grade keeps release 1.1's RTL, and did
        not say that the patch is applied for the grade alone. The patched
@@ -593,3 +594,112 @@ The review did not check hold from ``previous`` into the gated ring entries,
 the setup of the ring's read path, the power saved, a gate-level run or a
 proof of the channel. Sign-off's timing, equivalence and bench checks cover
 the first two and the last but one on the built release.
+
+7 Review of the repair of five faults
+=====================================
+
+Five faults were found at the strip's ports after release 1.3: records of one
+group out of trigger order where a crossing has ``b = 0``, a merged time ahead
+of a group that turns valid, windows fitted from ring words written before a
+count load, ``STATUS`` showing a group alive after a core reset with its
+sample clock stopped, and template words that a core reset landing on a
+template write could change. The rules of the repair (specification,
+sections 2.3, 4.2, 4.3, 4.8, 5.1, 5.2, 5.5 and 6.5) change the architecture,
+so they were reviewed before the RTL was merged, against the requirements,
+the plan, the specification and the RTL, by a review with no part in the
+repair. Every way a group turns valid or invalid, offsets of -128 to 127,
+the count and ``START`` near the wrap, and a core reset at each edge of a
+template write were worked through cycle by cycle on the RTL. No simulation
+was run for the review. The findings are listed in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 36 7 27 10 6
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+     - Status
+   * - 1 Template write path behind registers without reset
+     - Pin registers without reset still take their next state from logic
+       that the reset clears. A reset landing on the issue edge lets the
+       write enable take 1 while address bits already take the read
+       address, so a write of word 0x1C5 goes to 0x015.
+     - high
+     - The address select is ``window_idle``, a register without reset, and
+       the write's address, flag and data sit in registers without reset
+       that load with the request (section 6.5).
+     - ``make check-macro-ports`` for the pins, section 6.5 for the
+       argument
+     - fixed
+   * - 2 Drop bound at the merged time
+     - M lags a window just started by up to four cycles. A group joining
+       then with its horizon at 865 against M = 900 sends a window at 950
+       after window 1000 of another group.
+     - medium
+     - The merger keeps the sent time F, the later of M and the last
+       started trigger, and drops a joining group's records before F
+       (section 5.2).
+     - test ``join``
+     - fixed
+   * - 3 A group joining alone after a long gap
+     - With every group disabled for 30 s, a group enabled again reads
+       1.29 x 10^9 samples behind M, and every window of it is dropped for
+       12.9 s.
+     - medium
+     - A group that joins while no other group is valid sets M and F to
+       its horizon (section 5.2).
+     - none
+     - fixed
+   * - 4 Hold after a time-clear
+     - The last group that answered the load is first in the merger's
+       snapshot 5 cycles after the load, so skipping one update (4 cycles)
+       lets M jump to the horizon of the groups that answered first.
+     - medium
+     - The first two updates after the load are skipped (section 5.2).
+     - test ``join`` (time-clear case)
+     - fixed
+   * - 5 Moment of the watchdog's first bit
+     - After a core reset ``wc`` reads 0 for two edges before it shows the
+       count. Taking the first bit at the first edge leaves the fault.
+     - medium
+     - The first bit is taken once both synchronizer stages are filled and
+       the count is not held (section 4.8).
+     - test ``watchdog_reset``
+     - fixed
+   * - 6 Records emitted before the load
+     - A record emitted just before the load carries the old count and is
+       kept out only by the time-clear halt, with one or two sample cycles
+       to spare.
+     - medium
+     - The trigger arbiter drops every record emitted in or before the
+       load sample itself (section 4.3).
+     - a directed run with the halt forced low at the load, outside the
+       bench
+     - fixed
+   * - 7 Order at the wrap and equal triggers
+     - A 32-bit trigger compare orders T = 0x0000_0000 (``b = 0``) before
+       T = 0xFFFF_FFFF at the wrap. Equal triggers of different emission
+       samples do not leave in channel order.
+     - low
+     - The arbiter decides from the low two bits of the difference, and
+       section 4.2 states the order of equal triggers.
+     - test ``order_ties``
+     - fixed
+   * - 8 Cases that passed
+     - ``START - 192`` as a lower bound of every trigger and horizon after a
+       time-clear, a group disabled at the clear, a clock stopping during
+       the load, a flushed group's horizon, the hold's length (at most 270
+       samples) against the FIFOs and the coincidence table, the window
+       start test's 24 samples, and the rings' and event buffer's ports
+       under a reset, where no damaged word reaches the event port.
+     - none
+     - none
+     - none
+     - passed
+
+The review did not check the rules by simulation, a timed gate-level run of a
+reset at each phase of a template write, or the metastability of the enables
+that can take either value at the edge where a reset lands.
