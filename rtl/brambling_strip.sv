@@ -94,7 +94,7 @@ module brambling_strip (
   logic [3:0]        head_pop;
   logic [3:0][31:0]  horizon;
   logic [3:0]        horizon_valid;
-  logic [3:0]        joining;
+  logic [3:0]        discard;
   logic [3:0]        drop;
   logic              any_valid;
   logic              receivers_empty;
@@ -107,7 +107,6 @@ module brambling_strip (
   logic              merged_first;
   logic              merged_last;
   logic [31:0]       merged_time;
-  logic [31:0]       sent_time;
   logic              merger_idle;
 
   // Event buffer
@@ -445,7 +444,6 @@ module brambling_strip (
     .link_ready         (link_ready[0]),
     .link_horizon       (link_horizon[0]),
     .link_horizon_valid (link_horizon_valid[0]),
-    .sent_time          (sent_time),
     .head_valid         (head_valid[0]),
     .head_data          (head_data[0]),
     .head_trigger       (head_trigger[0]),
@@ -453,7 +451,7 @@ module brambling_strip (
     .head_pop           (head_pop[0]),
     .horizon            (horizon[0]),
     .horizon_valid      (horizon_valid[0]),
-    .joining            (joining[0]),
+    .discard            (discard[0]),
     .drop               (drop[0])
   );
 
@@ -470,7 +468,6 @@ module brambling_strip (
     .link_ready         (link_ready[1]),
     .link_horizon       (link_horizon[1]),
     .link_horizon_valid (link_horizon_valid[1]),
-    .sent_time          (sent_time),
     .head_valid         (head_valid[1]),
     .head_data          (head_data[1]),
     .head_trigger       (head_trigger[1]),
@@ -478,7 +475,7 @@ module brambling_strip (
     .head_pop           (head_pop[1]),
     .horizon            (horizon[1]),
     .horizon_valid      (horizon_valid[1]),
-    .joining            (joining[1]),
+    .discard            (discard[1]),
     .drop               (drop[1])
   );
 
@@ -495,7 +492,6 @@ module brambling_strip (
     .link_ready         (link_ready[2]),
     .link_horizon       (link_horizon[2]),
     .link_horizon_valid (link_horizon_valid[2]),
-    .sent_time          (sent_time),
     .head_valid         (head_valid[2]),
     .head_data          (head_data[2]),
     .head_trigger       (head_trigger[2]),
@@ -503,7 +499,7 @@ module brambling_strip (
     .head_pop           (head_pop[2]),
     .horizon            (horizon[2]),
     .horizon_valid      (horizon_valid[2]),
-    .joining            (joining[2]),
+    .discard            (discard[2]),
     .drop               (drop[2])
   );
 
@@ -520,7 +516,6 @@ module brambling_strip (
     .link_ready         (link_ready[3]),
     .link_horizon       (link_horizon[3]),
     .link_horizon_valid (link_horizon_valid[3]),
-    .sent_time          (sent_time),
     .head_valid         (head_valid[3]),
     .head_data          (head_data[3]),
     .head_trigger       (head_trigger[3]),
@@ -528,7 +523,7 @@ module brambling_strip (
     .head_pop           (head_pop[3]),
     .horizon            (horizon[3]),
     .horizon_valid      (horizon_valid[3]),
-    .joining            (joining[3]),
+    .discard            (discard[3]),
     .drop               (drop[3])
   );
 
@@ -550,7 +545,7 @@ module brambling_strip (
     .head_pop        (head_pop),
     .horizon         (horizon),
     .horizon_valid   (horizon_valid),
-    .joining         (joining),
+    .discard         (discard),
     .out_valid       (merged_valid),
     .out_ready       (merged_ready),
     .out_data        (merged_data),
@@ -561,7 +556,6 @@ module brambling_strip (
     .time_load       (time_load),
     .time_start      (start_value),
     .merged_time     (merged_time),
-    .sent_time       (sent_time),
     .idle            (merger_idle)
   );
 

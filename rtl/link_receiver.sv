@@ -15,7 +15,6 @@ module link_receiver #(
   output logic        link_ready,
   input  logic [31:0] link_horizon,
   input  logic        link_horizon_valid,
-  input  logic [31:0] sent_time,
 
   output logic        head_valid,
   output logic [63:0] head_data,
@@ -24,7 +23,7 @@ module link_receiver #(
   input  logic        head_pop,
   output logic [31:0] horizon,
   output logic        horizon_valid,
-  output logic        joining,
+  input  logic        discard,
   output logic        drop
 );
 
@@ -33,8 +32,7 @@ module link_receiver #(
   // ---------------------------------------------------------------------------
 
   logic        ready_q;
-  logic        head_full;
-  logic        head_stale;
+  logic [1:0]  head_loaded;
   logic        spare_valid;
   logic [63:0] spare_data;
   logic [31:0] spare_trigger;
@@ -50,25 +48,18 @@ module link_receiver #(
   logic        load_spare;
   logic        head_clock;
   logic        spare_clock;
-  logic        caught_up;
-  logic        joining_next;
-  logic [31:0] incoming_trigger;
-  logic        head_before;
-  logic        incoming_before;
-  logic        stale_next;
+  logic        head_stale;
 
   // ---------------------------------------------------------------------------
   // Handshake
   // ---------------------------------------------------------------------------
 
-  // Records of a group whose horizon is not valid, and stale records of a
-  // joining group, leave the head without reaching the merger and are
-  // counted.
+  // Records of a group whose horizon is not valid, and heads that the merger
+  // discards, leave the head unsent and are counted.
   assign accept           = link_valid & ready_q;
-  assign drop             = head_full & (~horizon_valid | head_stale);
-  assign take             = head_full & (head_pop | ~horizon_valid | head_stale);
-  assign release_head     = ~head_full | take;
-  assign head_valid       = head_full & ~head_stale;
+  assign drop             = head_valid & (~horizon_valid | head_stale);
+  assign take             = head_valid & (head_pop | ~horizon_valid | head_stale);
+  assign release_head     = ~head_valid | take;
   assign spare_valid_next = ~release_head & (spare_valid | accept);
 
   assign link_ready = ready_q;
@@ -78,21 +69,13 @@ module link_receiver #(
   assign unused_group_bits = link_data[63:62];
 
   // ---------------------------------------------------------------------------
-  // Join
+  // Stale head
   // ---------------------------------------------------------------------------
 
-  // A group that turns valid joins the merge. Until its horizon reaches the
-  // sent time, its windows that start before that time would leave after
-  // later windows, so they are marked stale at the head. The test runs only
-  // while joining, where the two times lie close together. Both candidates
-  // for the head are compared before the pop selects one, to keep the pop
-  // out of the comparison.
-  assign caught_up        = signed'(horizon - sent_time) >= 0;
-  assign joining_next     = link_horizon_valid & (~horizon_valid | joining & ~caught_up);
-  assign incoming_trigger = spare_valid ? spare_trigger : link_trigger;
-  assign head_before      = signed'(head_trigger - sent_time) < 0;
-  assign incoming_before  = signed'(incoming_trigger - sent_time) < 0;
-  assign stale_next       = joining_next & (load_head ? incoming_before : head_before);
+  // The merger decides on a head two edges before its discard arrives. A head
+  // loaded at either of those edges is not the one that it decided on, so the
+  // discard is ignored and the merger decides again on the new head.
+  assign head_stale = discard & ~|head_loaded;
 
   // ---------------------------------------------------------------------------
   // Control
@@ -101,19 +84,17 @@ module link_receiver #(
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       ready_q       <= 1'b0;
-      head_full     <= 1'b0;
-      head_stale    <= 1'b0;
+      head_valid    <= 1'b0;
+      head_loaded   <= 2'b00;
       spare_valid   <= 1'b0;
       horizon_valid <= 1'b0;
-      joining       <= 1'b0;
     end else begin
       ready_q       <= ~spare_valid_next;
       spare_valid   <= spare_valid_next;
       horizon_valid <= link_horizon_valid;
-      joining       <= joining_next;
-      head_stale    <= stale_next;
+      head_loaded   <= {head_loaded[0], load_head};
       if (release_head) begin
-        head_full <= spare_valid | accept;
+        head_valid <= spare_valid | accept;
       end
     end
   end

@@ -13,7 +13,7 @@ module merger (
   output logic [3:0]        head_pop,
   input  logic [3:0][31:0]  horizon,
   input  logic [3:0]        horizon_valid,
-  input  logic [3:0]        joining,
+  output logic [3:0]        discard,
 
   output logic            out_valid,
   input  logic            out_ready,
@@ -26,15 +26,15 @@ module merger (
   input  logic            time_load,
   input  logic [31:0]     time_start,
   output logic [31:0]     merged_time,
-  output logic [31:0]     sent_time,
   output logic            idle
 );
 
-  localparam logic [31:0] MARGIN    = 32'd1024;
-  localparam logic [31:0] CLAMP     = 32'h8000_0000;
-  localparam logic [31:0] LOAD_LAG  = 32'd192;
-  localparam logic [3:0]  LOAD_HOLD = 4'd8;
-  localparam logic [3:0]  JOIN_HOLD = 4'd5;
+  localparam logic [31:0] MARGIN     = 32'd1024;
+  localparam logic [31:0] CLAMP      = 32'h8000_0000;
+  localparam logic [31:0] LOAD_LAG   = 32'd192;
+  localparam logic [31:0] RELOAD_LAG = 32'h4000_0000;
+  localparam logic [3:0]  LOAD_HOLD  = 4'd8;
+  localparam logic [3:0]  JOIN_HOLD  = 4'd5;
 
   // ---------------------------------------------------------------------------
   // Declarations
@@ -50,16 +50,20 @@ module merger (
   logic              reload_pending;
   logic              reload;
   logic [31:0]       reload_time;
-  logic [5:0]        reload_le;
-  logic [3:0]        reload_first;
-  logic [31:0]       reload_least;
+  logic [31:0]       reload_horizon;
+
+  // Sent time and the joining groups' stale heads
+  logic [31:0]       sent_time;
+  logic [3:0]        valid_seen;
+  logic [3:0]        joining;
+  logic [3:0]        behind;
+  logic [3:0]        stale;
 
   // Heads and horizons as the links showed them one cycle earlier
   logic [3:0][31:0]  capture_head;
   logic [3:0][31:0]  capture_horizon;
   logic [3:0]        capture_present;
   logic [3:0]        capture_empty;
-  logic [3:0]        capture_joining;
   logic              capture_fresh;
 
   // Offsets, one cycle after the capture
@@ -132,17 +136,15 @@ module merger (
     if (!rst_n) begin
       capture_present <= 4'd0;
       capture_empty   <= 4'd0;
-      capture_joining <= 4'd0;
       capture_fresh   <= 1'b0;
       join_seen       <= 1'b0;
       reload_pending  <= 1'b0;
     end else begin
       capture_present <= horizon_valid & head_valid;
       capture_empty   <= horizon_valid & ~head_valid;
-      capture_joining <= joining;
       capture_fresh   <= quiet;
-      join_seen       <= |(horizon_valid & ~(capture_present | capture_empty));
-      reload_pending  <= |horizon_valid & ~|(capture_present | capture_empty) & ~time_load & hold_cycles == 4'd0;
+      join_seen       <= |(horizon_valid & ~valid_seen);
+      reload_pending  <= |horizon_valid & ~|valid_seen & ~time_load & hold_cycles == 4'd0;
     end
   end
 
@@ -159,7 +161,7 @@ module merger (
       head_offset[g]    = capture_head[g] - reference;
       horizon_offset[g] = capture_horizon[g] - reference;
       if (horizon_offset[g][31]) begin
-        horizon_offset[g] = capture_joining[g] ? 32'd0 : CLAMP;
+        horizon_offset[g] = joining[g] ? 32'd0 : CLAMP;
       end
     end
   end
@@ -170,8 +172,8 @@ module merger (
       a_empty   <= 4'd0;
       a_fresh   <= 1'b0;
     end else begin
-      a_present <= capture_present;
-      a_empty   <= capture_empty;
+      a_present <= capture_present & ~stale;
+      a_empty   <= capture_empty | stale;
       a_fresh   <= capture_fresh & quiet;
     end
   end
@@ -290,36 +292,16 @@ module merger (
   // after a long gap can lie any distance from it, and a signed compare with
   // M would read wrong. Groups that turn valid with none valid in the cycle
   // before, outside the hold after a load or join, set M and the sent time to
-  // the least of their horizons, as a load does. Every window has closed by
-  // then. Such groups lie within a few hundred samples of each other, so
-  // their signed order holds, and ties go to the lower group.
-  //
-  // Their receivers count them as joining until the sent time is reloaded,
-  // four cycles after the valid flag rises. Their links are still empty then,
-  // because a group's first window reaches its link tens of cycles after it
-  // turns valid.
+  // the horizon of the lowest-numbered of them less 2^30, as a load does.
+  // Every window has closed by then. Such groups lie within a few hundred
+  // samples of each other, far inside 2^30, so none lies before the new M or
+  // 2^31 past R, and the first update after the hold raises M to their least
+  // horizon.
   always_comb begin
-    for (int i = 0; i < 4; i++) begin
-      for (int j = i + 1; j < 4; j++) begin
-        reload_le[pair(i, j)] = signed'(capture_horizon[j] - capture_horizon[i]) >= 0;
-      end
-    end
-  end
-
-  always_comb begin
-    reload_least = 32'd0;
-    for (int g = 0; g < 4; g++) begin
-      reload_first[g] = capture_present[g] | capture_empty[g];
-      for (int k = 0; k < 4; k++) begin
-        if (k < g) begin
-          reload_first[g] = reload_first[g] & ~((capture_present[k] | capture_empty[k]) & reload_le[pair(k, g)]);
-        end
-        if (k > g) begin
-          reload_first[g] = reload_first[g] & ~((capture_present[k] | capture_empty[k]) & ~reload_le[pair(g, k)]);
-        end
-      end
-      if (reload_first[g]) begin
-        reload_least = reload_least | capture_horizon[g];
+    reload_horizon = capture_horizon[3];
+    for (int g = 2; g >= 0; g--) begin
+      if (valid_seen[g]) begin
+        reload_horizon = capture_horizon[g];
       end
     end
   end
@@ -333,7 +315,7 @@ module merger (
   end
 
   always_ff @(posedge clk) begin
-    reload_time <= reload_least;
+    reload_time <= reload_horizon - RELOAD_LAG;
   end
 
   // ---------------------------------------------------------------------------
@@ -351,10 +333,9 @@ module merger (
   // one at the receivers' outputs at most four cycles after the load, so the
   // first two rounds, whose snapshots can miss it, leave M where it is.
   //
-  // When a group turns valid at any other time, the round in flight was
-  // decided without it and its receiver may still test its first heads
-  // against an older sent time. M is held and no window starts for the six
-  // cycles that this takes.
+  // When a group turns valid at any other time, the rounds in flight were
+  // decided without it. M is held and no window starts for the six cycles
+  // that they take.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       hold_cycles <= 4'd0;
@@ -395,7 +376,6 @@ module merger (
 
   // The later of M and the trigger of the last window started. M follows
   // the snapshots a round late and can lie below a window already sent.
-  // The receivers drop a joining group's windows before this time.
   assign window_sent = pop_any & (first_pending | start);
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -409,6 +389,34 @@ module merger (
       sent_time <= pop_trigger;
     end else if (signed'(merged_time - sent_time) > 0) begin
       sent_time <= merged_time;
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Joining groups
+  // ---------------------------------------------------------------------------
+
+  // A group joins when its horizon turns valid and stays joining until its
+  // horizon reaches the sent time. Meanwhile a head before the sent time
+  // would leave after later windows, so it is kept out of the selection, as
+  // if the link were empty, and its receiver drops it. The compares count
+  // only while joining, where both times lie close together.
+  assign valid_seen = capture_present | capture_empty;
+
+  always_comb begin
+    for (int g = 0; g < 4; g++) begin
+      behind[g] = signed'(capture_horizon[g] - sent_time) < 0;
+      stale[g]  = joining[g] & capture_present[g] & signed'(capture_head[g] - sent_time) < 0;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      joining <= 4'd0;
+      discard <= 4'd0;
+    end else begin
+      joining <= horizon_valid & (~valid_seen | joining & behind);
+      discard <= stale;
     end
   end
 
