@@ -81,9 +81,11 @@ set block(fence_density)      0.45
 set block(link_fence_density) 0.60
 
 # The band strap at that corner takes most of Metal2 in its column with the
-# via stacks that bring it down to the rails, so no cell stands under it
-# below the SRAMs.
-set block(corner_strap_clearance) 8.0
+# via stacks that bring it down to the rails, and group 1's link receiver
+# stands beside it, so no cell stands within 8 um of it below the SRAMs.
+# With 4 um the repaired strip's detailed routes ended with 673 faults in
+# that column (runs r08 and x1).
+set block(corner_strap_clearance) 16.0
 
 # Nets with more loads than this get buffer trees of these cells
 set block(wide_net)    64
