@@ -109,3 +109,8 @@ r07-lp,2026-12-26,21e38a6,strip,make lp from a clean clone (strip_lp SIGNOFF PAS
 r07-g125,2026-12-26,21e38a6,both,make g125-layout in the r07 clone (final.def 68dcc23c and 4d387fc2 as in r06),,,,,,,
 c10-ci,2026-12-26,26ac5ec,both,make ci from a clean clone (15 of 15 passed in 13 min 11 s),,,,,,,
 t01-faults,2026-12-26,77873a6,strip,four fault tests: fail on the 1.0 and 1.1 RTL; sign-off bench 20 of 22 (pileup and the new run fail),,,,,,,
+r08-a,2026-12-26,212461a,strip,make eco-layout: detailed route left shorts (release settings; first merger repair),,,,526,518,,
+r08-b,2026-12-26,212461a,strip,make eco-layout: routed; strip ECO stage left 28 faults (corner measures of release 1.3),+0.340,,+0.009,15,28,,73.9
+r08-c,2026-12-26,e407531,strip,make eco-layout: detailed route gave up with 673 faults in the band strap's column (merger decides joins),+0.661,,,6,673,,73.9
+x1,2026-12-26,700b727-dirty,strip,make route-strip THREADS=6 with 16 um clearance at the corner strap: routed,+0.804,,,0,0,,73.9
+x2,2026-12-26,700b727-dirty,strip,make route-strip THREADS=6 with 24 um clearance at the corner strap: routed,+0.873,,,5,0,,73.9
