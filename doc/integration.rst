@@ -257,8 +257,11 @@ port seeing a core reset and the event buffer's block-and-clear sequence.
 After the resets, software writes each group's ``START`` and ``G_CTRL`` and
 then writes 1 to ``TCLR``. A group's horizon becomes valid, and its records
 are merged, only once a time-clear has loaded its sample count after its
-sample domain left reset. The effect of each reset on its crossings is given
-in the specification, section 2.3.
+sample or core domain left reset. A group disabled to change its
+``TIME_OFFSET`` and enabled again joins the merge at once, without a
+time-clear, and its windows that start before the merged time are dropped
+and counted in ``DROPPED[g]`` (specification, section 5.2). The effect of
+each reset on its crossings is given in the specification, section 2.3.
 
 6 Port budgets
 ==============
