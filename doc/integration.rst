@@ -259,7 +259,7 @@ then writes 1 to ``TCLR``. A group's horizon becomes valid, and its records
 are merged, only once a time-clear has loaded its sample count after its
 sample or core domain left reset. A group disabled to change its
 ``TIME_OFFSET`` and enabled again joins the merge at once, without a
-time-clear, and its windows that start before the merged time are dropped
+time-clear, and its windows whose trigger lies before the sent time are dropped
 and counted in ``DROPPED[g]`` (specification, section 5.2). The effect of
 each reset on its crossings is given in the specification, section 2.3.
 
