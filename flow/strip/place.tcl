@@ -161,6 +161,41 @@ foreach bterm [$design getBTerms] {
 puts "place: [llength $sample_buffers] sample port buffers in the first row"
 make_fence samples [list [list $core_lx $core_ly $core_ux [expr { $core_ly + $row }]]] $sample_buffers
 
+# =============================================================================
+# Scan port buffers
+# =============================================================================
+
+# The scan ports' buffers are fenced beside their pins on the west edge. A
+# buffer between a chain's tail at its group and a pin up to 7 mm away could
+# stand anywhere along the way, and the kept buffer's wire to its pin was
+# then beyond repair (run x02).
+set scan_buffers {}
+set scan_pins_y {}
+foreach bterm [$design getBTerms] {
+  set name [$bterm getName]
+  set matched 0
+  foreach pattern $block(scan_ports) {
+    if { [string match $pattern $name] } { set matched 1 }
+  }
+  if { !$matched } { continue }
+  lassign [$bterm getFirstPinLocation] placed pin_x pin_y
+  lappend scan_pins_y [expr { $pin_y / double($dbu) }]
+  foreach iterm [[$bterm getNet] getITerms] {
+    if { ![[[$iterm getInst] getMaster] isBlock] } { lappend scan_buffers [$iterm getInst] }
+  }
+}
+set scan_boxes {}
+foreach pin_y [lsort -real $scan_pins_y] {
+  set ly [expr { $core_ly + floor(($pin_y - $core_ly) / $row) * $row - 2 * $row }]
+  set uy [expr { $ly + 5 * $row }]
+  if { [llength $scan_boxes] > 0 && $ly <= [lindex $scan_boxes end 3] } {
+    lset scan_boxes end 3 $uy
+  } else {
+    lappend scan_boxes [list $core_lx $ly [expr { $core_lx + $block(scan_port_column) }] $uy]
+  }
+}
+make_fence scan_ports $scan_boxes $scan_buffers
+
 # A first placement without timing gives the chains and the trees of the
 # wide nets their locations, then the timed placement runs from the start
 global_placement -density $block(density)
