@@ -4,6 +4,7 @@
 
 source $flow_dir/common/report.tcl
 source $flow_dir/common/clocks.tcl
+source $flow_dir/common/reroute.tcl
 
 set design [ord::get_db_block]
 
@@ -211,6 +212,7 @@ global_route -end_incremental
 filler_placement $kit(fill_cells)
 global_connect
 detailed_route -output_drc $build_dir/reports/eco_drc.rpt -verbose 1
+route_again $build_dir/reports/eco_drc.rpt
 check_antennas -report_file $build_dir/reports/eco_antenna.rpt
 
 extract_parasitics -ext_model_file $kit(rcx_rules)

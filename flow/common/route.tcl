@@ -4,6 +4,7 @@
 
 source $flow_dir/common/report.tcl
 source $flow_dir/common/clocks.tcl
+source $flow_dir/common/reroute.tcl
 
 # =============================================================================
 # Fill
@@ -20,6 +21,8 @@ check_placement -verbose
 # =============================================================================
 
 detailed_route -output_drc $build_dir/reports/route_drc.rpt -verbose 1
+
+route_again $build_dir/reports/route_drc.rpt
 check_antennas -report_file $build_dir/reports/antenna.rpt
 
 # =============================================================================
