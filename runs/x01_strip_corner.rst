@@ -65,3 +65,32 @@ x1      as r08-c, 16 um                             0          0                
 The layout tool's results depend on its thread count, so the release
 databases come from the release run at ``THREADS=8`` with this setting, not
 from run x1.
+
+3 Scan port buffers and the last violations
+===========================================
+
+At ``THREADS=8`` with the 16 um column (run r08-d) the strip routed, but its
+last repair stage left two capacitance misses in each mode. The kept output
+buffer of ``scan_out[4]`` stood at x = 4,934 um, beside the tail of group
+2's chain, and drove a 4.9 mm wire to its pin on the west edge, which repair
+does not buffer:
+
+.. code-block:: text
+
+   [WARNING RSZ-9601] The capacitance limit, less the margin, is still not met at 2 driver(s), such as output377/X.
+   eco: 4 misses after
+
+The scan ports' buffers are now fenced beside their pins (x02). With them
+the global routes had 4 edges over capacity at the same corner, and the
+detailed router stopped with two Metal5 shorts over ``u_event_lo`` (run
+r08-e):
+
+.. code-block:: text
+
+   [WARNING DRT-9910] 2 violations are left after 8 rounds; this call does not close the route.
+   violation type: Short  srcs: net:u_coincidence.stage_data\[42\] net:net6015  on Layer Metal5
+
+The router stops when its count falls too slowly, and a further call goes
+on only after an edit. The route and ECO stages now take the wires off the
+nets that a violation names and route them again from new guides, up to
+three times (``flow/common/reroute.tcl``).
