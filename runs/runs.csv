@@ -114,5 +114,5 @@ r08-b,2026-12-26,212461a,strip,make eco-layout: routed; strip ECO stage left 28 
 r08-c,2026-12-26,e407531,strip,make eco-layout: detailed route gave up with 673 faults in the band strap's column (merger decides joins),+0.661,,,6,673,,73.9
 x1,2026-12-26,700b727-dirty,strip,make route-strip THREADS=6 with 16 um clearance at the corner strap: routed,+0.804,,,0,0,,73.9
 x2,2026-12-26,700b727-dirty,strip,make route-strip THREADS=6 with 24 um clearance at the corner strap: routed,+0.873,,,5,0,,73.9
-r08-d,2026-12-26,27c24c9,strip,make eco-layout: routed clean; strip ECO stage left 2 capacitance misses a mode (scan_out[4] buffer 4.9 mm from its pin),+0.540,,+0.039,0,0,,73.9
-r08-e,2026-12-26,1047321,strip,make eco-layout with the scan port buffers fenced at the west edge: detailed route left 2 Metal5 shorts over u_event_lo,+0.967,,,4,2,,73.9
+x02-a,2026-12-26,27c24c9,strip,make eco-layout: routed clean; strip ECO stage left 2 capacitance misses a mode (scan_out[4] buffer 4.9 mm from its pin),+0.540,,+0.039,0,0,,73.9
+x02-b,2026-12-26,1047321,strip,make eco-layout with the scan port buffers fenced at the west edge: detailed route left 2 Metal5 shorts over u_event_lo,+0.967,,,4,2,,73.9

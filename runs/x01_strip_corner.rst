@@ -1,6 +1,6 @@
-==============================================================
-x01: the repaired strip at the SRAM pair's west corner
-==============================================================
+===================================================================
+x01, x02: the repaired strip at the SRAM pair's west corner
+===================================================================
 
 The repair of the merger (specification, section 5.2) added logic to the
 strip, and its first layouts did not route. Runs r08-a to r08-c are the
@@ -69,7 +69,7 @@ from run x1.
 3 Scan port buffers and the last violations
 ===========================================
 
-At ``THREADS=8`` with the 16 um column (run r08-d) the strip routed, but its
+At ``THREADS=8`` with the 16 um column (run x02-a) the strip routed, but its
 last repair stage left two capacitance misses in each mode. The kept output
 buffer of ``scan_out[4]`` stood at x = 4,934 um, beside the tail of group
 2's chain, and drove a 4.9 mm wire to its pin on the west edge, which repair
@@ -80,10 +80,10 @@ does not buffer:
    [WARNING RSZ-9601] The capacitance limit, less the margin, is still not met at 2 driver(s), such as output377/X.
    eco: 4 misses after
 
-The scan ports' buffers are now fenced beside their pins (x02). With them
+The scan ports' buffers are now fenced beside their pins. With them
 the global routes had 4 edges over capacity at the same corner, and the
 detailed router stopped with two Metal5 shorts over ``u_event_lo`` (run
-r08-e):
+x02-b):
 
 .. code-block:: text
 
