@@ -162,13 +162,14 @@ puts "place: [llength $sample_buffers] sample port buffers in the first row"
 make_fence samples [list [list $core_lx $core_ly $core_ux [expr { $core_ly + $row }]]] $sample_buffers
 
 # =============================================================================
-# Scan port buffers
+# Scan output buffers
 # =============================================================================
 
-# The scan ports' buffers are fenced beside their pins on the west edge. A
+# The scan outputs' buffers are fenced beside their pins on the west edge. A
 # buffer between a chain's tail at its group and a pin up to 7 mm away could
 # stand anywhere along the way, and the kept buffer's wire to its pin was
-# then beyond repair (run x02).
+# then beyond repair (run x02). The scan inputs' buffers stay free, since
+# their own wires to the chains' heads are kept from repair in the same way.
 set scan_buffers {}
 set scan_pins_y {}
 foreach bterm [$design getBTerms] {

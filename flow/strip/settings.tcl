@@ -36,8 +36,8 @@ set block(pin_layers) {Metal2 Metal4}
 # Sample ports, whose buffers stand in the first row under the groups
 set block(sample_ports) {smp_[do]*}
 
-# Scan data ports, whose buffers stand beside their pins on the west edge
-set block(scan_ports)       {scan_in* scan_out*}
+# Scan outputs, whose buffers stand beside their pins on the west edge
+set block(scan_ports)       {scan_out*}
 set block(scan_port_column) 40.0
 
 # Edge of each port, the first pattern that matches deciding
