@@ -166,7 +166,7 @@ eco-abstract-strip: eco-gds-strip
 # Sign-off of the ECO
 # =============================================================================
 
-.PHONY: eco eco-layout eco-handoff eco-signoff eco-signoff-group eco-signoff-strip pileup-bias-eco \
+.PHONY: eco eco-layout eco-handoff eco-signoff eco-signoff-group eco-signoff-strip pileup-bias-eco eco-check-macro-ports \
         eco-strip-same test-eco-strip-same
 
 # Both levels' databases, views and hand-off folder, from a clean checkout
@@ -195,11 +195,15 @@ test-eco-strip-same: eco-copy-strip
 eco-signoff-strip: eco-layout eco-strip-same
 	@$(MAKE) --no-print-directory signoff-strip $(eco_levels) -o gds-strip -o abstract-group
 
+# The SRAM input check on the patched group's netlist and the strip's
+eco-check-macro-ports: eco-synth-group synth-strip
+	$(MACRO_PORTS) $(ECO_GROUP)/synth/synth.v $(STRIP)/synth/synth.v
+
 # The ECO's sign-off of each level and the ECO's own checks, then the
 # project's checks on the ECO's databases, each run even where an earlier
 # one failed. The ECO's checks compare the ECO with the release, so they
 # run with the release's folders, never with the ECO's in their place.
-ECO_STEPS = eco-signoff-group eco-signoff-strip test-eco-strip-same test-eco-intent
+ECO_STEPS = eco-signoff-group eco-signoff-strip test-eco-strip-same test-eco-intent eco-check-macro-ports
 ECO_CHECKS = handoff-check test-handoff-check scan-final-group scan-final-strip fourstate-group fourstate-strip \
              flat-timing clock-tree utilization hold-buffers test-signoff-checks
 

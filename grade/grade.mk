@@ -104,7 +104,7 @@ g125-signoff-strip: g125-layout
 	@$(MAKE) --no-print-directory signoff-strip $(g125_levels) -o gds-strip -o abstract-group
 
 G125_STEPS  = g125-signoff-group g125-signoff-strip
-G125_CHECKS = handoff-check test-handoff-check scan-final-group scan-final-strip fourstate-group fourstate-strip \
+G125_CHECKS = check-macro-ports handoff-check test-handoff-check scan-final-group scan-final-strip fourstate-group fourstate-strip \
               flat-timing clock-tree utilization hold-buffers test-signoff-checks check-floorplan-group check-floorplan-strip
 
 g125-signoff: g125-layout g125-handoff

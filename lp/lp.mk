@@ -106,7 +106,7 @@ lp-signoff-strip: lp-layout
 	@$(MAKE) --no-print-directory signoff-strip $(lp_levels) -o gds-strip -o abstract-group
 
 LP_STEPS  = lp-signoff-group lp-signoff-strip
-LP_CHECKS = handoff-check test-handoff-check scan-final-group scan-final-strip fourstate-group fourstate-strip \
+LP_CHECKS = check-macro-ports handoff-check test-handoff-check scan-final-group scan-final-strip fourstate-group fourstate-strip \
             flat-timing clock-tree utilization hold-buffers test-signoff-checks check-floorplan-group check-floorplan-strip \
             test-power-breakdown
 
