@@ -218,6 +218,13 @@ foreach {port span cell} $block(clock_port_trunks) {
 
 global_placement -timing_driven -density $block(density)
 
+# Every constant input gets a tie cell of its own beside it. One tie cell
+# served the event buffer's mask pins and more, and repair strung inverters
+# along that net, which left a slew of 0.69 ns at u_event_lo's mask pins
+# against their limit of 0.60 ns (run x02).
+repair_tie_fanout -separation 2 sg13g2_tiehi/L_HI
+repair_tie_fanout -separation 2 sg13g2_tielo/L_LO
+
 # The trunks to the trees go in where the trees now stand
 build_trunks
 trunk_constant_nets $block(mode_ports) $block(tree_span) $block(tree_branch)
