@@ -471,3 +471,53 @@ netlists, parasitics of every corner and the constraints of both modes of
 both levels. Its manifest names commit 21e38a6, whose run is r07-lp. The
 integration notes, section 12, give the chip's power plan with the new
 figures.
+
+9 Repair of five faults
+=======================
+
+Five faults that show at the strip's ports were found after release 1.3.
+Their RTL is common to every release, so each release carries the repair,
+and each was laid out once more: release 1.0 afresh from ``rtl/``, release
+1.1 as the functional ECO of the rebuilt release 1.0 group with release
+1.0's strip, and releases 1.2 and 1.3 afresh with release 1.1's frames. The
+patches of ``eco/``, ``grade/`` and ``lp/`` apply to the repaired RTL with
+their effect unchanged. The rules were reviewed before the RTL was merged
+(design review, section 7). Sections 1 to 8 give the releases as first
+built, before the repair.
+
+9.1 Changes
+-----------
+
+The faults, the rules that now hold and the tests that fail on the RTL
+before the repair are given in the following table.
+
+================================  =================================================  ===========================
+Fault                             Rule now (specification)                           Test
+================================  =================================================  ===========================
+Records of one emission sample    queued by trigger, then channel (4.2)              ``order_ties``, ``pileup``
+out of trigger order (b = 0)
+Merged time ahead of a group      M and the sent time set to ``START - 192`` and     ``join``
+that turns valid                  held two rounds after a load, a joining group's
+                                  stale heads discarded and counted in
+                                  ``DROPPED``, M reloaded after a gap (5.1, 5.2,
+                                  5.5)
+Windows fitted from ring words    records emitted before a load, or whose window     ``preload``
+before a count load               starts before it, dropped and counted in
+                                  ``LOST`` (4.3)
+``STATUS`` alive after a core     the first count bit after a core reset is not a    ``watchdog_reset``
+reset with a stopped clock        change (4.8)
+A core reset on a template write  no SRAM input driven from a register with a        ``make check-macro-ports``
+changes another word              reset (6.5)
+================================  =================================================  ===========================
+
+The bench's new tests failed on the RTL before the repair and pass on the
+repaired RTL (run t01-faults and the bench of every sign-off run below), and
+the SRAM input check found 120 input pins of the group and 39 of the strip
+fed from an asynchronous reset before the repair and none after it.
+
+The merger's repair grew the strip, and its layout at the west corner of the
+SRAM pair, where group 1's link receiver stands, needed release 1.3's
+placement and global-route settings there in every release, a cell-free
+column of 16 um around the band strap, the scan outputs' buffers beside their
+pins, a tie cell for each constant input, and the nets of any violations
+left by the detailed router routed again (runs x01 and x02).
