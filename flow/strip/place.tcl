@@ -201,6 +201,14 @@ make_fence scan_ports $scan_boxes $scan_buffers
 # wide nets their locations, then the timed placement runs from the start
 global_placement -density $block(density)
 
+# Every constant input gets a tie cell of its own beside it, before the
+# timed placement buffers the constant nets. One tie cell served the event
+# buffer's mask pins and more, and the timed placement strung inverters
+# along its net, which left a slew of 0.69 ns at u_event_lo's mask pins
+# against their limit of 0.60 ns (run x02).
+repair_tie_fanout -separation 2 sg13g2_tiehi/L_HI
+repair_tie_fanout -separation 2 sg13g2_tielo/L_LO
+
 # =============================================================================
 # Scan chains and wide nets
 # =============================================================================
@@ -217,13 +225,6 @@ foreach {port span cell} $block(clock_port_trunks) {
 }
 
 global_placement -timing_driven -density $block(density)
-
-# Every constant input gets a tie cell of its own beside it. One tie cell
-# served the event buffer's mask pins and more, and repair strung inverters
-# along that net, which left a slew of 0.69 ns at u_event_lo's mask pins
-# against their limit of 0.60 ns (run x02).
-repair_tie_fanout -separation 2 sg13g2_tiehi/L_HI
-repair_tie_fanout -separation 2 sg13g2_tielo/L_LO
 
 # The trunks to the trees go in where the trees now stand
 build_trunks
