@@ -201,13 +201,41 @@ make_fence scan_ports $scan_boxes $scan_buffers
 # wide nets their locations, then the timed placement runs from the start
 global_placement -density $block(density)
 
-# Every constant input gets a tie cell of its own beside it, before the
-# timed placement buffers the constant nets. One tie cell served the event
-# buffer's mask pins and more, and the timed placement strung inverters
-# along its net, which left a slew of 0.69 ns at u_event_lo's mask pins
-# against their limit of 0.60 ns (run x02).
-repair_tie_fanout -separation 2 sg13g2_tiehi/L_HI
-repair_tie_fanout -separation 2 sg13g2_tielo/L_LO
+# Every SRAM input that a tie cell holds gets a tie cell of its own at its
+# pin, before the timed placement buffers the constant nets. One tie cell
+# served the event buffer's mask pins and more, and the timed placement
+# strung inverters along its net, which left a slew of 0.69 ns at
+# u_event_lo's mask pins against their limit of 0.60 ns (run x02).
+set macro_ties 0
+foreach inst [$design getInsts] {
+  if { ![string match RM_IHPSG13_* [[$inst getMaster] getName]] } { continue }
+  set fence [$design findGroup under_sram]
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if { $net eq "NULL" || ![$iterm isInputSignal] } { continue }
+    set master ""
+    foreach other [$net getITerms] {
+      if { [$other isOutputSignal] && [[[$other getInst] getMaster] getName] in $kit(tie_cells) } {
+        set master [[$other getInst] getMaster]
+      }
+    }
+    if { $master eq "" } { continue }
+    set name "macro_tie_$macro_ties"
+    set tie [odb::dbInst_create $design $master $name]
+    set tie_net [odb::dbNet_create $design "${name}_net"]
+    foreach tie_iterm [$tie getITerms] {
+      if { [$tie_iterm isOutputSignal] } { $tie_iterm connect $tie_net }
+    }
+    $iterm disconnect
+    $iterm connect $tie_net
+    set box [$iterm getBBox]
+    $tie setLocation [$box xMin] [expr { [$box yMin] - round(2 * $row * $dbu) }]
+    $tie setPlacementStatus PLACED
+    if { $fence ne "NULL" && [string match u_event_buffer.* [$inst getName]] } { $fence addInst $tie }
+    incr macro_ties
+  }
+}
+puts "place: $macro_ties SRAM inputs get a tie cell of their own"
 
 # =============================================================================
 # Scan chains and wide nets
