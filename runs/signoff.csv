@@ -2,21 +2,21 @@ name,figure,value
 group,bench_fit_interval_cycles,57
 group,bench_pileup4_cycles,228
 group,bench_window_samples,48
-group,cell_area_um2,568564
+group,cell_area_um2,578498
 group,core_area_um2,1.79811e+06
 group,die_area_um2,1.82166e+06
-group,excepted_endpoints,7578
+group,excepted_endpoints,7438
 group,exceptions,20
 group,fit_interval_over_window,9
-group,hold_slack_ns,0.017675
+group,hold_slack_ns,0.034542
 group,max_delays_ns,38.6957
 group,period_ns,8.69565
 group,pileup4_over_bound,0
-group,power_mw,31.9314
-group,setup_slack_ns,0.74342
-group,synth_cells,20037
-group,timed_endpoints,29954
-group,wire_length_um,2.23011e+06
+group,power_mw,32.6145
+group,setup_slack_ns,0.471194
+group,synth_cells,20130
+group,timed_endpoints,29892
+group,wire_length_um,2.3094e+06
 group_125,bench_fit_interval_cycles,57
 group_125,bench_midway_error,0.004
 group_125,bench_midway_missed,0
@@ -31,21 +31,21 @@ group_125,bench_train_error,0.375
 group_125,bench_train_missed,0
 group_125,bench_train_spurious,2
 group_125,bench_window_samples,48
-group_125,cell_area_um2,564413
+group_125,cell_area_um2,568680
 group_125,core_area_um2,1.79811e+06
 group_125,die_area_um2,1.82166e+06
-group_125,excepted_endpoints,7594
+group_125,excepted_endpoints,7454
 group_125,exceptions,20
 group_125,fit_interval_over_window,9
-group_125,hold_slack_ns,0.05198
+group_125,hold_slack_ns,0.05262
 group_125,max_delays_ns,38
 group_125,period_ns,8
 group_125,pileup4_over_bound,0
-group_125,power_mw,30.363
-group_125,setup_slack_ns,0.431026
-group_125,synth_cells,20270
-group_125,timed_endpoints,30012
-group_125,wire_length_um,1.93617e+06
+group_125,power_mw,30.7757
+group_125,setup_slack_ns,0.427138
+group_125,synth_cells,20329
+group_125,timed_endpoints,29948
+group_125,wire_length_um,2.02521e+06
 group_eco,bench_fit_interval_cycles,57
 group_eco,bench_midway_error,0.004
 group_eco,bench_midway_missed,0
@@ -60,21 +60,21 @@ group_eco,bench_train_error,0.375
 group_eco,bench_train_missed,0
 group_eco,bench_train_spurious,2
 group_eco,bench_window_samples,48
-group_eco,cell_area_um2,571580
+group_eco,cell_area_um2,581775
 group_eco,core_area_um2,1.79811e+06
 group_eco,die_area_um2,1.82166e+06
-group_eco,excepted_endpoints,7594
+group_eco,excepted_endpoints,7454
 group_eco,exceptions,20
 group_eco,fit_interval_over_window,9
-group_eco,hold_slack_ns,0.019547
+group_eco,hold_slack_ns,0.037206
 group_eco,max_delays_ns,38.6957
 group_eco,period_ns,8.69565
 group_eco,pileup4_over_bound,0
-group_eco,power_mw,32.1072
-group_eco,setup_slack_ns,0.229306
-group_eco,synth_cells,20211
-group_eco,timed_endpoints,30010
-group_eco,wire_length_um,2.27103e+06
+group_eco,power_mw,32.7784
+group_eco,setup_slack_ns,0.176773
+group_eco,synth_cells,20385
+group_eco,timed_endpoints,29948
+group_eco,wire_length_um,2.34928e+06
 group_lp,bench_fit_interval_cycles,57
 group_lp,bench_midway_error,0.004
 group_lp,bench_midway_missed,0
@@ -89,21 +89,21 @@ group_lp,bench_train_error,0.375
 group_lp,bench_train_missed,0
 group_lp,bench_train_spurious,2
 group_lp,bench_window_samples,48
-group_lp,cell_area_um2,570197
+group_lp,cell_area_um2,573599
 group_lp,core_area_um2,1.79811e+06
 group_lp,die_area_um2,1.82166e+06
-group_lp,excepted_endpoints,7954
+group_lp,excepted_endpoints,7814
 group_lp,exceptions,20
 group_lp,fit_interval_over_window,9
-group_lp,hold_slack_ns,0.050664
+group_lp,hold_slack_ns,0.057578
 group_lp,max_delays_ns,38.6957
 group_lp,period_ns,8.69565
 group_lp,pileup4_over_bound,0
-group_lp,power_mw,24.4013
-group_lp,setup_slack_ns,1.08861
-group_lp,synth_cells,19798
-group_lp,timed_endpoints,30436
-group_lp,wire_length_um,1.97972e+06
+group_lp,power_mw,24.5604
+group_lp,setup_slack_ns,0.789518
+group_lp,synth_cells,19899
+group_lp,timed_endpoints,30374
+group_lp,wire_length_um,2.02837e+06
 strip,bench_fit_interval_cycles,57
 strip,bench_pileup4_cycles,228
 strip,bench_window_samples,48
