@@ -107,21 +107,21 @@ group_lp,wire_length_um,2.02837e+06
 strip,bench_fit_interval_cycles,57
 strip,bench_pileup4_cycles,228
 strip,bench_window_samples,48
-strip,cell_area_um2,422648
+strip,cell_area_um2,439533
 strip,core_area_um2,1.08661e+07
 strip,die_area_um2,1.09386e+07
-strip,excepted_endpoints,4416
+strip,excepted_endpoints,4538
 strip,exceptions,32
 strip,fit_interval_over_window,9
-strip,hold_slack_ns,0.064671
+strip,hold_slack_ns,0.10825
 strip,max_delays_ns,106.087
 strip,period_ns,8.69565
 strip,pileup4_over_bound,0
-strip,power_mw,142.833
-strip,setup_slack_ns,0.287246
-strip,synth_cells,13706
-strip,timed_endpoints,18919
-strip,wire_length_um,3.50053e+06
+strip,power_mw,146.32
+strip,setup_slack_ns,0.651688
+strip,synth_cells,15017
+strip,timed_endpoints,19360
+strip,wire_length_um,3.62578e+06
 strip_125,bench_fit_interval_cycles,57
 strip_125,bench_midway_error,0.004
 strip_125,bench_midway_missed,0
@@ -165,21 +165,21 @@ strip_eco,bench_train_error,0.375
 strip_eco,bench_train_missed,0
 strip_eco,bench_train_spurious,2
 strip_eco,bench_window_samples,48
-strip_eco,cell_area_um2,422512
+strip_eco,cell_area_um2,439533
 strip_eco,core_area_um2,1.08661e+07
 strip_eco,die_area_um2,1.09386e+07
-strip_eco,excepted_endpoints,4416
+strip_eco,excepted_endpoints,4538
 strip_eco,exceptions,32
 strip_eco,fit_interval_over_window,9
-strip_eco,hold_slack_ns,0.10615
+strip_eco,hold_slack_ns,0.10825
 strip_eco,max_delays_ns,106.087
 strip_eco,period_ns,8.69565
 strip_eco,pileup4_over_bound,0
-strip_eco,power_mw,143.533
-strip_eco,setup_slack_ns,0.304835
-strip_eco,synth_cells,13706
-strip_eco,timed_endpoints,18919
-strip_eco,wire_length_um,3.5007e+06
+strip_eco,power_mw,146.976
+strip_eco,setup_slack_ns,0.651688
+strip_eco,synth_cells,15017
+strip_eco,timed_endpoints,19360
+strip_eco,wire_length_um,3.62578e+06
 strip_lp,bench_fit_interval_cycles,57
 strip_lp,bench_midway_error,0.004
 strip_lp,bench_midway_missed,0
