@@ -194,18 +194,18 @@ strip_lp,bench_train_error,0.375
 strip_lp,bench_train_missed,0
 strip_lp,bench_train_spurious,2
 strip_lp,bench_window_samples,48
-strip_lp,cell_area_um2,425069
+strip_lp,cell_area_um2,441119
 strip_lp,core_area_um2,1.08661e+07
 strip_lp,die_area_um2,1.09386e+07
-strip_lp,excepted_endpoints,4414
+strip_lp,excepted_endpoints,4536
 strip_lp,exceptions,32
 strip_lp,fit_interval_over_window,9
-strip_lp,hold_slack_ns,0.104589
+strip_lp,hold_slack_ns,0.111553
 strip_lp,max_delays_ns,106.087
 strip_lp,period_ns,8.69565
 strip_lp,pileup4_over_bound,0
-strip_lp,power_mw,112.944
-strip_lp,setup_slack_ns,0.865485
-strip_lp,synth_cells,13706
-strip_lp,timed_endpoints,18918
-strip_lp,wire_length_um,3.53133e+06
+strip_lp,power_mw,113.461
+strip_lp,setup_slack_ns,0.927698
+strip_lp,synth_cells,15017
+strip_lp,timed_endpoints,19359
+strip_lp,wire_length_um,3.62714e+06
