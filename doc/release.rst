@@ -521,3 +521,43 @@ placement and global-route settings there in every release, a cell-free
 column of 16 um around the band strap, the scan outputs' buffers beside their
 pins, a tie cell for each constant input, and the nets of any violations
 left by the detailed router routed again (runs x01 and x02).
+
+9.2 Sign-off results
+--------------------
+
+Each release was signed off again from its rebuilt databases (runs
+r08-signoff, r08-eco, r08-g125 and r08-lp, ``runs/r08_repair_releases.rst``).
+The results are given in the following table.
+
+=========================================  ==============  ==============  ==============  ==============
+Figure, group / strip                      1.0             1.1             1.2             1.3
+=========================================  ==============  ==============  ==============  ==============
+sign-off verdict                           PASS / OPEN     PASS / FAIL     PASS / not run  PASS / PASS
+setup slack, slow, ``func`` (ns)           +0.471 / +0.652 +0.177 / +0.652 +0.427 /        +0.790 / +0.928
+hold slack, worst (ns)                     +0.035 / +0.108 +0.037 / +0.108 +0.053 /        +0.058 / +0.112
+power in the workload (mW)                 32.61 / 146.32  32.78 / 146.98  30.78 /         24.56 / 113.46
+static IR drop (%)                         0.13 / 0.67     0.14 / 0.67     0.03 /          0.02 / 0.65
+mutants, all modules, of 30                27 / 25         27 / 25         27 /            27 / 26
+group utilization, routed (%)              53.36           53.54           52.82           53.09
+=========================================  ==============  ==============  ==============  ==============
+
+The strips of releases 1.0 and 1.1 miss the mutant score by one, with the
+five survivors of release 1.0's pending row. Release 1.1's row was added
+after its run, which therefore ended SIGNOFF FAIL and not OPEN. Release
+1.2's strip was laid out, but its last repair stage left three capacitance
+misses in each mode (0.31 to 0.33 pF against 0.30 pF), so only its lock,
+design and crossing checks were run, and they passed with the strip's new
+reason for the reset crossings.
+
+The project's checks passed on every release that ran them, but two: in
+releases 1.0 and 1.1 the ``scan_clk`` sinks arrive at 4.536 to 5.239 ns in
+``shift`` at the slow corner, with a skew of 0.703 ns, and release 1.1's
+group routes at 53.54 %. Both stand in ``signoff/pending``. Release 1.3's
+clock trees pass (``scan_clk`` 4.606 to 5.006 ns).
+
+9.3 Hand-off contents
+---------------------
+
+Each release's hand-off folder (``make handoff``, ``make eco-handoff``,
+``make lp-handoff``) was written again from its rebuilt databases in runs
+r08-signoff, r08-eco and r08-lp, with the manifest naming commit f175238.
