@@ -529,17 +529,17 @@ Each release was signed off again from its rebuilt databases (runs
 r08-signoff, r08-eco, r08-g125 and r08-lp, ``runs/r08_repair_releases.rst``).
 The results are given in the following table.
 
-=========================================  ==============  ==============  ==============  ==============
-Figure, group / strip                      1.0             1.1             1.2             1.3
-=========================================  ==============  ==============  ==============  ==============
-sign-off verdict                           PASS / OPEN     PASS / FAIL     PASS / not run  PASS / PASS
-setup slack, slow, ``func`` (ns)           +0.471 / +0.652 +0.177 / +0.652 +0.427 /        +0.790 / +0.928
-hold slack, worst (ns)                     +0.035 / +0.108 +0.037 / +0.108 +0.053 /        +0.058 / +0.112
-power in the workload (mW)                 32.61 / 146.32  32.78 / 146.98  30.78 /         24.56 / 113.46
-static IR drop (%)                         0.13 / 0.67     0.14 / 0.67     0.03 /          0.02 / 0.65
-mutants, all modules, of 30                27 / 25         27 / 25         27 /            27 / 26
-group utilization, routed (%)              53.36           53.54           52.82           53.09
-=========================================  ==============  ==============  ==============  ==============
+=========================================  =================  =================  =================  =================
+Figure, group / strip                      1.0                1.1                1.2                1.3
+=========================================  =================  =================  =================  =================
+sign-off verdict                           PASS / OPEN        PASS / FAIL        PASS / not run     PASS / PASS
+setup slack, slow, ``func`` (ns)           +0.471 / +0.652    +0.177 / +0.652    +0.427 / -         +0.790 / +0.928
+hold slack, worst (ns)                     +0.035 / +0.108    +0.037 / +0.108    +0.053 / -         +0.058 / +0.112
+power in the workload (mW)                 32.61 / 146.32     32.78 / 146.98     30.78 / -          24.56 / 113.46
+static IR drop (%)                         0.13 / 0.67        0.14 / 0.67        0.03 / -           0.02 / 0.65
+mutants, all modules, of 30                27 / 25            27 / 25            27 / -             27 / 26
+group utilization, routed (%)              53.36              53.54              52.82              53.09
+=========================================  =================  =================  =================  =================
 
 The strips of releases 1.0 and 1.1 miss the mutant score by one, with the
 five survivors of release 1.0's pending row. Release 1.1's row was added
@@ -560,4 +560,6 @@ clock trees pass (``scan_clk`` 4.606 to 5.006 ns).
 
 Each release's hand-off folder (``make handoff``, ``make eco-handoff``,
 ``make lp-handoff``) was written again from its rebuilt databases in runs
-r08-signoff, r08-eco and r08-lp, with the manifest naming commit f175238.
+r08-signoff, r08-eco and r08-lp. Each manifest names commit f175238 as
+dirty, because the run's sign-off had already written its record figures into
+``runs/signoff.csv``.
