@@ -116,3 +116,11 @@ x1,2026-12-26,700b727-dirty,strip,make route-strip THREADS=6 with 16 um clearanc
 x2,2026-12-26,700b727-dirty,strip,make route-strip THREADS=6 with 24 um clearance at the corner strap: routed,+0.873,,,5,0,,73.9
 x02-a,2026-12-26,27c24c9,strip,make eco-layout: routed clean; strip ECO stage left 2 capacitance misses a mode (scan_out[4] buffer 4.9 mm from its pin),+0.540,,+0.039,0,0,,73.9
 x02-b,2026-12-26,1047321,strip,make eco-layout with the scan port buffers fenced at the west edge: detailed route left 2 Metal5 shorts over u_event_lo,+0.967,,,4,2,,73.9
+r08-signoff,2026-12-26,f175238,group,make signoff (release 1.0; group signed off at 700b727 with equal final.def): SIGNOFF PASS 29,+0.471,0.000,+0.035,8,0,578498,53.4
+r08-signoff,2026-12-26,f175238,strip,make signoff: SIGNOFF OPEN (mutants 25 of 30); clock-tree check fails in shift slow (scan_clk to 5.239 ns),+0.652,0.000,+0.108,1,0,439533,73.9
+r08-eco,2026-12-26,f175238,group,make eco (ECO on the rebuilt release 1.0 group): SIGNOFF PASS 30; utilization 53.54 %,+0.177,0.000,+0.037,,0,581775,53.5
+r08-eco,2026-12-26,f175238,strip,make eco: SIGNOFF FAIL on mutants alone (25 of 30; row added after the run),+0.652,0.000,+0.108,1,0,439533,73.9
+r08-g125,2026-12-26,f175238,group,make g125-signoff-group: SIGNOFF PASS 30,+0.427,0.000,+0.053,4,0,,52.8
+r08-g125,2026-12-26,f175238,strip,laid out; ECO stage left 3 capacitance misses a mode; only lock design and crossings run (PASS),+0.140,,+0.076,2,,,73.9
+r08-lp,2026-12-26,f175238,group,make lp: SIGNOFF PASS 30 (24.56 mW),+0.790,0.000,+0.058,0,0,,53.1
+r08-lp,2026-12-26,f175238,strip,make lp: SIGNOFF PASS 31 (113.46 mW); clock trees pass,+0.928,0.000,+0.112,0,0,,73.9
