@@ -124,3 +124,5 @@ r08-g125,2026-12-26,f175238,group,make g125-signoff-group: SIGNOFF PASS 30,+0.42
 r08-g125,2026-12-26,f175238,strip,laid out; ECO stage left 3 capacitance misses a mode; only lock design and crossings run (PASS),+0.140,,+0.076,2,,,73.9
 r08-lp,2026-12-26,f175238,group,make lp: SIGNOFF PASS 30 (24.56 mW),+0.790,0.000,+0.058,0,0,,53.1
 r08-lp,2026-12-26,f175238,strip,make lp: SIGNOFF PASS 31 (113.46 mW); clock trees pass,+0.928,0.000,+0.112,0,0,,73.9
+c11-ci,2026-12-26,f175238,both,make ci from a clean clone (16 of 16 passed; the SRAM input check among them),,,,,,,
+c10b-ci,2026-12-26,549308b,both,make ci from a clean clone after the RTL repair (16 of 16 passed),,,,,,,
