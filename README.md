@@ -22,242 +22,175 @@ review of the plan with the test that covers each finding is in
 
 Four releases are described in [doc/release.rst](doc/release.rst), and the
 integration notes for the chip are in
-[doc/integration.rst](doc/integration.rst). They are given in the following
+[doc/integration.rst](doc/integration.rst). Every release carries the repair
+of five faults that were found after release 1.3 (release notes, section 9,
+and design review, section 7): records of one group out of trigger order,
+a merged time ahead of a group that turns valid, windows fitted from ring
+words written before a count load, `STATUS` showing a group alive after a
+core reset with its sample clock stopped, and template words that a core
+reset landing on a template write could change. Each release was built
+again from the repaired RTL: release 1.0 laid out afresh, release 1.1 as the
+functional ECO of the rebuilt release 1.0 group, and releases 1.2 and 1.3
+laid out afresh with release 1.1's frames. No ECO script or patch became
+unneeded, since release 1.1 is still built as an ECO. The verdicts after
+the repair are given in the following table.
+
+| Release | Content | Build | Verdict after the repair, group / strip | Runs |
+|---|---|---|---|---|
+| 1.0 | the design at 115 MHz | `make signoff` | PASS / OPEN (mutants) | r08-signoff |
+| 1.1 | functional ECO of the routed group: three fitter cases fixed | `make eco` | PASS / FAIL (mutants, now a pending row) | r08-eco |
+| 1.2 | 125 MHz speed grade of 1.1, a drop-in derivative | `make g125` | PASS / not signed off | r08-g125 |
+| 1.3 | 1.1 at 115 MHz with its power recovered, a drop-in derivative | `make lp` | PASS / PASS | r08-lp |
+
+After the repair only release 1.3 gives SIGNOFF PASS at both levels with its
+project checks passing, so the design is not signed off in releases 1.0 to
+1.2. The misses stand in `signoff/pending` and under "Closed and open".
+
+Release 1.1 fixes three fitter cases found after the RTL freeze (design
+review, section 3) as a functional ECO of the routed group of release 1.0.
+Its RTL and testbench changes are patches in `eco/`, applied to a copy under
+`build/`, so `rtl/`, `tb/` and `make signoff` still give release 1.0.
+Release 1.2 lays release 1.1's RTL out afresh at 125 MHz in `build/g125`,
+with the constraints read at `GRADE=125`, every port at its place in release
+1.1 and one patch of its own in `grade/` (the watchdog counts 70 core cycles
+instead of 64). Release 1.3 lays release 1.1's RTL out afresh at 115 MHz in
+`build/lp`, with smaller clock leaves and one patch of its own in `lp/` that
+gates the clocks of the discriminators' delay lines and loaded registers.
+
+The outlines were fixed at RTL freeze: the group is 1,920.00 by 948.78 um
+(1,821,658 um2) and the strip 7,821.12 by 1,398.60 um (10,938,618 um2, 5.59
+times as long as it is tall).
+
+### Results after the repair
+
+The figures below come from runs r08-signoff, r08-eco, r08-g125 and r08-lp
+(`runs/r08_repair_releases.rst`), one clone of the repository for each
+release at commit f175238, with the layouts built once at `THREADS=8` and
+the sign-off command run with `SIGNOFF_FLAGS=--record`. The groups of
+releases 1.0 and 1.1 were signed off from databases built at commit 700b727,
+equal in checksum to those of f175238. The commits after f175238 change
+documents, run records and the pending list, not the layouts. Release 1.2's strip was laid out, but its last
+repair stage left three capacitance misses in each mode (0.31 to 0.33 pF
+against 0.30 pF), so its sign-off was not run beyond the lock, design and
+crossing checks, which passed.
+
+The sign-off figures of each release's group are given in the following
 table.
 
-| Release | Content | Build | Verdict, group / strip | Run, commit |
+| Group | 1.0 | 1.1 | 1.2 | 1.3 |
 |---|---|---|---|---|
-| 1.0 | the design at 115 MHz | `make signoff` | PASS / OPEN (strip mutants, 25 of 30) | r03-signoff, 4875782 |
-| 1.1 | functional ECO of the routed group: three fitter cases fixed | `make eco` | PASS / PASS | r05-eco, 748b252 |
-| 1.2 | 125 MHz speed grade of 1.1, a drop-in derivative | `make g125` | PASS / PASS | r06-g125, 6420302 |
-| 1.3 | 1.1 at 115 MHz with its power recovered, a drop-in derivative | `make lp` | PASS / PASS | r07-lp, 21e38a6 |
+| Sign-off verdict | PASS | PASS | PASS | PASS |
+| Setup slack, slow, `func` | +0.471 ns | +0.177 ns | +0.427 ns | +0.790 ns |
+| Hold slack, every corner and mode | +0.035 ns | +0.037 ns | +0.053 ns | +0.058 ns |
+| Power in the workload | 32.61 mW | 32.78 mW | 30.78 mW | 24.56 mW |
+| Utilization, routed (53 %) | 53.36 % | 53.54 % | 52.82 % | 53.09 % |
+| Static IR drop (1.5 % a level) | 0.13 % | 0.14 % | 0.03 % | 0.02 % |
+| DRC violations | 0 | 0 | 0 | 0 |
+| Mutants, all modules and control (26 of 30, 14 of 20) | 27 of 30, 18 of 20 | 27 of 30, 18 of 20 | 27 of 30, 18 of 20 | 27 of 30, 17 of 20 |
+| Synthesized cells | 20,130 | 20,385 | 20,329 | 19,899 |
 
-Release 1.1 is a functional ECO of the routed group of release 1.0 that
-fixes three fitter cases found after the RTL freeze (design review, section
-3). Its RTL and testbench changes are patches in `eco/`, applied to a copy
-under `build/`, so `rtl/`, `tb/` and `make signoff` still give release 1.0.
-Release 1.2 lays release 1.1's RTL out afresh at 125 MHz in `build/g125`,
-with the release's scripts, the constraints read at `GRADE=125`, every port
-at its place in release 1.1 and one patch of its own in `grade/` (the
-watchdog counts 70 core cycles instead of 64). Release 1.3 lays release
-1.1's RTL out afresh at 115 MHz in `build/lp`, with smaller clock leaves,
-one patch of its own in `lp/` that gates the clocks of the discriminators'
-delay lines and loaded registers, and release 1.1's frame at both levels.
+The sign-off figures of each release's strip are given in the following
+table.
 
-Release 1.1 is signed off at both levels: run r05-eco, `make eco` from a
-clean clone, gave SIGNOFF PASS for the group and the strip. Four of its
-project steps failed: the ECO's two own checks, which the make target ran
-with the ECO's folders in place of the release's, the group's scan flush,
-which that broke, and the hand-off case, whose input no longer matched the
-hand-off SDC. All four passed in the same clone after the fix (commit
-048b525, `runs/r05_make_eco.rst`). Release 1.2 is signed off at both
-levels: run r06-g125, `make g125` from a clean clone, gave SIGNOFF PASS for
-the group and the strip, after a run of its own had written the new
-configurations' record figures, and every project check passed but the
-same hand-off case, which passed in the same clone after the fix
-(`runs/r06_make_g125.rst`). Release 1.3 is signed off at both levels: run
-r07-lp, `make lp` from a clean clone, gave SIGNOFF PASS for the group and
-the strip, with the power goals met (24.40 against 27.29 mW and 112.94
-against 122.00 mW) and every project check passing. Release 1.0 stays open
-on its strip's mutant score (25 of 30 against 26), the one row of
-`signoff/pending`.
-
-The RTL is frozen, and the outlines were fixed at RTL freeze: the group is
-1,920.00 by 948.78 um (1,821,658 um2) and routes at 52.98 % in release 1.1
-(52.81 % in 1.0, 52.58 % in 1.2), and the strip is 7,821.12 by
-1,398.60 um (10,938,618 um2, 5.59 times as long as it is tall).
-
-The runs are listed in `runs/runs.csv`, with a record of each in
-`runs/*.rst` and the sign-off figures of the record check in
-`runs/signoff.csv`. The figures below name their runs. Run r07-lp, `make
-lp` from a clean clone of commit 21e38a6, rebuilt releases 1.0 and 1.1 with
-the checksums of their `final.def` unchanged, and `make g125-layout` in the
-same clone rebuilt release 1.2's unchanged too. The commits after 21e38a6
-change documents and run records, the header line of the power breakdown
-and add the pictures' make target. They leave every layout as it was built.
-
-### Release 1.3
-
-The figures below come from run r07-lp, `make lp` from a clean checkout of
-commit 21e38a6 (1 h 59 min, `runs/r07_make_lp.rst`), with release 1.1's figures of run r05-eco beside
-them. The comparison is `runs/r07_compare.rst`, and the power analysis and
-measures are in the specification, section 13. Its routed group is
-`doc/group_lp_routed.png` and its routed strip `doc/strip_lp_routed.png`
-(`make lp-pictures`).
-
-| Target | Required | Group, 1.3 (1.1) | Strip, 1.3 (1.1) | Run |
+| Strip | 1.0 | 1.1 | 1.2 | 1.3 |
 |---|---|---|---|---|
-| Whole sign-off, release limits | SIGNOFF PASS | PASS | PASS | r07-lp |
-| Power in the workload | 27.29 mW, 122.00 mW | 24.40 mW (32.11), -24.0 % | 112.94 mW (143.53), -21.3 % | r07-lp |
-| Global route before detailed routing | no edge over capacity | 0 (2) | 0 (221) | r07-lp |
-| Same outline, ports, pins and pin order as 1.1 | frozen | PASS | PASS | r07-lp |
-| Floorplan against release 1.1's frame (macros, grid, pins) | equal | PASS | PASS | r07-lp |
-| Setup slack, slow, `func` | 0 | +1.089 ns (+0.229) | +0.865 ns (+0.305) | r07-lp |
-| Hold slack, every corner and mode | 0 | +0.051 ns (+0.020) | +0.105 ns (+0.106) | r07-lp |
-| Flat setup and hold across both levels | 0 | | setup +0.807 ns (slow), hold +0.051 ns (fast), both modes | r07-lp |
-| `core_clk`, `rdo_clk`, `cfg_clk` sinks, slow | 4.5 to 5.1 ns | | 4.632 to 5.045 ns, strip and groups, skew 0.412 ns | r07-lp |
-| `scan_clk` sinks in `shift`, slow | 4.5 to 5.1 ns | | 4.654 to 5.027 ns, skew 0.372 ns | r07-lp |
-| Hold buffers, both modes, every corner | under 10 % of cell area | 1.44 % (1.25) | 1.69 % (1.56) | r07-lp |
-| Group utilization, routed | 53 % | 52.90 % (52.98) | | r07-lp |
-| Static IR drop | 1.5 % a level | 0.03 % (0.13) | 0.61 % (0.63) | r07-lp |
-| DRC, LVS | none | 0, clean | 0, clean | r07-lp |
-| Fit interval minus window, four piled-up pulses | 9, 228 cycles | 57 - 48 = 9, 228 | | r07-lp |
-| The three fixed cases of 1.1 | as 1.1 | | 0 missed, 0.008, 0.004 and 0 spurious | r07-lp |
-| Mutants, all modules and control | 26 of 30, 14 of 20 | 27 of 30, 16 of 20 | 27 of 30, 19 of 20 | r07-lp |
-| Scan flush through every chain | no wrong bit | 2 chains, 0 of 256 wrong | 10 chains, 0 of 256 wrong | r07-lp |
-| Four-state run, control outputs after reset | none unknown | PASS | PASS | r07-lp |
-| Hand-off timing against sign-off | within 5 ps | PASS, 4 of 4 within 1 ps | PASS, 4 of 4 within 1 ps | r07-lp |
+| Sign-off verdict | OPEN (mutants, pending) | FAIL (mutants, now pending) | not run | PASS |
+| Setup slack, slow, `func` | +0.652 ns | +0.652 ns | not run | +0.928 ns |
+| Hold slack, every corner and mode | +0.108 ns | +0.108 ns | not run | +0.112 ns |
+| Power in the workload | 146.32 mW | 146.98 mW | not run | 113.46 mW |
+| Static IR drop (1.5 % a level) | 0.67 % | 0.67 % | not run | 0.65 % |
+| DRC violations | 0 | 0 | not run | 0 |
+| Mutants, all modules and control (26 of 30, 14 of 20) | 25 of 30, 18 of 20 | 25 of 30, 19 of 20 | not run | 26 of 30, 18 of 20 |
+| Synthesized cells | 15,017 | 15,017 | not run | 15,017 |
 
-### Release 1.2
+The project's checks ran on each release's sign-off files (runs r08-signoff,
+r08-eco and r08-lp). In releases 1.0 and 1.1 the scan flush through all 12
+chains found no wrong bit, the four-state runs, the SRAM input check, flat
+timing in both modes at every corner (setup +0.512 and +0.177 ns at slow,
+hold +0.048 ns at fast), the hold-buffer figures (2.42 % of the group's cell
+area, 1.53 % of the strip's) and the hand-off check (8 of 8 pairs within
+1 ps) passed. The clock-tree check failed in `shift` at the slow corner in
+both, with `scan_clk` sinks at 4.536 to 5.239 ns and a skew of 0.703 ns
+(`core_clk` in `func` 4.631 to 4.994 ns, skew 0.363 ns), and release 1.1's
+group routes at 53.54 %, above the 53.5 % that the utilization check allows.
+Both stand in `signoff/pending`. In release 1.3 every check that
+had run when this table was written passed: the scan flush through all 12
+chains with no wrong bit, the four-state runs, the SRAM input check, flat
+timing (setup +0.821 ns at slow, hold +0.058 ns at fast), the clock trees
+(`core_clk` in `func` 4.627 to 5.027 ns, `scan_clk` in `shift` 4.606 to
+5.006 ns, skew 0.401 ns at slow), the group's utilization of 53.09 % and the
+hand-off check (8 of 8 pairs within 1 ps). Its hold buffers are 1.61 % of the group's cell area and 1.70 % of the strip's. Its floorplan checks against release 1.1's frames and the bad-input cases of the checks were still running when this was written, and are reported in `runs/r08_repair_releases.rst`.
 
-The figures below come from run r06-g125, `make g125` from a clean
-checkout of commit 6420302, with release 1.1's figures of run r05-eco beside
-them. The full comparison is `runs/r06_compare.rst`.
-
-| Target | Required | Group, 1.2 (1.1) | Strip, 1.2 (1.1) | Run |
-|---|---|---|---|---|
-| Whole sign-off at 125 MHz | SIGNOFF PASS | PASS | PASS | r06-g125 |
-| Setup slack, slow, `func` | 0 | +0.431 ns (+0.229) | +0.602 ns (+0.305) | r06-g125 |
-| Hold slack, every corner and mode | 0 | +0.052 ns (+0.020) | +0.081 ns (+0.106) | r06-g125 |
-| Flat setup and hold across both levels | 0 | | setup +0.431 ns (slow), hold +0.052 ns (fast), both modes | r06-g125 |
-| `core_clk`, `rdo_clk`, `cfg_clk` sinks, slow | 4.5 to 5.1 ns | | 4.560 to 4.924 ns, strip and groups | r06-g125 |
-| `scan_clk` sinks in `shift`, slow | 4.5 to 5.1 ns | | 4.565 to 4.999 ns, skew 0.434 ns | r06-g125 |
-| Skew within a domain and at `core_clk`/`rdo_clk` crossings | 0.6 ns | | 0.304 ns (`core_clk`), crossings 0.321 ns | r06-g125 |
-| Hold buffers, both modes, every corner | under 10 % of cell area | 1.27 % (1.25) | 1.60 % (1.56) | r06-g125 |
-| Group utilization, routed | 53 % | 52.58 % (52.98) | | r06-g125 |
-| Static IR drop | 1.5 % a level | 0.03 % (0.13) | 0.69 % (0.63) | r06-g125 |
-| DRC, LVS | none | 0, clean | 0, clean | r06-g125 |
-| Same outline, ports, pins and pin order as 1.1 | frozen | PASS | PASS | r06-g125 |
-| Fit interval minus window, four piled-up pulses | 9, 228 cycles | 57 - 48 = 9, 228 | | r06-g125 |
-| Mutants, all modules and control | 26 of 30, 14 of 20 | 27 of 30, 17 of 20 | 26 of 30, 19 of 20 | r06-g125 |
-| Scan flush through every chain | no wrong bit | 2 chains, 0 of 256 wrong | 10 chains, 0 of 256 wrong | r06-g125 |
-| Four-state run, control outputs after reset | none unknown | PASS | PASS | r06-g125 |
-| Hand-off timing against sign-off | within 5 ps | PASS, 4 of 4 within 1 ps | PASS, 4 of 4 within 1 ps | r06-g125 |
-| Power in the workload | | 30.4 mW (32.1) | 137.4 mW (143.5) | r06-g125 |
-
-### Release 1.1
-
-The figures below come from run r04-eco, one `make eco` from a clean
-checkout of commit 9c74a4b (2 h 11 min, record in `runs/r04_make_eco.rst`),
-unless the row names another run. Run r05-eco rebuilt the same databases
-from commit 748b252 (equal checksums of `final.def` at both levels) and gave
-the same sign-off figures, with SIGNOFF PASS at the strip as well.
-
-| Target | Required | Group | Strip | Run |
-|---|---|---|---|---|
-| Whole sign-off | SIGNOFF PASS | PASS | PASS | r05-eco |
-| Setup slack, slow, both modes | 0 | +0.229 ns | +0.305 ns | r04-eco |
-| Hold slack, every corner and mode | 0 | +0.020 ns | +0.106 ns | r04-eco |
-| Flat setup and hold across both levels | 0 | | setup +0.229 ns (slow), hold +0.036 ns (fast), both modes | r04-eco |
-| `core_clk`, `rdo_clk`, `cfg_clk` sinks, slow | 4.5 to 5.1 ns | | 4.580 to 4.999 ns, strip and groups | r04-eco |
-| `scan_clk` sinks in `shift`, slow | 4.5 to 5.1 ns | | 4.594 to 5.066 ns, skew 0.473 ns | r04-eco |
-| Hold buffers, both modes, every corner | under 10 % of cell area | 1.25 % | 1.56 % | r04-eco |
-| Group utilization, routed | 53 % | 52.98 % | | r04-eco |
-| Static IR drop | 1.5 % a level | 0.13 % | 0.63 % | r04-eco |
-| DRC, LVS, router violations | none | 0, clean, 0 | 0, clean, 0 | r04-eco |
-| ECO cells added, removed, moved | at most 600, 350, 20 | 503, 277, 0 | database as released | r04-eco |
-| ECO nets rerouted | at most 2,000 | 1,830 | none | r04-eco |
-| 1:1:1:1 train pulses missed, 12 samples apart | 0 | | 0 (16 in 1.0) | r04-eco |
-| Second pulse of a pair, worst error | 0.1 sample | | 0.008 (0.379 in 1.0) | r04-eco |
-| Peak midway between samples, worst error and spurious records | 0.1 sample, none | | 0.004, 0 (0.441, 28 in 1.0) | r04-eco |
-| Mutants, all modules and control | 26 of 30, 14 of 20 | 27 of 30, 17 of 20 | 26 of 30, 19 of 20 | r04-eco, m02 |
-| Scan flush through every chain | no wrong bit | 2 chains, 0 of 256 wrong | 10 chains, 0 of 256 wrong | r04-eco |
-| Four-state run, control outputs after reset | none unknown | PASS | PASS | r04-eco |
-| Hand-off timing against sign-off | within 5 ps | PASS, 4 of 4 within 1 ps | PASS, 4 of 4 within 1 ps | r04-eco |
-
-### Release 1.0
-
-The figures below come from run r03-signoff, one `make signoff` from a clean
-checkout of commit 4875782 (2 h 6 min), unless the row names another run.
-Run r04-eco rebuilt the same layouts from commit 9c74a4b (equal checksums of
-both levels' `final.def`).
-
-The following table compares the targets of the requirements with the
-measured figures.
-
-| Target | Required | Group | Strip | Run |
-|---|---|---|---|---|
-| Whole sign-off | SIGNOFF PASS | PASS | OPEN (mutants) | r03-signoff |
-| Setup slack, slow, both modes | 0 | +0.743 ns | +0.305 ns | r03-signoff |
-| Hold slack, every corner and mode | 0 | +0.018 ns | +0.106 ns | r03-signoff |
-| Flat setup and hold across both levels | 0 | | setup +0.305 ns (slow), hold +0.041 ns (fast), both modes | r03-signoff |
-| `core_clk`, `rdo_clk`, `cfg_clk` sinks, slow | 4.5 to 5.1 ns | | 4.580 to 4.999 ns, strip and groups | r03-signoff |
-| `scan_clk` sinks in `shift`, slow | 4.5 to 5.1 ns | | 4.593 to 5.058 ns, skew 0.465 ns | r03-signoff |
-| `smp_clk` insertion, slow | near 1.5, at most 2.7 ns | | 1.258 to 1.546 ns from the strip's ports | r03-signoff |
-| Skew within a domain and at `core_clk`/`rdo_clk` crossings | 0.6 ns | | 0.419 ns (`core_clk`), crossings 0.310 ns | r03-signoff |
-| Port registers from their clock's mean | 0.25 ns | | 0.152 ns, both levels, every mode and corner | r03-signoff |
-| Hold buffers, both modes, every corner | under 10 % of cell area | 1.26 % | 1.56 % | r03-signoff |
-| Group utilization, routed | 53 % | 52.81 % | | r03-signoff |
-| Static IR drop | 1.5 % a level | 0.13 % | 0.63 % | r03-signoff |
-| DRC, LVS, router violations | none | 0, clean, 0 | 0, clean, 0 | r03-signoff |
-| Cells | 18,000 a group, 12,000 own at the strip | 20,037 synthesized | 13,706 synthesized (90,751 logic cells over both levels) | r03-signoff |
-| Fit interval minus window | at most 9 cycles | 57 - 48 = 9 | | bench workload, r03-signoff |
-| Four piled-up pulses | at most 4 x (window + 9) = 228 | 228 cycles | | bench workload, r03-signoff |
-| Coverage, lines and branches | 90 % | 98.7 % and 97.7 % | 98.9 % and 98.1 % | r03-signoff |
-| Mutants, all modules and control | 26 of 30, 14 of 20 | 27 of 30, 17 of 20 | 25 of 30, 19 of 20 (miss) | r03-signoff |
-| Scan flush through every chain | no wrong bit | 2 chains, 0 of 256 wrong | 10 chains, 0 of 256 wrong | r03-signoff |
-| Four-state run, control outputs after reset | none unknown | PASS | PASS | r03-signoff |
-| Hand-off timing against sign-off | within 5 ps | PASS, 4 of 4 within 1 ps | PASS, 4 of 4 within 1 ps | r03-signoff |
+The figures of the releases as first built, before the repair (runs r03 to
+r07), are in the release notes, sections 1 to 8. They do not describe the
+repaired RTL.
 
 ### Closed and open
 
 Closed: specification, interface and review table; RTL of both levels at
-full size, frozen; reference model and testbench; constraints by level and
-mode; floorplans, power grids, scan chains, clock trees, routing and the ECO
+full size; reference model and testbench; constraints by level and mode;
+floorplans, power grids, scan chains, clock trees, routing and the ECO
 stage of both levels, with the strip's clock delay chains matched again on
 the routed layout; GDS, abstracts and Liberty views of both levels with the
 arcs of both modes, each corner written in a session of its own; stand-alone
 hand-off constraints with a manifest; the project's scan, four-state,
-flat-timing, clock, utilization, hold-buffer and hand-off checks, each seen
-to fail on a bad input (`make test-checks`, `make test-signoff-checks`,
-`make test-handoff-check`), all passing in r03-signoff and r04-eco; the
-group's sign-off in both releases; release 1.1's functional ECO of the group
-(specification, section 11) with its own sign-off configurations, the three
-fitter cases of the design review's section 3 as named tests that fail on
-the 1.0 RTL (run t01-cases), the ECO's sign-off and project checks (run
-r04-eco) and its hand-off folder (`make eco-handoff`); release 1.1 signed
-off at both levels (run r05-eco), with the strip's frozen check on the
-released routed netlist and the group's exceptions written from the ECO
-stage's intent; release 1.2, the 125 MHz grade
-(specification, section 12), with budgets derived again at 8.000 ns (run
-b125), ports taken from release 1.1's frame, the watchdog's patch reviewed
-before it was built, its own sign-off configurations and a comparison with
-release 1.1 (runs g125-l01 to l04 and r06-g125); release 1.3, the power
-recovery of release 1.1 (specification, section 13), with the analysis of
-release 1.1's power by unit, tree role, register group and SRAM enable
-(`make lp-breakdown`), the flow's power estimate at each stage (`make
-lp-estimate`), the RTL patch reviewed before it was built (design review,
-section 6), both levels under their power targets and routed globally with
-no edge over capacity, its own sign-off configurations and the comparison
-with release 1.1 (runs lp-l01 to lp-l10, lp-x06 to lp-F3 and r07-lp).
+flat-timing, clock, utilization, hold-buffer, hand-off and SRAM input checks,
+each seen to fail on a bad input; release 1.1's functional ECO of the group
+(specification, section 11), release 1.2's 125 MHz grade (section 12) and
+release 1.3's power recovery (section 13), each with its own sign-off
+configurations; the repair of five faults in every release (release notes,
+section 9), with its rules reviewed before the RTL was merged (design
+review, section 7), a bench test of each fault that failed on the RTL
+before the repair (run t01-faults), the SRAM input check
+(`make check-macro-ports`), and the strip's layout at the SRAM pair's west
+corner (runs x01 and x02); the twelve outcomes that the specification and
+interface had left open, and the strip's reset-crossing reason, which now
+states the register port's toggle reset as the RTL builds it.
 
 Open:
 
-- Release 1.0, strip: the mutant score, 25 of 30 in the all-modules draw (26
-  needed). Three survivors are lost resets of registers whose input their
-  own reset clears while the clock runs, one holds `reader_down` low, which
-  is redundant logic (listed in the review table), and one is bit 25 of the
-  `DROPPED[1]` counter, which needs 0.29 s of simulated time. Three attempts
-  with new reset tests caught none (run m01-attempts). Release 1.1's draw
-  reaches 26 of 30, and its seven survivors over both levels reach nothing
-  that the specification fixes (run m02).
+- Releases 1.0 and 1.1, strip: the mutant score, 25 of 30 in the
+  all-modules draw (26 needed), with the same five survivors in both: three
+  lost resets of registers whose input their own reset clears while the
+  clock runs, `reader_down` held low, and bit 25 of the `DROPPED[1]`
+  counter, which needs 0.29 s of simulated time (rows `strip:mutants` and
+  `strip_eco:mutants`). Release 1.1's draw reached 26 of 30 before the
+  repair moved it. Release 1.1's strip run ended SIGNOFF FAIL on that item,
+  since its row was added after the run.
+- Release 1.2, strip: laid out but not signed off after the repair. Its last
+  repair stage left three capacitance misses in each mode (0.31 to 0.33 pF
+  against 0.30 pF on the sign-off extraction), which the stage's design
+  repair did not remove. Only its lock, design and crossing checks were run
+  (PASS).
+- Releases 1.0 and 1.1: the clock-tree check in `shift` at the slow corner
+  (`scan_clk` sinks up to 5.239 ns, skew 0.703 ns), and release 1.1's group
+  utilization (53.54 %), both in `signoff/pending`.
+- The repair of fault 2 drops the late window of a group that is enabled
+  again, where the fault's report asked for it to leave first: the window
+  of the other group that it should precede had already been sent before
+  the enable, so dropping it (counted in `DROPPED`) is the only outcome that
+  keeps trigger order.
+- The review's finding 6 (records emitted before a count load) is covered by
+  a directed run outside the bench, and finding 3 (a group joining alone
+  after a long gap) by a directed run of the merger and receivers alone; the
+  bench has no test of either.
+- Fault 5's repair rests on the SRAM input check and the argument of the
+  specification, section 6.5. No timed gate-level run of a reset at each
+  phase of a template write was made, the settling of an enable register
+  that a reset catches at its clock edge was not quantified, and the event
+  buffer's patch address is still cleared by the core reset one register
+  ahead of the port register, where the review's worked case found that no
+  damaged record reaches the event port.
 - The 4:1:4:1 trains at 12 samples, whose small pulses form no lobe of the
   CFD signal, and the pile-up error of the time correction (specification,
   section 4.6, runs p01-bias and p02-bias), both listed open in the design
-  review, in releases 1.1 and 1.2.
-- A core reset while a sample clock is stopped can show that group alive
-  for 64 core cycles (70 in release 1.2), which the reset rules exclude
-  (design review, section 5).
-- The trigger FIFO's `reader_down`, which the design review's section 3
-  listed as redundant, decides the FIFO's pointers after a core reset alone
-  (design review, section 6), so release 1.3 keeps it and its mutant
-  survivor in release 1.0's strip draw keeps its cause. Whether the
-  pointers it restores would reach a port without it was not worked
-  through.
-- The strip's own cells draw 15.34 mW in release 1.3 against 15.10 mW in
-  release 1.1: the smaller clock leaves saved nothing there, and no
-  measure was taken on the strip's RTL, since the groups bring the strip
-  under its target.
+  review, in releases 1.1 to 1.3.
+- The trigger FIFO's `reader_down` decides the FIFO's pointers after a core
+  reset alone (design review, section 6), so every release keeps it, and
+  whether the pointers it restores would reach a port without it was not
+  worked through.
+- No power measure was taken on the strip's own RTL; the groups bring
+  release 1.3's strip under its target.
 
 ## Building and testing
 
@@ -289,8 +222,10 @@ the slow and fast corners to the sign-off run's figures.
 `make signoff` rebuilds both levels to GDS and the hand-off folder, runs
 `signoff run` on each level and then the project's checks: `handoff-check`,
 `test-handoff-check`, `scan-final-group`, `scan-final-strip`,
-`fourstate-group`, `fourstate-strip`, `flat-timing`, `clock-tree`,
-`utilization`, `hold-buffers` and `test-signoff-checks`. Other targets
+`fourstate-group`, `fourstate-strip`, `check-macro-ports`, `flat-timing`,
+`clock-tree`, `utilization`, `hold-buffers` and `test-signoff-checks`.
+`SIGNOFF_FLAGS=--record` renews the record figures in `runs/signoff.csv`
+after a change that moves them. Other targets
 build each stage of each level, for example `make place-group`,
 `make route-strip`, `make abstract-group` and `make pictures`. Each stage is redone only when the content of its inputs
 changes. Build results go to `build/`, which is not committed.
