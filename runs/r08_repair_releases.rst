@@ -128,7 +128,16 @@ passed. Two checks failed:
 
 Both stand in ``signoff/pending``. Release 1.0's group routes at 53.36 %.
 In release 1.3 the clock trees passed (``scan_clk`` in ``shift`` 4.606 to
-5.006 ns at slow, skew 0.401 ns), as did every other check that it ran.
+5.006 ns at slow, skew 0.401 ns), as did every other check, the floorplan
+check against release 1.1's frames and the power breakdown's cases among
+them, and ``make lp`` ended with ``lp: PASS``:
+
+.. code-block:: text
+
+   hold_buffers: group func  slow     642 buffers    9212 um2   1.61 % of 573599 um2  worst hold 0.189 ns
+   hold_buffers: strip func  slow     529 buffers    7493 um2   1.70 % of 441119 um2  worst hold 0.262 ns
+   check_floorplan: PASS frame
+   lp: PASS
 
 5 Not run
 =========
