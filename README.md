@@ -108,17 +108,20 @@ r08-eco and r08-lp). In releases 1.0 and 1.1 the scan flush through all 12
 chains found no wrong bit, the four-state runs, the SRAM input check, flat
 timing in both modes at every corner (setup +0.512 and +0.177 ns at slow,
 hold +0.048 ns at fast), the hold-buffer figures (2.42 % of the group's cell
-area, 1.53 % of the strip's) and the hand-off check (8 of 8 pairs within
-1 ps) passed. The clock-tree check failed in `shift` at the slow corner in
+area, 1.53 % of the strip's) and the hand-off check (8 of 8 pairs within 1
+ps) passed. The clock-tree check failed in `shift` at the slow corner in
 both, with `scan_clk` sinks at 4.536 to 5.239 ns and a skew of 0.703 ns
 (`core_clk` in `func` 4.631 to 4.994 ns, skew 0.363 ns), and release 1.1's
 group routes at 53.54 %, above the 53.5 % that the utilization check allows.
-Both stand in `signoff/pending`. In release 1.3 every check passed: the scan flush through all 12
-chains with no wrong bit, the four-state runs, the SRAM input check, flat
-timing (setup +0.821 ns at slow, hold +0.058 ns at fast), the clock trees
-(`core_clk` in `func` 4.627 to 5.027 ns, `scan_clk` in `shift` 4.606 to
-5.006 ns, skew 0.401 ns at slow), the group's utilization of 53.09 % and the
-hand-off check (8 of 8 pairs within 1 ps). Its hold buffers are 1.61 % of the group's cell area and 1.70 % of the strip's, both levels match release 1.1's frames in the floorplan check, and the bad-input cases were caught, so `make lp` ended with `lp: PASS`.
+Both stand in `signoff/pending`. In release 1.3 every check passed: the scan
+flush through all 12 chains with no wrong bit, the four-state runs, the SRAM
+input check, flat timing (setup +0.821 ns at slow, hold +0.058 ns at fast),
+the clock trees (`core_clk` in `func` 4.627 to 5.027 ns, `scan_clk` in
+`shift` 4.606 to 5.006 ns, skew 0.401 ns at slow), the group's utilization
+of 53.09 % and the hand-off check (8 of 8 pairs within 1 ps). Its hold
+buffers are 1.61 % of the group's cell area and 1.70 % of the strip's, both
+levels match release 1.1's frames in the floorplan check, and the bad-input
+cases were caught, so `make lp` ended with `lp: PASS`.
 
 The figures of the releases as first built, before the repair (runs r03 to
 r07), are in the release notes, sections 1 to 8. They do not describe the
