@@ -123,6 +123,11 @@ buffers are 1.61 % of the group's cell area and 1.70 % of the strip's, both
 levels match release 1.1's frames in the floorplan check, and the bad-input
 cases were caught, so `make lp` ended with `lp: PASS`.
 
+The picture above is release 1.0's routed strip (`make pictures`), and
+release 1.3's routed group and strip are `doc/group_lp_routed.png` and
+`doc/strip_lp_routed.png` (`make lp-pictures`), all from the databases of
+runs r08.
+
 The figures of the releases as first built, before the repair (runs r03 to
 r07), are in the release notes, sections 1 to 8. They do not describe the
 repaired RTL.
