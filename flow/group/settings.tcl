@@ -115,11 +115,19 @@ set block(clock_insertion)    {}
 # No clock of the group meets another on a timed path in functional mode
 set block(clock_matches)      {}
 set block(delay_cell)         {sg13g2_dlygate4sd3_1 0.5 sg13g2_dlygate4sd1_1}
-set block(clock_match_margin) 0.25
+set block(clock_match_margin) 0.1
 set block(block_clock_pins)   {}
 
-# In shift the group's two trees both hang on scan_clk as they are
-set block(shift_trees) {}
+# In shift scan_clk reaches the smp_clk mux at the south edge about 0.2 ns
+# after the core_clk mux, and the smp_clk tree behind it is the longer.
+# With both trees hung on scan_clk as they are, a group's sinks spread
+# over 0.65 to 0.70 ns at the slow corner, over the 0.6 ns skew limit (run
+# r08-signoff). The core_clk tree's scan input is therefore delayed until
+# its mean lands with the smp_clk tree's.
+set block(shift_trees) {
+  u_smp_clk_mux.u_mux  A1
+  u_core_clk_mux.u_mux A1
+}
 set block(shift_blocks) {}
 set block(shift_insertion) 0
 
@@ -181,6 +189,9 @@ set block(eco_cap_margin)   0
 set block(eco_slew_margin)  0
 set block(eco_setup_margin) 0.0
 set block(eco_hold_margin)  0.0
+
+# A net still over a limit once routed is split by this buffer
+set block(eco_split_buffer) sg13g2_buf_4
 
 # Hold uncertainty of every clock in both modes, as the constraints set it
 set block(hold_uncertainty) 0.050
