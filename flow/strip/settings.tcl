@@ -165,19 +165,20 @@ set block(block_clock_pins) {
 
 # In shift scan_clk drives every mux and each group's scan_clk pin. The
 # group's latency from that pin is longer than from its core_clk pin,
-# because the pin's buffer drives both muxes and the lockup latches. Flat
-# timing read 1.84 to 1.85 ns from the pin to the mean late arrival at the
-# group's sinks at the slow corner (s14).
+# because the pin's buffer drives both muxes and the lockup latches, and
+# the group delays its core_clk tree's scan input to land with its smp_clk
+# tree. Flat timing read 2.09 to 2.12 ns from the pin to the mean late
+# arrival at the group's sinks at the slow corner (x03).
 set block(shift_trees) {
   u_core_clock_mux.u_mux A1
   u_rdo_clock_mux.u_mux  A1
   u_cfg_clock_mux.u_mux  A1
 }
 set block(shift_blocks) {
-  u_group0 scan_clk 1.85
-  u_group1 scan_clk 1.85
-  u_group2 scan_clk 1.85
-  u_group3 scan_clk 1.85
+  u_group0 scan_clk 2.11
+  u_group1 scan_clk 2.11
+  u_group2 scan_clk 2.11
+  u_group3 scan_clk 2.11
 }
 
 # In shift every sink of the strip lands 4.5 to 5.1 ns after the scan_clk
@@ -189,10 +190,13 @@ set block(shift_blocks) {
 set block(shift_insertion) 4.97
 
 # scan_clk runs from the west edge to the muxes and the groups' pins on a
-# trunk of repeaters, one every 400 um, which repair leaves alone. Left to
+# trunk of repeaters, one every 800 um, which repair leaves alone. Left to
 # repair, the net got small buffers with slews of 0.8 ns and reached group 3
-# at 4.3 ns, too late for the window (s11).
-set block(clock_port_trunks) {scan_clk 400 sg13g2_buf_16}
+# at 4.3 ns, too late for the window (s11). With a repeater every 400 um,
+# group 3's pin was reached so late that, once the groups delayed their
+# core_clk trees in shift, its sinks could land no earlier than 0.24 ns
+# after their target (x03). Each repeater costs more than its wire.
+set block(clock_port_trunks) {scan_clk 800 sg13g2_buf_16}
 
 set block(setup_margin)        0.4
 set block(hold_margin)         0.1
@@ -269,6 +273,9 @@ set block(eco_slew_margin)  20
 set block(eco_setup_margin) 0.15
 set block(eco_hold_margin)  0.1
 
+# A net still over a limit once routed is split by this buffer
+set block(eco_split_buffer) sg13g2_buf_4
+
 # Hold uncertainty of every clock in both modes, as the constraints set it
 set block(hold_uncertainty) 0.050
 
@@ -283,15 +290,15 @@ set block(eco_spef) routed_rcx.spef
 # from 0.20 ns before their mean to 0.22 ns after it, and a group's from
 # 0.08 ns before to 0.10 ns after, so every mean of func is set to 4.80 ns.
 # In shift the strip's sinks spread 0.20 ns before to 0.22 ns after their
-# mean, and a group's 0.13 ns before to 0.26 ns after, so a group's mean
-# may lie from 4.63 to 4.85 ns and the strip's from 4.70 to 4.88 ns. Their
-# targets are the middles, 4.74 and 4.79 ns, and the skew is then 0.42 ns.
-# In the first trial (c04-clocks) sign-off found the means up to 0.054 ns
-# later than this stage predicted, and the margin of 0.03 ns with that
-# error stays inside those ranges. A group's registers follow its clock
-# pin by 1.389 ns in func and 1.956 ns in shift, at the midpoint (r01, the
-# same within 3 ps for all four groups), and its arc from the pin to
-# link_valid follows the pin's slew.
+# mean, and a group's 0.14 ns before to 0.18 ns after (x03), so a group's
+# mean may lie from 4.64 to 4.92 ns and the strip's from 4.70 to 4.88 ns.
+# The targets are 4.74 and 4.79 ns, below the group's middle, because
+# sign-off found the means up to 0.054 ns (c04-clocks) and 0.08 ns
+# (r08-signoff) later than this stage predicted. The skew is then about
+# 0.42 ns. A group's registers follow its clock
+# pin by 1.389 ns in func (r01) and 2.20 ns in shift (x03, 0.24 to 0.26 ns
+# more than before the group's own shift matching), at the midpoint, and
+# its arc from the pin to link_valid follows the pin's slew.
 set block(eco_clock_pins) {
   func  u_core_clock_mux.u_mux A0       {}                 4.80
   func  u_group0               core_clk {link_valid 1.389} 4.80
@@ -301,10 +308,10 @@ set block(eco_clock_pins) {
   shift u_core_clock_mux.u_mux A1       {}                 4.79
   shift u_rdo_clock_mux.u_mux  A1       {}                 4.79
   shift u_cfg_clock_mux.u_mux  A1       {}                 4.79
-  shift u_group0               scan_clk {link_valid 1.956} 4.74
-  shift u_group1               scan_clk {link_valid 1.956} 4.74
-  shift u_group2               scan_clk {link_valid 1.956} 4.74
-  shift u_group3               scan_clk {link_valid 1.956} 4.74
+  shift u_group0               scan_clk {link_valid 2.20}  4.74
+  shift u_group1               scan_clk {link_valid 2.20}  4.74
+  shift u_group2               scan_clk {link_valid 2.20}  4.74
+  shift u_group3               scan_clk {link_valid 2.20}  4.74
 }
 set block(eco_clock_cells)  {sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd1_1
                              sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
