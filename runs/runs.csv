@@ -126,3 +126,7 @@ r08-lp,2026-12-26,f175238,group,make lp: SIGNOFF PASS 30 (24.56 mW),+0.790,0.000
 r08-lp,2026-12-26,f175238,strip,make lp: SIGNOFF PASS 31 (113.46 mW); clock trees pass,+0.928,0.000,+0.112,0,0,,73.9
 c11-ci,2026-12-26,f175238,both,make ci from a clean clone (16 of 16 passed; the SRAM input check among them),,,,,,,
 c10b-ci,2026-12-26,549308b,both,make ci from a clean clone after the RTL repair (16 of 16 passed),,,,,,,
+x03-a,2026-12-26,d2f9271-dirty,group,make gds-group in clone s1 (release 1.0): core_clk tree's scan input matched in shift (two delay cells); group spread in shift 0.32 ns on the scaled extraction,+0.584,,+0.022,7,0,574971,53.2
+x03-b,2026-12-26,d2f9271-dirty,strip,make gds-strip with a scan_clk repeater every 400 um: shift trees landed at 5.248 ns; group 3 0.236 ns after its target once routed,,,,0,,,73.9
+x03-c,2026-12-26,d2f9271-dirty,strip,make gds-strip with a repeater every 800 um: trees landed at 4.970 ns; sign-off extraction scan_clk 4.640 to 5.067 ns (skew 0.427),+0.150,,+0.035,0,0,,73.9
+x03-d,2026-12-26,d2f9271-dirty,strip,release 1.2 strip ECO stage with nets over a limit split: 3 then 2 nets split; 0 misses after round 3,+0.140,,+0.076,2,0,,73.9
