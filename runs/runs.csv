@@ -130,3 +130,11 @@ x03-a,2026-12-26,d2f9271-dirty,group,make gds-group in clone s1 (release 1.0): c
 x03-b,2026-12-26,d2f9271-dirty,strip,make gds-strip with a scan_clk repeater every 400 um: shift trees landed at 5.248 ns; group 3 0.236 ns after its target once routed,,,,0,,,73.9
 x03-c,2026-12-26,d2f9271-dirty,strip,make gds-strip with a repeater every 800 um: trees landed at 4.970 ns; sign-off extraction scan_clk 4.640 to 5.067 ns (skew 0.427),+0.150,,+0.035,0,0,,73.9
 x03-d,2026-12-26,d2f9271-dirty,strip,release 1.2 strip ECO stage with nets over a limit split: 3 then 2 nets split; 0 misses after round 3,+0.140,,+0.076,2,0,,73.9
+r09-signoff,2026-12-26,b35de3e,group,make signoff (release 1.0; group signed off at 31f6ba6 with equal inputs): SIGNOFF PASS 29,+0.655,0.000,+0.021,7,0,574971,53.2
+r09-signoff,2026-12-26,b35de3e,strip,make signoff: SIGNOFF OPEN (mutants 25 of 30); every project check passes (scan_clk 4.640 to 5.067 ns),+0.209,0.000,+0.109,0,0,441872,73.9
+r09-eco,2026-12-26,62ebe35,group,make eco (ECO on the rebuilt release 1.0 group): SIGNOFF PASS 30; utilization 53.35 %,+0.050,0.000,+0.036,,0,578251,53.4
+r09-eco,2026-12-26,62ebe35,strip,make eco: SIGNOFF OPEN (mutants 25 of 30); every project check passes,+0.209,0.000,+0.109,0,0,441872,73.9
+r09-g125,2026-12-26,62ebe35,group,make g125: SIGNOFF PASS 30 (final.def equal to r08-g125),+0.427,0.000,+0.053,4,0,568680,52.8
+r09-g125,2026-12-26,62ebe35,strip,make g125: SIGNOFF FAIL on mutants alone (25 of 30; row added after the run); every project check passes,+0.170,0.000,+0.108,2,0,443301,73.9
+r09-lp,2026-12-26,b35de3e,group,make lp-layout: final.def equal to r08-lp; its sign-off stands,+0.790,0.000,+0.058,0,0,,53.1
+r09-lp,2026-12-26,b35de3e,strip,make lp-layout: final.def equal to r08-lp; its sign-off stands,+0.928,0.000,+0.112,0,0,,73.9

@@ -2,21 +2,21 @@ name,figure,value
 group,bench_fit_interval_cycles,57
 group,bench_pileup4_cycles,228
 group,bench_window_samples,48
-group,cell_area_um2,578498
+group,cell_area_um2,574971
 group,core_area_um2,1.79811e+06
 group,die_area_um2,1.82166e+06
 group,excepted_endpoints,7438
 group,exceptions,20
 group,fit_interval_over_window,9
-group,hold_slack_ns,0.034542
+group,hold_slack_ns,0.020621
 group,max_delays_ns,38.6957
 group,period_ns,8.69565
 group,pileup4_over_bound,0
-group,power_mw,32.6145
-group,setup_slack_ns,0.471194
+group,power_mw,32.6036
+group,setup_slack_ns,0.654995
 group,synth_cells,20130
 group,timed_endpoints,29892
-group,wire_length_um,2.3094e+06
+group,wire_length_um,2.29378e+06
 group_125,bench_fit_interval_cycles,57
 group_125,bench_midway_error,0.004
 group_125,bench_midway_missed,0
@@ -60,21 +60,21 @@ group_eco,bench_train_error,0.375
 group_eco,bench_train_missed,0
 group_eco,bench_train_spurious,2
 group_eco,bench_window_samples,48
-group_eco,cell_area_um2,581775
+group_eco,cell_area_um2,578251
 group_eco,core_area_um2,1.79811e+06
 group_eco,die_area_um2,1.82166e+06
 group_eco,excepted_endpoints,7454
 group_eco,exceptions,20
 group_eco,fit_interval_over_window,9
-group_eco,hold_slack_ns,0.037206
+group_eco,hold_slack_ns,0.035899
 group_eco,max_delays_ns,38.6957
 group_eco,period_ns,8.69565
 group_eco,pileup4_over_bound,0
-group_eco,power_mw,32.7784
-group_eco,setup_slack_ns,0.176773
+group_eco,power_mw,32.7628
+group_eco,setup_slack_ns,0.049609
 group_eco,synth_cells,20385
 group_eco,timed_endpoints,29948
-group_eco,wire_length_um,2.34928e+06
+group_eco,wire_length_um,2.33361e+06
 group_lp,bench_fit_interval_cycles,57
 group_lp,bench_midway_error,0.004
 group_lp,bench_midway_missed,0
@@ -107,21 +107,21 @@ group_lp,wire_length_um,2.02837e+06
 strip,bench_fit_interval_cycles,57
 strip,bench_pileup4_cycles,228
 strip,bench_window_samples,48
-strip,cell_area_um2,439533
+strip,cell_area_um2,441872
 strip,core_area_um2,1.08661e+07
 strip,die_area_um2,1.09386e+07
-strip,excepted_endpoints,4538
+strip,excepted_endpoints,4534
 strip,exceptions,32
 strip,fit_interval_over_window,9
-strip,hold_slack_ns,0.10825
+strip,hold_slack_ns,0.10936
 strip,max_delays_ns,106.087
 strip,period_ns,8.69565
 strip,pileup4_over_bound,0
-strip,power_mw,146.32
-strip,setup_slack_ns,0.651688
+strip,power_mw,146.271
+strip,setup_slack_ns,0.208565
 strip,synth_cells,15017
-strip,timed_endpoints,19360
-strip,wire_length_um,3.62578e+06
+strip,timed_endpoints,19358
+strip,wire_length_um,3.66557e+06
 strip_125,bench_fit_interval_cycles,57
 strip_125,bench_midway_error,0.004
 strip_125,bench_midway_missed,0
@@ -165,21 +165,21 @@ strip_eco,bench_train_error,0.375
 strip_eco,bench_train_missed,0
 strip_eco,bench_train_spurious,2
 strip_eco,bench_window_samples,48
-strip_eco,cell_area_um2,439533
+strip_eco,cell_area_um2,441872
 strip_eco,core_area_um2,1.08661e+07
 strip_eco,die_area_um2,1.09386e+07
-strip_eco,excepted_endpoints,4538
+strip_eco,excepted_endpoints,4534
 strip_eco,exceptions,32
 strip_eco,fit_interval_over_window,9
-strip_eco,hold_slack_ns,0.10825
+strip_eco,hold_slack_ns,0.10936
 strip_eco,max_delays_ns,106.087
 strip_eco,period_ns,8.69565
 strip_eco,pileup4_over_bound,0
-strip_eco,power_mw,146.976
-strip_eco,setup_slack_ns,0.651688
+strip_eco,power_mw,146.908
+strip_eco,setup_slack_ns,0.208565
 strip_eco,synth_cells,15017
-strip_eco,timed_endpoints,19360
-strip_eco,wire_length_um,3.62578e+06
+strip_eco,timed_endpoints,19358
+strip_eco,wire_length_um,3.66557e+06
 strip_lp,bench_fit_interval_cycles,57
 strip_lp,bench_midway_error,0.004
 strip_lp,bench_midway_missed,0
