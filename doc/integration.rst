@@ -19,9 +19,13 @@ well, because the strip is timed and checked from its parts.
 Unless a table names another run, the figures below were read from the routed
 layouts of commit 4875782, which run r03-signoff built from a clean checkout,
 or measured on them by that run's checks. The group's layout is that of
-commit 5a095b5 (run r01-signoff), rebuilt with an equal checksum. The ports,
-registers and their behavior are described in the interface document, and
-the design in the specification.
+commit 5a095b5 (run r01-signoff), rebuilt with an equal checksum. The layouts
+of the release as delivered now carry the repair of five faults (section 5
+and release notes, section 9) and were built at commit b35de3e (run
+r09-signoff). They keep the outline, pins, power grid and budgets, and their
+clock arrivals and sign-off status are given in sections 4.2 and 10. The
+ports, registers and their behavior are described in the interface
+document, and the design in the specification.
 
 2 Outline and pins
 ==================
@@ -197,40 +201,44 @@ since the sample budget counts from that clock's edge at the pin.
 
 The arrivals at every register and SRAM clock pin of both levels, measured
 from each clock's port of the strip on the sign-off extractions of run
-r03-signoff, are given in the following table. Each arrival is the midpoint
+r09-signoff, are given in the following table. Each arrival is the midpoint
 of the early and late arrival, and each entry gives the earliest to latest
 sink, the mean in parentheses, and the skew.
 
 =====================  ======  ==============================  ==============================  ==============================
 Clock                  Sinks   Slow (ns)                       Typical (ns)                    Fast (ns)
 =====================  ======  ==============================  ==============================  ==============================
-``core_clk``           14,941  4.580 to 4.999 (4.799), 0.419   2.875 to 3.158 (3.041), 0.282   1.920 to 2.173 (2.055), 0.253
-``rdo_clk``            245     4.636 to 4.730 (4.681), 0.094   2.912 to 2.962 (2.941), 0.049   1.977 to 2.009 (1.997), 0.033
-``cfg_clk``            94      4.593 to 4.611 (4.599), 0.018   2.885 to 2.897 (2.888), 0.012   1.963 to 1.971 (1.965), 0.008
-``core_clk`` and       128     4.669 to 4.978, 0.310           2.927 to 3.136, 0.209           1.974 to 2.097, 0.122
+``core_clk``           15,047  4.660 to 5.025 (4.881), 0.365   2.951 to 3.186 (3.081), 0.235   1.993 to 2.156 (2.073), 0.162
+``rdo_clk``            246     4.611 to 4.666 (4.646), 0.055   2.894 to 2.927 (2.916), 0.034   1.961 to 1.984 (1.975), 0.023
+``cfg_clk``            94      4.627 to 4.637 (4.632), 0.009   2.905 to 2.911 (2.908), 0.006   1.975 to 1.980 (1.978), 0.005
+``core_clk`` and       128     4.634 to 4.840, 0.206           2.906 to 3.074, 0.168           1.965 to 2.083, 0.118
 ``rdo_clk`` crossing
 registers
-``smp_clk0`` to        2,606   1.258 to 1.546 (1.342 to        0.798 to 0.987 (0.857 to        0.535 to 0.663 (0.577),
-``smp_clk3``           each    1.346), 0.284                   0.859), 0.187                   0.128
-``scan_clk`` in        25,704  4.593 to 5.058 (4.763), 0.465   2.833 to 3.228 (3.001), 0.395   1.860 to 2.203 (2.021), 0.343
+``smp_clk0`` to        2,626   1.897 to 2.246 (1.994 to        1.167 to 1.386 (1.227 to        0.748 to 0.912 (0.787 to
+``smp_clk3``           each    1.995), 0.349                   1.228), 0.220                   0.788), 0.163
+``scan_clk`` in        25,891  4.640 to 5.067 (4.794), 0.427   2.912 to 3.213 (3.024), 0.301   1.929 to 2.226 (2.025), 0.298
 ``shift``
 =====================  ======  ==============================  ==============================  ==============================
 
 Every ``core_clk``, ``rdo_clk`` and ``cfg_clk`` sink, and every ``scan_clk``
 sink in ``shift``, lands inside the window of 4.5 to 5.1 ns at the slow
-corner, the latest ``scan_clk`` sink 0.042 ns short of its end, and no skew
-exceeds 0.6 ns. The groups' ``core_clk`` registers have mean arrivals of
-4.735, 4.756, 4.898 and 4.829 ns (groups 0 to 3), and in ``shift`` 4.725,
-4.753, 4.737 and 4.803 ns against the strip's 4.811 ns. Every sample clock
+corner, the latest ``scan_clk`` sink 0.033 ns short of its end, and no skew
+exceeds 0.6 ns. The groups' ``core_clk`` port registers have mean arrivals
+of 4.921, 4.972, 4.916 and 4.883 ns (groups 0 to 3), and in ``shift`` 4.781,
+4.842, 4.764 and 4.765 ns against the strip's 4.826 ns. Every sample clock
 sink is reached by 2.7 ns, the skew at the ``core_clk`` and ``rdo_clk``
-crossing registers is 0.310 ns, and the registers at each level's ports lie
-within 0.152 ns of their clock's mean arrival in both modes at every corner
+crossing registers is 0.206 ns, and the registers at each level's ports lie
+within 0.084 ns of their clock's mean arrival in both modes at every corner
 (the bar is 0.25 ns).
 
 The strip's delay chains ahead of its clock muxes and the groups' clock pins
 were matched once more on the routed layout (specification, section 8.6).
 In run r01, whose chains were matched only at the tree stage, the
-``core_clk`` sinks reached 5.149 ns and the ``scan_clk`` sinks 5.435 ns.
+``core_clk`` sinks reached 5.149 ns and the ``scan_clk`` sinks 5.435 ns. In
+``shift`` each group also delays its ``core_clk`` tree's scan input, so that
+its two trees land together (specification, section 8.2). Before that, in
+run r08-signoff, the ``scan_clk`` sinks reached 5.239 ns with a skew of
+0.703 ns.
 
 5 Resets
 ========
@@ -551,31 +559,31 @@ are pessimistic for setup.
 10 Sign-off status
 ==================
 
-The status of both levels on the layouts of commit 4875782 is given in the
-following table. Run r03-signoff is the ``make signoff`` of that commit from
-a clean checkout.
+The status of both levels of the release as delivered is given in the
+following table. Run r09-signoff is the ``make signoff`` of commit b35de3e,
+and r03-signoff that of commit 4875782, before the repair of five faults.
 
-===================================  ==================  ==================  ========================
-Check                                Strip               Group               Run
-===================================  ==================  ==================  ========================
-whole sign-off                       OPEN (mutants)      PASS                r03-signoff
-setup slack, slow (func, shift)      +0.305, +10.141 ns  +0.743, +3.209 ns   r03-signoff
-hold slack, every corner and mode    +0.106 ns           +0.018 ns           r03-signoff
-static IR drop                       0.63 %              0.13 %              r03-signoff
-DRC, LVS                             0, clean            0, clean            r03-signoff
-mutants, all and control             25 of 30, 19 of 20  27 of 30, 17 of 20  r03-signoff
-flat timing across both levels       PASS                                    r03-signoff
-scan flush, four-state reset run     PASS, PASS          PASS, PASS          r03-signoff
-clock trees, both levels             PASS                                    r03-signoff
-utilization                          PASS                52.81 %             r03-signoff
-hold buffers, both modes, 3 corners  1.56 %              1.26 %              r03-signoff
-timing from the hand-off folder      PASS                PASS                r03-signoff
-===================================  ==================  ==================  ========================
+===================================  ==================  ==================  ==========================
+Check                                Strip               Group               Run (r03-signoff)
+===================================  ==================  ==================  ==========================
+whole sign-off                       OPEN (mutants)      PASS                r09-signoff (OPEN, PASS)
+setup slack, slow, func              +0.209 ns           +0.655 ns           r09-signoff (+0.305, +0.743)
+hold slack, every corner and mode    +0.109 ns           +0.021 ns           r09-signoff (+0.106, +0.018)
+static IR drop                       0.68 %              0.17 %              r09-signoff (0.63, 0.13)
+DRC, LVS                             0, clean            0, clean            r09-signoff
+mutants, all and control             25 of 30, 18 of 20  27 of 30, 18 of 20  r09-signoff
+flat timing across both levels       PASS                                    r09-signoff
+scan flush, four-state reset run     PASS, PASS          PASS, PASS          r09-signoff
+clock trees, both levels             PASS                                    r09-signoff
+utilization                          PASS                53.17 %             r09-signoff (52.81)
+hold buffers, both modes, 3 corners  1.90 %              1.81 %              r09-signoff (1.56, 1.26)
+timing from the hand-off folder      PASS                PASS                r09-signoff
+===================================  ==================  ==================  ==========================
 
 The open items are these:
 
 * The strip's mutant score is 25 of 30 in the all-modules draw, against the
-  26 needed (runs r03-signoff and m01-attempts). Three survivors are lost
+  26 needed (runs r03-signoff, m01-attempts and r09-signoff). Three survivors are lost
   resets of registers whose input their own reset synchronizer holds at the
   reset value while the clock runs, one (``reader_down``) is redundant logic,
   and one is a counter bit beyond the testbench's reach. The strip is
@@ -617,24 +625,26 @@ outputs an output delay of 5.7 ns, in place of the 5.0 and 5.5 ns of
 section 6.2 (specification, section 12.2).
 
 The arrivals of the grade's clocks, measured as in section 4.2 on the
-sign-off extractions of run r06-g125 at the slow corner, are given in the
+sign-off extractions of run r09-g125 at the slow corner, are given in the
 following table. Every ``core_clk``, ``rdo_clk`` and ``cfg_clk`` sink, and
 every ``scan_clk`` sink in ``shift``, lands in the window of 4.5 to 5.1 ns,
-and the registers at each level's ports lie within 0.084 ns of their
-clock's mean arrival in both modes (the bar is 0.25 ns).
+and the registers at each level's ports lie within 0.079 ns of their
+clock's mean arrival in both modes (the bar is 0.25 ns). In run r06-g125,
+before the repair of five faults, the ``scan_clk`` sinks landed at 4.565 to
+4.999 ns.
 
 =====================  ======  ======================  ======
 Clock                  Sinks   Slow (ns), mean         Skew
 =====================  ======  ======================  ======
-``core_clk``           14,949  4.621 to 4.924, 4.809   0.304
-``rdo_clk``            245     4.560 to 4.623, 4.581   0.063
-``cfg_clk``            94      4.651 to 4.666, 4.657   0.015
-``core_clk`` and       128     4.575 to 4.895          0.321
+``core_clk``           15,055  4.629 to 4.998, 4.773   0.369
+``rdo_clk``            246     4.657 to 4.728, 4.696   0.071
+``cfg_clk``            94      4.616 to 4.625, 4.620   0.009
+``core_clk`` and       128     4.684 to 4.988          0.304
 ``rdo_clk`` crossing
 registers
-``smp_clk0`` to        2,614   1.142 to 1.247, 1.192   0.105
-``smp_clk3``           each
-``scan_clk`` in        25,744  4.565 to 4.999, 4.709   0.434
+``smp_clk0`` to        2,634   1.125 to 1.285, 1.198   0.157
+``smp_clk3``           each    to 1.201
+``scan_clk`` in        25,931  4.545 to 5.005, 4.679   0.460
 ``shift``
 =====================  ======  ======================  ======
 

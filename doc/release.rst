@@ -525,41 +525,47 @@ left by the detailed router routed again (runs x01 and x02).
 9.2 Sign-off results
 --------------------
 
-Each release was signed off again from its rebuilt databases (runs
-r08-signoff, r08-eco, r08-g125 and r08-lp, ``runs/r08_repair_releases.rst``).
-The results are given in the following table.
+Each release was signed off again from its rebuilt databases, first in runs
+r08-signoff, r08-eco, r08-g125 and r08-lp (``runs/r08_repair_releases.rst``).
+Those runs left release 1.0's and 1.1's ``scan_clk`` sinks at 4.536 to
+5.239 ns in ``shift`` at the slow corner (skew 0.703 ns), release 1.1's
+group at 53.54 %, and three capacitance misses in release 1.2's strip. Run
+x03 removed all three (``runs/x03_shift_clocks_and_split.rst``): release
+1.0's group delays its ``core_clk`` tree's scan input until that tree lands
+with its ``smp_clk`` tree, the strip's ``scan_clk`` trunk has a repeater
+every 800 um rather than 400 um, and the last repair stage splits a net
+still over a limit once routed with a buffer at its wire's farthest point.
+Releases 1.2 and 1.3 keep their scan clock structure, whose two trees
+already land together. Releases 1.0 to 1.2 were then signed off again in
+runs r09-signoff, r09-eco, r09-g125 and r09-g125b
+(``runs/r09_releases_after_clock_matching.rst``), and release 1.3's
+databases, built again, are equal to those of r08-lp. The results are given
+in the following table.
 
 =========================================  =================  =================  =================  =================
 Figure, group / strip                      1.0                1.1                1.2                1.3
 =========================================  =================  =================  =================  =================
-sign-off verdict                           PASS / OPEN        PASS / FAIL        PASS / not run     PASS / PASS
-setup slack, slow, ``func`` (ns)           +0.471 / +0.652    +0.177 / +0.652    +0.427 / -         +0.790 / +0.928
-hold slack, worst (ns)                     +0.035 / +0.108    +0.037 / +0.108    +0.053 / -         +0.058 / +0.112
-power in the workload (mW)                 32.61 / 146.32     32.78 / 146.98     30.78 / -          24.56 / 113.46
-static IR drop (%)                         0.13 / 0.67        0.14 / 0.67        0.03 / -           0.02 / 0.65
-mutants, all modules, of 30                27 / 25            27 / 25            27 / -             27 / 26
-group utilization, routed (%)              53.36              53.54              52.82              53.09
+sign-off verdict                           PASS / OPEN        PASS / OPEN        PASS / OPEN        PASS / PASS
+setup slack, slow, ``func`` (ns)           +0.655 / +0.209    +0.050 / +0.209    +0.427 / +0.170    +0.790 / +0.928
+hold slack, worst (ns)                     +0.021 / +0.109    +0.036 / +0.109    +0.053 / +0.108    +0.058 / +0.112
+power in the workload (mW)                 32.60 / 146.27     32.76 / 146.91     30.78 / 140.39     24.56 / 113.46
+static IR drop (%)                         0.17 / 0.68        0.17 / 0.68        0.03 / 0.70        0.02 / 0.65
+mutants, all modules, of 30                27 / 25            27 / 25            27 / 25            27 / 26
+group utilization, routed (%)              53.17              53.35              52.82              53.09
+``scan_clk`` in ``shift``, slow (ns)       4.640 to 5.067     4.642 to 5.074     4.545 to 5.005     4.606 to 5.006
 =========================================  =================  =================  =================  =================
 
-The strips of releases 1.0 and 1.1 miss the mutant score by one, with the
-five survivors of release 1.0's pending row. Release 1.1's row was added
-after its run, which therefore ended SIGNOFF FAIL and not OPEN. Release
-1.2's strip was laid out, but its last repair stage left three capacitance
-misses in each mode (0.31 to 0.33 pF against 0.30 pF), so only its lock,
-design and crossing checks were run, and they passed with the strip's new
-reason for the reset crossings.
-
-The project's checks passed on every release that ran them, but two: in
-releases 1.0 and 1.1 the ``scan_clk`` sinks arrive at 4.536 to 5.239 ns in
-``shift`` at the slow corner, with a skew of 0.703 ns, and release 1.1's
-group routes at 53.54 %. Both stand in ``signoff/pending``. Release 1.3's
-clock trees pass (``scan_clk`` 4.606 to 5.006 ns).
+The strips of releases 1.0 to 1.2 miss the mutant score by one, each with
+the five survivors of release 1.0's pending row, and stand OPEN on their
+pending rows. Every project check passed in every release.
 
 9.3 Hand-off contents
 ---------------------
 
 Each release's hand-off folder (``make handoff``, ``make eco-handoff``,
-``make lp-handoff``) was written again from its rebuilt databases in runs
-r08-signoff, r08-eco and r08-lp. Each manifest names commit f175238 as
-dirty, because the run's sign-off had already written its record figures into
-``runs/signoff.csv``.
+``make g125-handoff``, ``make lp-handoff``) was written again from its
+rebuilt databases: release 1.0's in run r09-signoff (manifest commit
+b35de3e, dirty because the run's sign-off had already written its record
+figures into ``runs/signoff.csv``), release 1.1's in run r09-eco (62ebe35,
+dirty for the same reason), release 1.2's in run r09-g125 (62ebe35), and
+release 1.3's in run r08-lp (f175238, dirty), whose databases are unchanged.
