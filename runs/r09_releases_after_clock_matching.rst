@@ -93,7 +93,15 @@ the all-modules draw (25 of 30, 26 needed):
 
 Release 1.2's strip had reached 26 of 30 in run r06-g125, before the repair
 of five faults changed the draw. Its row ``strip_125:mutants`` was added
-after run r09-g125, which therefore ended SIGNOFF FAIL. The strips' figures
+after run r09-g125, which therefore ended SIGNOFF FAIL. Run r09-g125b
+signed the strip off once more in the same clone with that row (``make
+g125-signoff-strip``, pending list of commit fee9fbf), with every figure as
+before:
+
+.. code-block:: text
+
+   SIGNOFF OPEN strip_125 (not signed off): 30 passed; open: mutants; not applicable: rebuilt, faults, record
+ The strips' figures
 are given in the following table, with those of r08 in brackets.
 
 =========================  ==================  ==================  ==================
@@ -107,12 +115,11 @@ DRC violations             0                   0                   0
 =========================  ==================  ==================  ==================
 
 The strip's worst setup path in ``func`` is now its own register bridge's
-read, from ``u_reg_bridge.access_addr[6]`` (reached 5.126 ns after the
-port, with 0.28 pF on its output) to ``u_reg_bridge.answer_rdata[8]``
-(reached 4.594 ns after it), so 0.53 ns of the strip's ``core_clk`` skew
-falls on that path. The strip was placed afresh with the new ``scan_clk``
-trunk, and the cause of that skew was not worked through further, since the
-path meets setup at every corner.
+read, from ``u_reg_bridge.access_addr[6]`` (0.28 pF on its output) to
+``u_reg_bridge.answer_rdata[8]``, with 7.84 ns of data path and 0.06 ns of
+clock skew after the reconvergence credit. The strip was placed afresh with
+the new ``scan_clk`` trunk, and in r08 that path was not among the worst.
+It meets setup at every corner, and it was not worked through further.
 
 4 Project checks
 ================
@@ -143,10 +150,9 @@ hold buffers, strip            1.90 %      1.90 %      1.42 %
 =============================  ==========  ==========  ==========
 
 The rows ``clock_tree`` and ``utilization`` were taken out of
-``signoff/pending``. ``make signoff`` and ``make eco`` ended with a FAIL on
-the strip's sign-off step alone, and ``make g125`` on the strip's sign-off
-step alone. ``make eco`` also ran the pile-up measurement (1,378 records
-compared, 0 mismatches).
+``signoff/pending``. ``make signoff``, ``make eco`` and ``make g125`` ended
+with a FAIL on the strip's sign-off step alone. ``make eco`` also ran the
+pile-up measurement (1,378 records compared, 0 mismatches).
 
 5 Not run
 =========

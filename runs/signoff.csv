@@ -136,21 +136,21 @@ strip_125,bench_train_error,0.375
 strip_125,bench_train_missed,0
 strip_125,bench_train_spurious,2
 strip_125,bench_window_samples,48
-strip_125,cell_area_um2,421975
+strip_125,cell_area_um2,443301
 strip_125,core_area_um2,1.08661e+07
 strip_125,die_area_um2,1.09386e+07
-strip_125,excepted_endpoints,4404
+strip_125,excepted_endpoints,4534
 strip_125,exceptions,32
 strip_125,fit_interval_over_window,9
-strip_125,hold_slack_ns,0.081019
+strip_125,hold_slack_ns,0.108015
 strip_125,max_delays_ns,104
 strip_125,period_ns,8
 strip_125,pileup4_over_bound,0
-strip_125,power_mw,137.443
-strip_125,setup_slack_ns,0.601877
-strip_125,synth_cells,13764
-strip_125,timed_endpoints,18913
-strip_125,wire_length_um,3.53518e+06
+strip_125,power_mw,140.391
+strip_125,setup_slack_ns,0.170282
+strip_125,synth_cells,15130
+strip_125,timed_endpoints,19358
+strip_125,wire_length_um,3.71315e+06
 strip_eco,bench_fit_interval_cycles,57
 strip_eco,bench_midway_error,0.004
 strip_eco,bench_midway_missed,0

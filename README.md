@@ -37,14 +37,17 @@ the repair are given in the following table.
 
 | Release | Content | Build | Verdict after the repair, group / strip | Runs |
 |---|---|---|---|---|
-| 1.0 | the design at 115 MHz | `make signoff` | PASS / OPEN (mutants) | r08-signoff |
-| 1.1 | functional ECO of the routed group: three fitter cases fixed | `make eco` | PASS / FAIL (mutants, now a pending row) | r08-eco |
-| 1.2 | 125 MHz speed grade of 1.1, a drop-in derivative | `make g125` | PASS / not signed off | r08-g125 |
-| 1.3 | 1.1 at 115 MHz with its power recovered, a drop-in derivative | `make lp` | PASS / PASS | r08-lp |
+| 1.0 | the design at 115 MHz | `make signoff` | PASS / OPEN (mutants) | r09-signoff |
+| 1.1 | functional ECO of the routed group: three fitter cases fixed | `make eco` | PASS / OPEN (mutants) | r09-eco |
+| 1.2 | 125 MHz speed grade of 1.1, a drop-in derivative | `make g125` | PASS / OPEN (mutants) | r09-g125, r09-g125b |
+| 1.3 | 1.1 at 115 MHz with its power recovered, a drop-in derivative | `make lp` | PASS / PASS | r08-lp (databases equal in r09-lp) |
 
-After the repair only release 1.3 gives SIGNOFF PASS at both levels with its
-project checks passing, so the design is not signed off in releases 1.0 to
-1.2. The misses stand in `signoff/pending` and under "Closed and open".
+Release 1.3 gives SIGNOFF PASS at both levels with every project check
+passing. In releases 1.0 to 1.2 every project check passes and so does the
+group's sign-off, and each strip's sign-off misses only the mutant score:
+25 of 30 in the all-modules draw against 26, with the same five survivors in
+all three, which stand in `signoff/pending`. The design is therefore not
+signed off in releases 1.0 to 1.2.
 
 Release 1.1 fixes three fitter cases found after the RTL freeze (design
 review, section 3) as a functional ECO of the routed group of release 1.0.
@@ -63,16 +66,21 @@ times as long as it is tall).
 
 ### Results after the repair
 
-The figures below come from runs r08-signoff, r08-eco, r08-g125 and r08-lp
-(`runs/r08_repair_releases.rst`), one clone of the repository for each
-release at commit f175238, with the layouts built once at `THREADS=8` and
-the sign-off command run with `SIGNOFF_FLAGS=--record`. The groups of
-releases 1.0 and 1.1 were signed off from databases built at commit 700b727,
-equal in checksum to those of f175238. The commits after f175238 change
-documents, run records and the pending list, not the layouts. Release 1.2's strip was laid out, but its last
-repair stage left three capacitance misses in each mode (0.31 to 0.33 pF
-against 0.30 pF), so its sign-off was not run beyond the lock, design and
-crossing checks, which passed.
+The figures of releases 1.0 to 1.2 come from runs r09-signoff, r09-eco,
+r09-g125 and r09-g125b (`runs/r09_releases_after_clock_matching.rst`), one
+clone of the repository for each release, with the layouts built at
+`THREADS=8` and the sign-off command run with `SIGNOFF_FLAGS=--record`.
+Release 1.0 ran at commit b35de3e, and releases 1.1 and 1.2 at 62ebe35,
+which changes only documents after b35de3e. Release 1.2's strip was signed
+off once more (run r09-g125b) at 62ebe35 with the pending list of fee9fbf.
+Release 1.3's figures come from run r08-lp at commit f175238
+(`runs/r08_repair_releases.rst`), since its databases built at b35de3e are
+equal in checksum to r08-lp's. The commits after these change documents,
+run records and the pending list, not the layouts. Run x03 (`runs/x03_shift_clocks_and_split.rst`) gives the
+two layout changes after r08: release 1.0's groups delay their `core_clk`
+tree in `shift` to land with their `smp_clk` tree and its strip has a
+`scan_clk` repeater every 800 um, and each strip's last repair stage splits
+a net still over a limit once routed.
 
 The sign-off figures of each release's group are given in the following
 table.
@@ -80,11 +88,11 @@ table.
 | Group | 1.0 | 1.1 | 1.2 | 1.3 |
 |---|---|---|---|---|
 | Sign-off verdict | PASS | PASS | PASS | PASS |
-| Setup slack, slow, `func` | +0.471 ns | +0.177 ns | +0.427 ns | +0.790 ns |
-| Hold slack, every corner and mode | +0.035 ns | +0.037 ns | +0.053 ns | +0.058 ns |
-| Power in the workload | 32.61 mW | 32.78 mW | 30.78 mW | 24.56 mW |
-| Utilization, routed (53 %) | 53.36 % | 53.54 % | 52.82 % | 53.09 % |
-| Static IR drop (1.5 % a level) | 0.13 % | 0.14 % | 0.03 % | 0.02 % |
+| Setup slack, slow, `func` | +0.655 ns | +0.050 ns | +0.427 ns | +0.790 ns |
+| Hold slack, every corner and mode | +0.021 ns | +0.036 ns | +0.053 ns | +0.058 ns |
+| Power in the workload | 32.60 mW | 32.76 mW | 30.78 mW | 24.56 mW |
+| Utilization, routed (53 %) | 53.17 % | 53.35 % | 52.82 % | 53.09 % |
+| Static IR drop (1.5 % a level) | 0.17 % | 0.17 % | 0.03 % | 0.02 % |
 | DRC violations | 0 | 0 | 0 | 0 |
 | Mutants, all modules and control (26 of 30, 14 of 20) | 27 of 30, 18 of 20 | 27 of 30, 18 of 20 | 27 of 30, 18 of 20 | 27 of 30, 17 of 20 |
 | Synthesized cells | 20,130 | 20,385 | 20,329 | 19,899 |
@@ -94,39 +102,42 @@ table.
 
 | Strip | 1.0 | 1.1 | 1.2 | 1.3 |
 |---|---|---|---|---|
-| Sign-off verdict | OPEN (mutants, pending) | FAIL (mutants, now pending) | not run | PASS |
-| Setup slack, slow, `func` | +0.652 ns | +0.652 ns | not run | +0.928 ns |
-| Hold slack, every corner and mode | +0.108 ns | +0.108 ns | not run | +0.112 ns |
-| Power in the workload | 146.32 mW | 146.98 mW | not run | 113.46 mW |
-| Static IR drop (1.5 % a level) | 0.67 % | 0.67 % | not run | 0.65 % |
-| DRC violations | 0 | 0 | not run | 0 |
-| Mutants, all modules and control (26 of 30, 14 of 20) | 25 of 30, 18 of 20 | 25 of 30, 19 of 20 | not run | 26 of 30, 18 of 20 |
-| Synthesized cells | 15,017 | 15,017 | not run | 15,017 |
+| Sign-off verdict | OPEN (mutants, pending) | OPEN (mutants, pending) | OPEN (mutants, pending) | PASS |
+| Setup slack, slow, `func` | +0.209 ns | +0.209 ns | +0.170 ns | +0.928 ns |
+| Hold slack, every corner and mode | +0.109 ns | +0.109 ns | +0.108 ns | +0.112 ns |
+| Power in the workload | 146.27 mW | 146.91 mW | 140.39 mW | 113.46 mW |
+| Static IR drop (1.5 % a level) | 0.68 % | 0.68 % | 0.70 % | 0.65 % |
+| DRC violations | 0 | 0 | 0 | 0 |
+| Mutants, all modules and control (26 of 30, 14 of 20) | 25 of 30, 18 of 20 | 25 of 30, 19 of 20 | 25 of 30, 19 of 20 | 26 of 30, 18 of 20 |
+| Synthesized cells | 15,017 | 15,017 | 15,130 | 15,017 |
 
-The project's checks ran on each release's sign-off files (runs r08-signoff,
-r08-eco and r08-lp). In releases 1.0 and 1.1 the scan flush through all 12
-chains found no wrong bit, the four-state runs, the SRAM input check, flat
-timing in both modes at every corner (setup +0.512 and +0.177 ns at slow,
-hold +0.048 ns at fast), the hold-buffer figures (2.42 % of the group's cell
-area, 1.53 % of the strip's) and the hand-off check (8 of 8 pairs within 1
-ps) passed. The clock-tree check failed in `shift` at the slow corner in
-both, with `scan_clk` sinks at 4.536 to 5.239 ns and a skew of 0.703 ns
-(`core_clk` in `func` 4.631 to 4.994 ns, skew 0.363 ns), and release 1.1's
-group routes at 53.54 %, above the 53.5 % that the utilization check allows.
-Both stand in `signoff/pending`. In release 1.3 every check passed: the scan
-flush through all 12 chains with no wrong bit, the four-state runs, the SRAM
-input check, flat timing (setup +0.821 ns at slow, hold +0.058 ns at fast),
-the clock trees (`core_clk` in `func` 4.627 to 5.027 ns, `scan_clk` in
-`shift` 4.606 to 5.006 ns, skew 0.401 ns at slow), the group's utilization
-of 53.09 % and the hand-off check (8 of 8 pairs within 1 ps). Its hold
-buffers are 1.61 % of the group's cell area and 1.70 % of the strip's, both
-levels match release 1.1's frames in the floorplan check, and the bad-input
-cases were caught, so `make lp` ended with `lp: PASS`.
+The project's checks ran on each release's sign-off files, and every one
+passed in every release. In releases 1.0, 1.1 and 1.2 the scan flush
+through all 12 chains found no wrong bit, and the four-state runs, the SRAM
+input check, flat timing in both modes at every corner (setup +0.209,
++0.050 and +0.170 ns at slow, hold +0.021, +0.036 and +0.053 ns at fast),
+the clock trees, the utilization, the hold-buffer figures (1.81 %, 1.80 %
+and 1.41 % of the group's cell area, 1.90 %, 1.90 % and 1.42 % of the
+strip's), the hand-off check (8 of 8 pairs within 5 ps) and the bad-input
+cases passed, with release 1.2's floorplan check against release 1.1's
+frames. The clock trees are given in the following table, at the slow
+corner on sign-off's extraction, as the earliest to latest sink and the
+skew.
 
-The picture above is release 1.0's routed strip (`make pictures`), and
-release 1.3's routed group and strip are `doc/group_lp_routed.png` and
-`doc/strip_lp_routed.png` (`make lp-pictures`), all from the databases of
-runs r08.
+| Clock | 1.0 | 1.1 | 1.2 | 1.3 |
+|---|---|---|---|---|
+| `core_clk` in `func` (4.5 to 5.1 ns, 0.6 ns) | 4.660 to 5.025 ns, 0.365 ns | 4.660 to 5.026 ns, 0.366 ns | 4.629 to 4.998 ns, 0.369 ns | 4.627 to 5.027 ns, 0.401 ns |
+| `scan_clk` in `shift` (4.5 to 5.1 ns, 0.6 ns) | 4.640 to 5.067 ns, 0.427 ns | 4.642 to 5.074 ns, 0.432 ns | 4.545 to 5.005 ns, 0.460 ns | 4.606 to 5.006 ns, 0.401 ns |
+
+In release 1.3 every check passed in run r08-lp: flat timing (setup +0.821
+ns at slow, hold +0.058 ns at fast), hold buffers of 1.61 % of the group's
+cell area and 1.70 % of the strip's, both levels matching release 1.1's
+frames in the floorplan check, and `make lp` ended with `lp: PASS`.
+
+The picture above is release 1.0's routed strip (`make pictures`, run
+r09-signoff's databases), and release 1.3's routed group and strip are
+`doc/group_lp_routed.png` and `doc/strip_lp_routed.png` (`make
+lp-pictures`, run r08-lp's databases).
 
 The figures of the releases as first built, before the repair (runs r03 to
 r07), are in the release notes, sections 1 to 8. They do not describe the
@@ -138,40 +149,34 @@ Closed: specification, interface and review table; RTL of both levels at
 full size; reference model and testbench; constraints by level and mode;
 floorplans, power grids, scan chains, clock trees, routing and the ECO
 stage of both levels, with the strip's clock delay chains matched again on
-the routed layout; GDS, abstracts and Liberty views of both levels with the
-arcs of both modes, each corner written in a session of its own; stand-alone
+the routed layout and each net still over a limit once routed split by a
+buffer; GDS, abstracts and Liberty views of both levels with the arcs of
+both modes, each corner written in a session of its own; stand-alone
 hand-off constraints with a manifest; the project's scan, four-state,
 flat-timing, clock, utilization, hold-buffer, hand-off and SRAM input checks,
-each seen to fail on a bad input; release 1.1's functional ECO of the group
-(specification, section 11), release 1.2's 125 MHz grade (section 12) and
-release 1.3's power recovery (section 13), each with its own sign-off
-configurations; the repair of five faults in every release (release notes,
-section 9), with its rules reviewed before the RTL was merged (design
-review, section 7), a bench test of each fault that failed on the RTL
-before the repair (run t01-faults), the SRAM input check
-(`make check-macro-ports`), and the strip's layout at the SRAM pair's west
-corner (runs x01 and x02); the twelve outcomes that the specification and
-interface had left open, and the strip's reset-crossing reason, which now
-states the register port's toggle reset as the RTL builds it.
+each seen to fail on a bad input, passing in every release; release 1.1's
+functional ECO of the group (specification, section 11), release 1.2's 125
+MHz grade (section 12) and release 1.3's power recovery (section 13), each
+with its own sign-off configurations; the repair of five faults in every
+release (release notes, section 9), with its rules reviewed before the RTL
+was merged (design review, section 7), a bench test of each fault that
+failed on the RTL before the repair (run t01-faults), the SRAM input check
+(`make check-macro-ports`), the strip's layout at the SRAM pair's west
+corner (runs x01 and x02), and the scan clock's landing in `shift` and the
+last repair stage's capacitance misses of the rebuilt layouts (run x03); the
+twelve outcomes that the specification and interface had left open, and the
+strip's reset-crossing reason, which now states the register port's toggle
+reset as the RTL builds it.
 
 Open:
 
-- Releases 1.0 and 1.1, strip: the mutant score, 25 of 30 in the
-  all-modules draw (26 needed), with the same five survivors in both: three
-  lost resets of registers whose input their own reset clears while the
-  clock runs, `reader_down` held low, and bit 25 of the `DROPPED[1]`
-  counter, which needs 0.29 s of simulated time (rows `strip:mutants` and
-  `strip_eco:mutants`). Release 1.1's draw reached 26 of 30 before the
-  repair moved it. Release 1.1's strip run ended SIGNOFF FAIL on that item,
-  since its row was added after the run.
-- Release 1.2, strip: laid out but not signed off after the repair. Its last
-  repair stage left three capacitance misses in each mode (0.31 to 0.33 pF
-  against 0.30 pF on the sign-off extraction), which the stage's design
-  repair did not remove. Only its lock, design and crossing checks were run
-  (PASS).
-- Releases 1.0 and 1.1: the clock-tree check in `shift` at the slow corner
-  (`scan_clk` sinks up to 5.239 ns, skew 0.703 ns), and release 1.1's group
-  utilization (53.54 %), both in `signoff/pending`.
+- Releases 1.0, 1.1 and 1.2, strip: the mutant score, 25 of 30 in the
+  all-modules draw (26 needed), with the same five survivors in all three:
+  three lost resets of registers whose input their own reset clears while
+  the clock runs, `reader_down` held low, and bit 25 of the `DROPPED[1]`
+  counter, which needs 0.29 s of simulated time (rows `strip:mutants`,
+  `strip_eco:mutants` and `strip_125:mutants`). Releases 1.1 and 1.2 drew 26
+  of 30 before the repair moved the draw.
 - The repair of fault 2 drops the late window of a group that is enabled
   again, where the fault's report asked for it to leave first: the window
   of the other group that it should precede had already been sent before
