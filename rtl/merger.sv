@@ -57,6 +57,7 @@ module merger (
   logic [3:0]        valid_seen;
   logic [3:0]        joining;
   logic [3:0]        behind;
+  logic [3:0]        early;
   logic [3:0]        stale;
 
   // Heads and horizons as the links showed them one cycle earlier
@@ -128,9 +129,12 @@ module merger (
     capture_horizon <= horizon;
   end
 
-  // A snapshot is fresh when it was taken with no window in flight, so the
-  // heads that it compares are still the heads when the decision is used.
-  assign quiet = ~locked & ~out_valid & downstream_idle & ~time_load & ~join_seen & hold_cycles == 4'd0;
+  // A snapshot is fresh when it was taken with no window and no discard in
+  // flight, so the heads that it compares are still the heads when the
+  // decision is used. A discard removes a head without a window, so a
+  // decision spanning one could start a window on a head already gone.
+  assign quiet = ~locked & ~out_valid & downstream_idle & ~time_load & ~join_seen & hold_cycles == 4'd0
+               & ~|discard;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -396,17 +400,21 @@ module merger (
   // Joining groups
   // ---------------------------------------------------------------------------
 
-  // A group joins when its horizon turns valid and stays joining until its
-  // horizon reaches the sent time. Meanwhile a head before the sent time
-  // would leave after later windows, so it is kept out of the selection, as
-  // if the link were empty, and its receiver drops it. The compares count
-  // only while joining, where both times lie close together.
+  // A group joins when its horizon turns valid and stays joining until both
+  // its horizon and its head reach the sent time. Meanwhile a head before
+  // the sent time would leave after later windows, so it is kept out of the
+  // selection, as if the link were empty, and its receiver drops it. The
+  // horizon no longer covers records already in the receiver, so the join
+  // waits for the head too. Records arrive in trigger order, so a spare
+  // record never lies before its head. The compares count only while
+  // joining, where the times lie close together.
   assign valid_seen = capture_present | capture_empty;
 
   always_comb begin
     for (int g = 0; g < 4; g++) begin
       behind[g] = signed'(capture_horizon[g] - sent_time) < 0;
-      stale[g]  = joining[g] & capture_present[g] & signed'(capture_head[g] - sent_time) < 0;
+      early[g]  = capture_present[g] & signed'(capture_head[g] - sent_time) < 0;
+      stale[g]  = joining[g] & early[g];
     end
   end
 
@@ -415,7 +423,7 @@ module merger (
       joining <= 4'd0;
       discard <= 4'd0;
     end else begin
-      joining <= horizon_valid & (~valid_seen | joining & behind);
+      joining <= horizon_valid & (~valid_seen | joining & (behind | early));
       discard <= stale;
     end
   end
