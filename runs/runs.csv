@@ -139,3 +139,4 @@ r09-g125,2026-12-26,62ebe35,strip,make g125: SIGNOFF FAIL on mutants alone (25 o
 r09-lp,2026-12-26,b35de3e,group,make lp-layout: final.def equal to r08-lp; its sign-off stands,+0.790,0.000,+0.058,0,0,,53.1
 r09-lp,2026-12-26,b35de3e,strip,make lp-layout: final.def equal to r08-lp; its sign-off stands,+0.928,0.000,+0.112,0,0,,73.9
 r09-g125b,2026-12-26,62ebe35 (pending of fee9fbf),strip,make g125-signoff-strip with the row strip_125:mutants: SIGNOFF OPEN (mutants 25 of 30),+0.170,0.000,+0.108,2,0,443301,73.9
+t02-join-discard,2026-12-26,2a1db12,strip,join_discard: fails on the landed RTL and passes with the merger repair; sign-off bench 22 of 22 on the repaired RTL,,,,,,,
