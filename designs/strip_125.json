@@ -140,7 +140,7 @@
       "+test=resets_alone",
       "+test=resets_min",
       "+test=coincidence",
-      "+test=order_ties,join,preload,watchdog_reset"
+      "+test=order_ties,join,preload,watchdog_reset,join_discard"
     ]
   },
   "spec": "doc/specification.rst",
