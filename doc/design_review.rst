@@ -703,3 +703,74 @@ was run for the review. The findings are listed in the following table.
 The review did not check the rules by simulation, a timed gate-level run of a
 reset at each phase of a template write, or the metastability of the enables
 that can take either value at the edge where a reset lands.
+
+8 Review of the join repair
+===========================
+
+A window of several records from a group enabled again below the sent time
+could stop the merger for good, because a decision taken before a discard
+could start a window on a head already gone, and because the join ended
+while heads before the sent time still waited in the receiver. The repair
+(specification, sections 5.1 and 5.2) changes the merger's rules, so it was
+reviewed against the requirements, the plan, the specification and the RTL
+by a review with no part in it. Cases were worked through cycle by cycle on
+the RTL and run on a random testbench of the merger and four link receivers
+with a behavioural group (24 runs of 400,000 cycles, about 65,000 discards),
+and the strip bench's ``join`` test was run on the RTL before and after the
+repair. The findings are listed in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 36 7 27 10 6
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+     - Status
+   * - 1 No test of the repair
+     - The strip bench's ``join`` test passes on the merger before the
+       repair as well, so a return of the fault goes unseen.
+     - medium
+     - The bench gains ``join_discard``: windows of two to four records at
+       six distances after an enable, each discarded whole and counted, the
+       other groups' windows in order and a time-clear acknowledged after
+       them (section 10.2).
+     - test ``join_discard``
+     - fixed
+   * - 2 Equal trigger at the sent time
+     - Group 2's window with trigger F has been sent when joining group 0's
+       head with the same trigger arrives. T - F = 0 is not discarded, so
+       group 0's window leaves after group 2's, against group order for
+       equal triggers. The merger behaved so before the repair.
+     - low
+     - None. Discarding the tie would lose a window that can be coincident
+       with the one sent. Section 5.2 states the exception.
+     - none
+     - open
+   * - 3 Start rule without cycles
+     - Section 5.1 read "from that snapshot up to the start", which can be
+       taken to exclude the snapshot's own cycle, where a discard removes
+       the head just after it is captured.
+     - low
+     - Section 5.1 gives the cycles: a start in cycle m needs no discard in
+       cycles m - 4 to m.
+     - none
+     - fixed
+   * - 4 Cases that passed
+     - The report's case with windows of one to four records, gaps between
+       beats and output stalls, a discard meeting a start on another group,
+       two and three groups joining at once, a group turning invalid while
+       joining with a head, a time-clear meeting a join, the count near the
+       wrap, the horizon covering every record not yet accepted, and the
+       lock ending in every run. Each half of the repair was also found
+       enough on its own at the present latencies.
+     - none
+     - none
+     - none
+     - passed
+
+The review did not run the real group RTL inside its random testbench, a
+reset or a stopped sample clock during a join, the reload after a gap with no
+valid group, or any netlist.
