@@ -139,4 +139,12 @@ r09-g125,2026-12-26,62ebe35,strip,make g125: SIGNOFF FAIL on mutants alone (25 o
 r09-lp,2026-12-26,b35de3e,group,make lp-layout: final.def equal to r08-lp; its sign-off stands,+0.790,0.000,+0.058,0,0,,53.1
 r09-lp,2026-12-26,b35de3e,strip,make lp-layout: final.def equal to r08-lp; its sign-off stands,+0.928,0.000,+0.112,0,0,,73.9
 r09-g125b,2026-12-26,62ebe35 (pending of fee9fbf),strip,make g125-signoff-strip with the row strip_125:mutants: SIGNOFF OPEN (mutants 25 of 30),+0.170,0.000,+0.108,2,0,443301,73.9
-t02-join-discard,2026-12-26,2a1db12,strip,join_discard: fails on the landed RTL and passes with the merger repair; sign-off bench 22 of 22 on the repaired RTL,,,,,,,
+t02-join-discard,2026-12-26,d67222d,strip,join_discard: fails on the landed RTL and passes with the merger repair; sign-off bench 22 of 22 on the repaired RTL,,,,,,,
+r10-signoff,2026-12-26,567fed2,group,make signoff (release 1.0; final.def equal to r09-signoff): SIGNOFF PASS 29,+0.655,0.000,+0.021,7,0,574971,53.2
+r10-signoff,2026-12-26,567fed2,strip,make signoff after the join repair: SIGNOFF OPEN (mutants 25 of 30); every project check passes (scan_clk 4.563 to 5.029 ns),+0.565,0.000,+0.082,0,0,441636,73.9
+r10-eco,2026-12-26,567fed2,group,make eco (ECO group final.def equal to r09-eco): SIGNOFF PASS 30; utilization 53.35 %,+0.050,0.000,+0.036,,0,578251,53.4
+r10-eco,2026-12-26,567fed2,strip,make eco (release 1.0's strip of r10-signoff): SIGNOFF OPEN (mutants 25 of 30); every project check passes,+0.565,0.000,+0.082,0,0,441636,73.9
+r10-g125,2026-12-26,567fed2,group,make g125 (final.def equal to r09-g125): SIGNOFF PASS 30,+0.427,0.000,+0.053,4,0,568680,52.8
+r10-g125,2026-12-26,567fed2,strip,make g125 after the join repair: SIGNOFF OPEN (mutants 25 of 30); every project check passes,+0.244,0.000,+0.111,1,0,442861,73.9
+r10-lp,2026-12-26,567fed2,group,make lp (final.def equal to r08-lp): SIGNOFF PASS 30,+0.790,0.000,+0.058,0,0,573599,53.1
+r10-lp,2026-12-26,567fed2,strip,make lp after the join repair: SIGNOFF PASS 31; lp: PASS,+0.601,0.000,+0.109,0,0,440504,73.9

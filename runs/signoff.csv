@@ -107,21 +107,21 @@ group_lp,wire_length_um,2.02837e+06
 strip,bench_fit_interval_cycles,57
 strip,bench_pileup4_cycles,228
 strip,bench_window_samples,48
-strip,cell_area_um2,441872
+strip,cell_area_um2,441636
 strip,core_area_um2,1.08661e+07
 strip,die_area_um2,1.09386e+07
-strip,excepted_endpoints,4534
+strip,excepted_endpoints,4542
 strip,exceptions,32
 strip,fit_interval_over_window,9
-strip,hold_slack_ns,0.10936
+strip,hold_slack_ns,0.08219
 strip,max_delays_ns,106.087
 strip,period_ns,8.69565
 strip,pileup4_over_bound,0
-strip,power_mw,146.271
-strip,setup_slack_ns,0.208565
-strip,synth_cells,15017
-strip,timed_endpoints,19358
-strip,wire_length_um,3.66557e+06
+strip,power_mw,146.318
+strip,setup_slack_ns,0.564918
+strip,synth_cells,15010
+strip,timed_endpoints,19362
+strip,wire_length_um,3.68536e+06
 strip_125,bench_fit_interval_cycles,57
 strip_125,bench_midway_error,0.004
 strip_125,bench_midway_missed,0
@@ -136,21 +136,21 @@ strip_125,bench_train_error,0.375
 strip_125,bench_train_missed,0
 strip_125,bench_train_spurious,2
 strip_125,bench_window_samples,48
-strip_125,cell_area_um2,443301
+strip_125,cell_area_um2,442861
 strip_125,core_area_um2,1.08661e+07
 strip_125,die_area_um2,1.09386e+07
 strip_125,excepted_endpoints,4534
 strip_125,exceptions,32
 strip_125,fit_interval_over_window,9
-strip_125,hold_slack_ns,0.108015
+strip_125,hold_slack_ns,0.110981
 strip_125,max_delays_ns,104
 strip_125,period_ns,8
 strip_125,pileup4_over_bound,0
-strip_125,power_mw,140.391
-strip_125,setup_slack_ns,0.170282
-strip_125,synth_cells,15130
+strip_125,power_mw,140.97
+strip_125,setup_slack_ns,0.244371
+strip_125,synth_cells,15147
 strip_125,timed_endpoints,19358
-strip_125,wire_length_um,3.71315e+06
+strip_125,wire_length_um,3.70387e+06
 strip_eco,bench_fit_interval_cycles,57
 strip_eco,bench_midway_error,0.004
 strip_eco,bench_midway_missed,0
@@ -165,21 +165,21 @@ strip_eco,bench_train_error,0.375
 strip_eco,bench_train_missed,0
 strip_eco,bench_train_spurious,2
 strip_eco,bench_window_samples,48
-strip_eco,cell_area_um2,441872
+strip_eco,cell_area_um2,441636
 strip_eco,core_area_um2,1.08661e+07
 strip_eco,die_area_um2,1.09386e+07
-strip_eco,excepted_endpoints,4534
+strip_eco,excepted_endpoints,4542
 strip_eco,exceptions,32
 strip_eco,fit_interval_over_window,9
-strip_eco,hold_slack_ns,0.10936
+strip_eco,hold_slack_ns,0.08219
 strip_eco,max_delays_ns,106.087
 strip_eco,period_ns,8.69565
 strip_eco,pileup4_over_bound,0
-strip_eco,power_mw,146.908
-strip_eco,setup_slack_ns,0.208565
-strip_eco,synth_cells,15017
-strip_eco,timed_endpoints,19358
-strip_eco,wire_length_um,3.66557e+06
+strip_eco,power_mw,146.955
+strip_eco,setup_slack_ns,0.564918
+strip_eco,synth_cells,15010
+strip_eco,timed_endpoints,19362
+strip_eco,wire_length_um,3.68536e+06
 strip_lp,bench_fit_interval_cycles,57
 strip_lp,bench_midway_error,0.004
 strip_lp,bench_midway_missed,0
@@ -194,18 +194,18 @@ strip_lp,bench_train_error,0.375
 strip_lp,bench_train_missed,0
 strip_lp,bench_train_spurious,2
 strip_lp,bench_window_samples,48
-strip_lp,cell_area_um2,441119
+strip_lp,cell_area_um2,440504
 strip_lp,core_area_um2,1.08661e+07
 strip_lp,die_area_um2,1.09386e+07
 strip_lp,excepted_endpoints,4536
 strip_lp,exceptions,32
 strip_lp,fit_interval_over_window,9
-strip_lp,hold_slack_ns,0.111553
+strip_lp,hold_slack_ns,0.109215
 strip_lp,max_delays_ns,106.087
 strip_lp,period_ns,8.69565
 strip_lp,pileup4_over_bound,0
-strip_lp,power_mw,113.461
-strip_lp,setup_slack_ns,0.927698
-strip_lp,synth_cells,15017
+strip_lp,power_mw,113.833
+strip_lp,setup_slack_ns,0.601158
+strip_lp,synth_cells,15010
 strip_lp,timed_endpoints,19359
-strip_lp,wire_length_um,3.62714e+06
+strip_lp,wire_length_um,3.63833e+06
