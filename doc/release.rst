@@ -569,3 +569,69 @@ b35de3e, dirty because the run's sign-off had already written its record
 figures into ``runs/signoff.csv``), release 1.1's in run r09-eco (62ebe35,
 dirty for the same reason), release 1.2's in run r09-g125 (62ebe35), and
 release 1.3's in run r08-lp (f175238, dirty), whose databases are unchanged.
+
+10 Repair of the join
+=====================
+
+A window of several records from a group enabled again below the sent time
+could stop the merger for good, so that no further event left and a
+time-clear was never acknowledged. The strip's RTL is common to every
+release, so each release carries the repair and its strip was laid out once
+more: release 1.0's afresh from ``rtl/``, release 1.1's as the copy of
+release 1.0's, and releases 1.2's and 1.3's afresh with release 1.1's
+frames. The groups' RTL did not change, and their databases are equal to
+those of section 9. The rules were reviewed before the releases were built
+(design review, section 8). Sections 1 to 9 give the releases before this
+repair.
+
+10.1 Changes
+------------
+
+The fault, the rules that now hold and the test that fails on the RTL before
+the repair are given in the following table.
+
+================================  =================================================  ===========================
+Fault                             Rule now (specification)                           Test
+================================  =================================================  ===========================
+Merger stopped by a joining       a window starts in cycle m only if no discard is   ``join_discard``
+group's window of several         issued in cycles m - 4 to m, and a group stays
+records before the sent time      joining while its receiver's head lies before the
+                                  sent time (5.1, 5.2)
+================================  =================================================  ===========================
+
+``join_discard`` enables group 0 again below the sent time in six rounds,
+with windows of two to four records 30 to 175 samples after the enable. It
+failed on the RTL before the repair (run t02-join-discard) and passes in
+every release's sign-off. Every sign-off configuration runs it in the
+twelfth bench run.
+
+10.2 Sign-off results
+---------------------
+
+Each release was signed off again in runs r10-signoff, r10-eco, r10-g125
+and r10-lp at commit 567fed2 (``runs/r10_join_repair_releases.rst``). The
+results are given in the following table.
+
+=========================================  =================  =================  =================  =================
+Figure, group / strip                      1.0                1.1                1.2                1.3
+=========================================  =================  =================  =================  =================
+sign-off verdict                           PASS / OPEN        PASS / OPEN        PASS / OPEN        PASS / PASS
+setup slack, slow, ``func`` (ns)           +0.655 / +0.565    +0.050 / +0.565    +0.427 / +0.244    +0.790 / +0.601
+hold slack, worst (ns)                     +0.021 / +0.082    +0.036 / +0.082    +0.053 / +0.111    +0.058 / +0.109
+power in the workload (mW)                 32.60 / 146.32     32.76 / 146.95     30.78 / 140.97     24.56 / 113.83
+static IR drop (%)                         0.17 / 0.69        0.17 / 0.69        0.03 / 0.69        0.02 / 0.65
+mutants, all modules, of 30                27 / 25            27 / 25            27 / 25            27 / 26
+group utilization, routed (%)              53.17              53.35              52.82              53.09
+``scan_clk`` in ``shift``, slow (ns)       4.563 to 5.029     4.565 to 5.036     4.564 to 4.902     4.717 to 4.970
+=========================================  =================  =================  =================  =================
+
+The strips of releases 1.0 to 1.2 miss the mutant score by one with the
+five survivors of release 1.0's pending row, as before the repair, and
+stand OPEN on their pending rows. Every project check passed in every
+release, and ``make lp`` ended with ``lp: PASS``.
+
+10.3 Hand-off contents
+----------------------
+
+Each release's hand-off folder was written again from its databases in the
+runs of section 10.2, with manifest commit 567fed2 in all four.
