@@ -21,8 +21,8 @@ layouts of commit 4875782, which run r03-signoff built from a clean checkout,
 or measured on them by that run's checks. The group's layout is that of
 commit 5a095b5 (run r01-signoff), rebuilt with an equal checksum. The layouts
 of the release as delivered now carry the repair of five faults (section 5
-and release notes, section 9) and were built at commit b35de3e (run
-r09-signoff). They keep the outline, pins, power grid and budgets, and their
+and release notes, section 9) and the repair of the join (release notes,
+section 10), and were built at commit 567fed2 (run r10-signoff). They keep the outline, pins, power grid and budgets, and their
 clock arrivals and sign-off status are given in sections 4.2 and 10. The
 ports, registers and their behavior are described in the interface
 document, and the design in the specification.
@@ -201,34 +201,34 @@ since the sample budget counts from that clock's edge at the pin.
 
 The arrivals at every register and SRAM clock pin of both levels, measured
 from each clock's port of the strip on the sign-off extractions of run
-r09-signoff, are given in the following table. Each arrival is the midpoint
+r10-signoff, are given in the following table. Each arrival is the midpoint
 of the early and late arrival, and each entry gives the earliest to latest
 sink, the mean in parentheses, and the skew.
 
 =====================  ======  ==============================  ==============================  ==============================
 Clock                  Sinks   Slow (ns)                       Typical (ns)                    Fast (ns)
 =====================  ======  ==============================  ==============================  ==============================
-``core_clk``           15,047  4.660 to 5.025 (4.881), 0.365   2.951 to 3.186 (3.081), 0.235   1.993 to 2.156 (2.073), 0.162
-``rdo_clk``            246     4.611 to 4.666 (4.646), 0.055   2.894 to 2.927 (2.916), 0.034   1.961 to 1.984 (1.975), 0.023
-``cfg_clk``            94      4.627 to 4.637 (4.632), 0.009   2.905 to 2.911 (2.908), 0.006   1.975 to 1.980 (1.978), 0.005
-``core_clk`` and       128     4.634 to 4.840, 0.206           2.906 to 3.074, 0.168           1.965 to 2.083, 0.118
+``core_clk``           15,047  4.577 to 4.998 (4.867), 0.421   2.888 to 3.163 (3.067), 0.274   1.943 to 2.136 (2.059), 0.193
+``rdo_clk``            246     4.641 to 4.684 (4.658), 0.044   2.921 to 2.945 (2.934), 0.025   1.988 to 2.011 (1.999), 0.023
+``cfg_clk``            94      4.644 to 4.676 (4.651), 0.033   2.912 to 2.934 (2.918), 0.022   1.970 to 1.987 (1.976), 0.016
+``core_clk`` and       128     4.641 to 4.894, 0.253           2.927 to 3.081, 0.153           1.996 to 2.059, 0.063
 ``rdo_clk`` crossing
 registers
 ``smp_clk0`` to        2,626   1.897 to 2.246 (1.994 to        1.167 to 1.386 (1.227 to        0.748 to 0.912 (0.787 to
 ``smp_clk3``           each    1.995), 0.349                   1.228), 0.220                   0.788), 0.163
-``scan_clk`` in        25,891  4.640 to 5.067 (4.794), 0.427   2.912 to 3.213 (3.024), 0.301   1.929 to 2.226 (2.025), 0.298
+``scan_clk`` in        25,891  4.563 to 5.029 (4.754), 0.466   2.899 to 3.178 (2.998), 0.279   1.918 to 2.191 (2.008), 0.272
 ``shift``
 =====================  ======  ==============================  ==============================  ==============================
 
 Every ``core_clk``, ``rdo_clk`` and ``cfg_clk`` sink, and every ``scan_clk``
 sink in ``shift``, lands inside the window of 4.5 to 5.1 ns at the slow
-corner, the latest ``scan_clk`` sink 0.033 ns short of its end, and no skew
+corner, the latest ``scan_clk`` sink 0.071 ns short of its end, and no skew
 exceeds 0.6 ns. The groups' ``core_clk`` port registers have mean arrivals
-of 4.921, 4.972, 4.916 and 4.883 ns (groups 0 to 3), and in ``shift`` 4.781,
-4.842, 4.764 and 4.765 ns against the strip's 4.826 ns. Every sample clock
+of 4.903, 4.944, 4.895 and 4.882 ns (groups 0 to 3), and in ``shift`` 4.803,
+4.733, 4.770 and 4.687 ns against the strip's 4.788 ns. Every sample clock
 sink is reached by 2.7 ns, the skew at the ``core_clk`` and ``rdo_clk``
-crossing registers is 0.206 ns, and the registers at each level's ports lie
-within 0.084 ns of their clock's mean arrival in both modes at every corner
+crossing registers is 0.253 ns, and the registers at each level's ports lie
+within 0.147 ns of their clock's mean arrival in both modes at every corner
 (the bar is 0.25 ns).
 
 The strip's delay chains ahead of its clock muxes and the groups' clock pins
@@ -560,30 +560,30 @@ are pessimistic for setup.
 ==================
 
 The status of both levels of the release as delivered is given in the
-following table. Run r09-signoff is the ``make signoff`` of commit b35de3e,
+following table. Run r10-signoff is the ``make signoff`` of commit 567fed2,
 and r03-signoff that of commit 4875782, before the repair of five faults.
 
 ===================================  ==================  ==================  ==========================
 Check                                Strip               Group               Run (r03-signoff)
 ===================================  ==================  ==================  ==========================
-whole sign-off                       OPEN (mutants)      PASS                r09-signoff (OPEN, PASS)
-setup slack, slow, func              +0.209 ns           +0.655 ns           r09-signoff (+0.305, +0.743)
-hold slack, every corner and mode    +0.109 ns           +0.021 ns           r09-signoff (+0.106, +0.018)
-static IR drop                       0.68 %              0.17 %              r09-signoff (0.63, 0.13)
-DRC, LVS                             0, clean            0, clean            r09-signoff
-mutants, all and control             25 of 30, 18 of 20  27 of 30, 18 of 20  r09-signoff
-flat timing across both levels       PASS                                    r09-signoff
-scan flush, four-state reset run     PASS, PASS          PASS, PASS          r09-signoff
-clock trees, both levels             PASS                                    r09-signoff
-utilization                          PASS                53.17 %             r09-signoff (52.81)
-hold buffers, both modes, 3 corners  1.90 %              1.81 %              r09-signoff (1.56, 1.26)
-timing from the hand-off folder      PASS                PASS                r09-signoff
+whole sign-off                       OPEN (mutants)      PASS                r10-signoff (OPEN, PASS)
+setup slack, slow, func              +0.565 ns           +0.655 ns           r10-signoff (+0.305, +0.743)
+hold slack, every corner and mode    +0.082 ns           +0.021 ns           r10-signoff (+0.106, +0.018)
+static IR drop                       0.69 %              0.17 %              r10-signoff (0.63, 0.13)
+DRC, LVS                             0, clean            0, clean            r10-signoff
+mutants, all and control             25 of 30, 18 of 20  27 of 30, 18 of 20  r10-signoff
+flat timing across both levels       PASS                                    r10-signoff
+scan flush, four-state reset run     PASS, PASS          PASS, PASS          r10-signoff
+clock trees, both levels             PASS                                    r10-signoff
+utilization                          PASS                53.17 %             r10-signoff (52.81)
+hold buffers, both modes, 3 corners  1.66 %              1.81 %              r10-signoff (1.56, 1.26)
+timing from the hand-off folder      PASS                PASS                r10-signoff
 ===================================  ==================  ==================  ==========================
 
 The open items are these:
 
 * The strip's mutant score is 25 of 30 in the all-modules draw, against the
-  26 needed (runs r03-signoff, m01-attempts and r09-signoff). Three survivors are lost
+  26 needed (runs r03-signoff, m01-attempts, r09-signoff and r10-signoff). Three survivors are lost
   resets of registers whose input their own reset synchronizer holds at the
   reset value while the clock runs, one (``reader_down``) is redundant logic,
   and one is a counter bit beyond the testbench's reach. The strip is
@@ -625,10 +625,10 @@ outputs an output delay of 5.7 ns, in place of the 5.0 and 5.5 ns of
 section 6.2 (specification, section 12.2).
 
 The arrivals of the grade's clocks, measured as in section 4.2 on the
-sign-off extractions of run r09-g125 at the slow corner, are given in the
+sign-off extractions of run r10-g125 at the slow corner, are given in the
 following table. Every ``core_clk``, ``rdo_clk`` and ``cfg_clk`` sink, and
 every ``scan_clk`` sink in ``shift``, lands in the window of 4.5 to 5.1 ns,
-and the registers at each level's ports lie within 0.079 ns of their
+and the registers at each level's ports lie within 0.072 ns of their
 clock's mean arrival in both modes (the bar is 0.25 ns). In run r06-g125,
 before the repair of five faults, the ``scan_clk`` sinks landed at 4.565 to
 4.999 ns.
@@ -636,15 +636,15 @@ before the repair of five faults, the ``scan_clk`` sinks landed at 4.565 to
 =====================  ======  ======================  ======
 Clock                  Sinks   Slow (ns), mean         Skew
 =====================  ======  ======================  ======
-``core_clk``           15,055  4.629 to 4.998, 4.773   0.369
-``rdo_clk``            246     4.657 to 4.728, 4.696   0.071
-``cfg_clk``            94      4.616 to 4.625, 4.620   0.009
-``core_clk`` and       128     4.684 to 4.988          0.304
+``core_clk``           15,055  4.571 to 4.824, 4.699   0.253
+``rdo_clk``            246     4.508 to 4.594, 4.559   0.086
+``cfg_clk``            94      4.620 to 4.632, 4.627   0.012
+``core_clk`` and       128     4.534 to 4.798          0.264
 ``rdo_clk`` crossing
 registers
 ``smp_clk0`` to        2,634   1.125 to 1.285, 1.198   0.157
-``smp_clk3``           each    to 1.201
-``scan_clk`` in        25,931  4.545 to 5.005, 4.679   0.460
+``smp_clk3``           each    to 1.200
+``scan_clk`` in        25,931  4.564 to 4.902, 4.693   0.338
 ``shift``
 =====================  ======  ======================  ======
 
