@@ -28,19 +28,24 @@ and design review, section 7): records of one group out of trigger order,
 a merged time ahead of a group that turns valid, windows fitted from ring
 words written before a count load, `STATUS` showing a group alive after a
 core reset with its sample clock stopped, and template words that a core
-reset landing on a template write could change. Each release was built
+reset landing on a template write could change. Every release also carries
+the repair of the join (release notes, section 10, and design review,
+section 8), where a window of several records from a group enabled again
+below the sent time could stop the merger for good. Each release was built
 again from the repaired RTL: release 1.0 laid out afresh, release 1.1 as the
 functional ECO of the rebuilt release 1.0 group, and releases 1.2 and 1.3
-laid out afresh with release 1.1's frames. No ECO script or patch became
-unneeded, since release 1.1 is still built as an ECO. The verdicts after
-the repair are given in the following table.
+laid out afresh with release 1.1's frames. The join repair changed only the
+strip's RTL, so the groups' databases stayed as they were and every strip
+was laid out again. No ECO script or patch became unneeded, since release
+1.1 is still built as an ECO. The verdicts after both repairs are given in
+the following table.
 
-| Release | Content | Build | Verdict after the repair, group / strip | Runs |
+| Release | Content | Build | Verdict after the repairs, group / strip | Run |
 |---|---|---|---|---|
-| 1.0 | the design at 115 MHz | `make signoff` | PASS / OPEN (mutants) | r09-signoff |
-| 1.1 | functional ECO of the routed group: three fitter cases fixed | `make eco` | PASS / OPEN (mutants) | r09-eco |
-| 1.2 | 125 MHz speed grade of 1.1, a drop-in derivative | `make g125` | PASS / OPEN (mutants) | r09-g125, r09-g125b |
-| 1.3 | 1.1 at 115 MHz with its power recovered, a drop-in derivative | `make lp` | PASS / PASS | r08-lp (databases equal in r09-lp) |
+| 1.0 | the design at 115 MHz | `make signoff` | PASS / OPEN (mutants) | r10-signoff |
+| 1.1 | functional ECO of the routed group: three fitter cases fixed | `make eco` | PASS / OPEN (mutants) | r10-eco |
+| 1.2 | 125 MHz speed grade of 1.1, a drop-in derivative | `make g125` | PASS / OPEN (mutants) | r10-g125 |
+| 1.3 | 1.1 at 115 MHz with its power recovered, a drop-in derivative | `make lp` | PASS / PASS | r10-lp |
 
 Release 1.3 gives SIGNOFF PASS at both levels with every project check
 passing. In releases 1.0 to 1.2 every project check passes and so does the
@@ -64,23 +69,21 @@ The outlines were fixed at RTL freeze: the group is 1,920.00 by 948.78 um
 (1,821,658 um2) and the strip 7,821.12 by 1,398.60 um (10,938,618 um2, 5.59
 times as long as it is tall).
 
-### Results after the repair
+### Results after the repairs
 
-The figures of releases 1.0 to 1.2 come from runs r09-signoff, r09-eco,
-r09-g125 and r09-g125b (`runs/r09_releases_after_clock_matching.rst`), one
-clone of the repository for each release, with the layouts built at
-`THREADS=8` and the sign-off command run with `SIGNOFF_FLAGS=--record`.
-Release 1.0 ran at commit b35de3e, and releases 1.1 and 1.2 at 62ebe35,
-which changes only documents after b35de3e. Release 1.2's strip was signed
-off once more (run r09-g125b) at 62ebe35 with the pending list of fee9fbf.
-Release 1.3's figures come from run r08-lp at commit f175238
-(`runs/r08_repair_releases.rst`), since its databases built at b35de3e are
-equal in checksum to r08-lp's. The commits after these change documents,
-run records and the pending list, not the layouts. Run x03 (`runs/x03_shift_clocks_and_split.rst`) gives the
-two layout changes after r08: release 1.0's groups delay their `core_clk`
-tree in `shift` to land with their `smp_clk` tree and its strip has a
-`scan_clk` repeater every 800 um, and each strip's last repair stage splits
-a net still over a limit once routed.
+The figures of every release come from runs r10-signoff, r10-eco, r10-g125
+and r10-lp (`runs/r10_join_repair_releases.rst`), `make signoff`, `make
+eco`, `make g125` and `make lp` at commit 567fed2, one clone of the
+repository for each release, with the layouts built at `THREADS=8` and the
+sign-off command run with `SIGNOFF_FLAGS=--record`. The commits after
+567fed2 change run records, record figures, pictures and documents, not the
+layouts or the sign-off configurations. The groups' databases are equal to
+those of runs r09 and r08-lp, so the groups' figures are unchanged. Run x03
+(`runs/x03_shift_clocks_and_split.rst`) gives the two layout changes before
+r09: release 1.0's groups delay their `core_clk` tree in `shift` to land
+with their `smp_clk` tree and its strip has a `scan_clk` repeater every 800
+um, and each strip's last repair stage splits a net still over a limit once
+routed.
 
 The sign-off figures of each release's group are given in the following
 table.
@@ -103,21 +106,21 @@ table.
 | Strip | 1.0 | 1.1 | 1.2 | 1.3 |
 |---|---|---|---|---|
 | Sign-off verdict | OPEN (mutants, pending) | OPEN (mutants, pending) | OPEN (mutants, pending) | PASS |
-| Setup slack, slow, `func` | +0.209 ns | +0.209 ns | +0.170 ns | +0.928 ns |
-| Hold slack, every corner and mode | +0.109 ns | +0.109 ns | +0.108 ns | +0.112 ns |
-| Power in the workload | 146.27 mW | 146.91 mW | 140.39 mW | 113.46 mW |
-| Static IR drop (1.5 % a level) | 0.68 % | 0.68 % | 0.70 % | 0.65 % |
+| Setup slack, slow, `func` | +0.565 ns | +0.565 ns | +0.244 ns | +0.601 ns |
+| Hold slack, every corner and mode | +0.082 ns | +0.082 ns | +0.111 ns | +0.109 ns |
+| Power in the workload | 146.32 mW | 146.95 mW | 140.97 mW | 113.83 mW |
+| Static IR drop (1.5 % a level) | 0.69 % | 0.69 % | 0.69 % | 0.65 % |
 | DRC violations | 0 | 0 | 0 | 0 |
 | Mutants, all modules and control (26 of 30, 14 of 20) | 25 of 30, 18 of 20 | 25 of 30, 19 of 20 | 25 of 30, 19 of 20 | 26 of 30, 18 of 20 |
-| Synthesized cells | 15,017 | 15,017 | 15,130 | 15,017 |
+| Synthesized cells | 15,010 | 15,010 | 15,147 | 15,010 |
 
 The project's checks ran on each release's sign-off files, and every one
 passed in every release. In releases 1.0, 1.1 and 1.2 the scan flush
 through all 12 chains found no wrong bit, and the four-state runs, the SRAM
-input check, flat timing in both modes at every corner (setup +0.209,
-+0.050 and +0.170 ns at slow, hold +0.021, +0.036 and +0.053 ns at fast),
+input check, flat timing in both modes at every corner (setup +0.565,
++0.050 and +0.244 ns at slow, hold +0.021, +0.036 and +0.040 ns at fast),
 the clock trees, the utilization, the hold-buffer figures (1.81 %, 1.80 %
-and 1.41 % of the group's cell area, 1.90 %, 1.90 % and 1.42 % of the
+and 1.41 % of the group's cell area, 1.66 %, 1.66 % and 1.40 % of the
 strip's), the hand-off check (8 of 8 pairs within 5 ps) and the bad-input
 cases passed, with release 1.2's floorplan check against release 1.1's
 frames. The clock trees are given in the following table, at the slow
@@ -126,18 +129,18 @@ skew.
 
 | Clock | 1.0 | 1.1 | 1.2 | 1.3 |
 |---|---|---|---|---|
-| `core_clk` in `func` (4.5 to 5.1 ns, 0.6 ns) | 4.660 to 5.025 ns, 0.365 ns | 4.660 to 5.026 ns, 0.366 ns | 4.629 to 4.998 ns, 0.369 ns | 4.627 to 5.027 ns, 0.401 ns |
-| `scan_clk` in `shift` (4.5 to 5.1 ns, 0.6 ns) | 4.640 to 5.067 ns, 0.427 ns | 4.642 to 5.074 ns, 0.432 ns | 4.545 to 5.005 ns, 0.460 ns | 4.606 to 5.006 ns, 0.401 ns |
+| `core_clk` in `func` (4.5 to 5.1 ns, 0.6 ns) | 4.577 to 4.998 ns, 0.421 ns | 4.577 to 4.999 ns, 0.422 ns | 4.571 to 4.824 ns, 0.253 ns | 4.708 to 5.015 ns, 0.307 ns |
+| `scan_clk` in `shift` (4.5 to 5.1 ns, 0.6 ns) | 4.563 to 5.029 ns, 0.466 ns | 4.565 to 5.036 ns, 0.471 ns | 4.564 to 4.902 ns, 0.338 ns | 4.717 to 4.970 ns, 0.254 ns |
 
-In release 1.3 every check passed in run r08-lp: flat timing (setup +0.821
+In release 1.3 every check passed in run r10-lp: flat timing (setup +0.463
 ns at slow, hold +0.058 ns at fast), hold buffers of 1.61 % of the group's
-cell area and 1.70 % of the strip's, both levels matching release 1.1's
+cell area and 1.39 % of the strip's, both levels matching release 1.1's
 frames in the floorplan check, and `make lp` ended with `lp: PASS`.
 
 The picture above is release 1.0's routed strip (`make pictures`, run
-r09-signoff's databases), and release 1.3's routed group and strip are
+r10-signoff's databases), and release 1.3's routed group and strip are
 `doc/group_lp_routed.png` and `doc/strip_lp_routed.png` (`make
-lp-pictures`, run r08-lp's databases).
+lp-pictures`, run r10-lp's databases).
 
 The figures of the releases as first built, before the repair (runs r03 to
 r07), are in the release notes, sections 1 to 8. They do not describe the
@@ -161,7 +164,10 @@ with its own sign-off configurations; the repair of five faults in every
 release (release notes, section 9), with its rules reviewed before the RTL
 was merged (design review, section 7), a bench test of each fault that
 failed on the RTL before the repair (run t01-faults), the SRAM input check
-(`make check-macro-ports`), the strip's layout at the SRAM pair's west
+(`make check-macro-ports`), the repair of the join in every release
+(release notes, section 10), with its rules reviewed before the releases
+were built (design review, section 8) and a bench test that failed on the
+RTL before it (`join_discard`, run t02-join-discard), the strip's layout at the SRAM pair's west
 corner (runs x01 and x02), and the scan clock's landing in `shift` and the
 last repair stage's capacitance misses of the rebuilt layouts (run x03); the
 twelve outcomes that the specification and interface had left open, and the
@@ -182,6 +188,16 @@ Open:
   of the other group that it should precede had already been sent before
   the enable, so dropping it (counted in `DROPPED`) is the only outcome that
   keeps trigger order.
+- A joining group's window whose trigger equals the sent time is kept, and
+  leaves after a window of a higher group with the same trigger that was
+  sent before the group joined, so such equal triggers leave out of group
+  order (design review, section 8, finding 2; specification, section 5.2).
+  The merger behaved so before the join repair. Discarding the tie would
+  lose a window that can be coincident with the one sent, so it was left.
+- The review of the join repair did not cover a reset or a stopped sample
+  clock during a join, or the reload after a gap, and `join_discard` places
+  its windows 11 to 156 samples after the enable's acknowledge, where they
+  lie before the sent time.
 - The review's finding 6 (records emitted before a count load) is covered by
   a directed run outside the bench, and finding 3 (a group joining alone
   after a long gap) by a directed run of the merger and receivers alone; the
